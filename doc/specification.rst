@@ -1,0 +1,319 @@
+Semporna-PUSCH specification
+============================
+
+Semporna-PUSCH detects the uplink of a high-speed-train cell. A train between
+two remote radio heads sees a Doppler shift of one sign from the head behind it
+and of the other sign from the head ahead. The block takes frequency-domain
+resource elements (REs) for eight antenna branches (head A is branches 0 to 3,
+head B is branches 4 to 7) on up to three 100 MHz carriers at 30 kHz (273 PRBs,
+3,276 REs a carrier). It estimates each head's frequency offset from the slot's
+two DMRS symbols, derotates every branch, combines the branches with MMSE
+weights, and in a second pass subtracts the inter-carrier interference (ICI)
+rebuilt from the first-pass decisions of the two neighbouring REs on each side.
+It returns one soft symbol per RE. The chip holds four instances.
+
+The kit is ASAP7 and the core clock is 1.0 GHz at the slow corner (SS, 0.63 V,
+100 C). Ports, fields and registers are in the interface page; this page gives
+the structure, the arithmetic and the derived sizes.
+
+Levels
+------
+
+=========  ===========  ===========================  ===================  ============================================
+level      module       instances                    own cells (plan)     macros
+=========  ===========  ===========================  ===================  ============================================
+top        ``pusch``    1                            17,000               8 ``fakeram_256x128`` (estimate banks)
+partition  ``detector``  4 (``u_det0`` to ``u_det3``)  27,000 at LANES = 2  2 ``fakeram_256x128``, 1 ``fakeram7_256x32``
+=========  ===========  ===========================  ===================  ============================================
+
+That gives about 125,000 placed cells and 20 macros. ``LANES`` (1 or 2) is a
+parameter of ``detector`` and sets its size. The sign-off cell ceilings are
+twice the planned counts (34,000 and 54,000).
+
+Every SRAM sits behind a wrapper (``sram_256x128``, ``sram_256x32``), every
+clock gate behind ``clock_gate`` and every reset pipeline register behind
+``reset_stage``. The kit's SRAM model ORs each write into the old word, so the
+project keeps its own model of both macros in ``macros/``: a write replaces the
+word, the read port shows the old word in a write cycle, and read data is
+unknown after a cycle with ``ce_in`` low. Every simulation uses it.
+
+Clocks, resets and modes
+------------------------
+
+==========  ============  ======  ===================================================
+clock       port          period  use
+==========  ============  ======  ===================================================
+clk         ``clk``       1.0 ns  everything but the register block
+axil_clk    ``axil_clk``  2.0 ns  register block; divided by two from ``clk`` outside
+==========  ============  ======  ===================================================
+
+The rising edge of ``axil_clk`` coincides with every other rising edge of
+``clk`` at the ports. Both clocks are created on their ports and timed together
+as synchronous clocks: no path between them has a synchronizer or a false path.
+
+Both resets are active low and synchronous, since ASAP7's scan flops have no
+asynchronous reset. ``rst_n`` passes three ``reset_stage`` registers (pin,
+distribution, unit) and ``axil_rst_n`` two. The interface page gives the cycle
+at which a port may accept its first transfer after each reset.
+
+In ``func`` the block runs at the periods above. In ``shift`` ``scan_en`` is 1
+and both clocks run at 10 ns. Every flop is a scan flop, chains are split by
+clock, and a chain that crosses a partition edge gets a lockup latch there.
+Clock gates have their test enable tied to ``scan_en``.
+
+Data flow
+---------
+
+Estimator
+~~~~~~~~~
+
+For the first DMRS symbol the estimator writes each word to its bank. For each
+word of the second symbol it reads the stored word, accumulates
+``conj(h1) * h2`` of its four branches into the correlation of the word's head,
+and writes back the word with ``h1`` unchanged and each inverse variance
+replaced by ``(w1 + w2) >> 1``. The estimates of the two symbols are not
+averaged, because the angle between them is known only after the second
+symbol.
+
+Bank mapping: for carrier ``c`` and PRB ``p`` the global PRB is
+``g = 273c + p``; the word of head ``hd`` (0 for A, 1 for B) goes to bank
+``g mod 8`` at address ``2 * (g div 8) + hd``. Three carriers use 1,638 words,
+and address 205 is the highest.
+
+At ``s_est_tlast`` with the right count (``2 * carriers * 546``), the
+estimator turns each head's correlation into an angle, a phase step per OFDM
+symbol and four ICI taps (Numerics). Words past the expected count are not
+written. A wrong count sets ERRORS[0] and drops the slot.
+
+Dispatcher
+~~~~~~~~~~
+
+The dispatcher cuts each carrier symbol into 13 chunks of 252 REs and sends
+them over one broadcast bus. A free-running two-bit counter, which runs on
+across carriers, symbols and slots, picks the partition of each chunk, so each
+partition gets every fourth chunk. Each chunk gets two header words (position,
+the two heads' phasors for its symbol, the eight ICI taps) ahead of its leading
+guards, that is between REs 249 and 250 of the previous chunk of the carrier
+symbol. A guard beat is captured by both partitions that need it, at no extra
+bus time. The first chunk of a carrier symbol has no leading guards and the
+last has no trailing ones; missing neighbours count as zero decisions.
+
+The dispatcher takes symbol and carrier from ``s_smp_tuser`` at the first beat
+of each carrier symbol and counts REs itself. A beat whose RE index or head
+differs from the count sets ERRORS[1] and is still dispatched as counted.
+
+Partition
+~~~~~~~~~
+
+Per chunk a partition:
+
+1. Derotates each sample beat with its head's phasor and writes the 16-bit I/Q
+   results of four branches into the head's sample macro at the chunk-local
+   slot ``i``.
+2. Pass 1, for every slot that holds an RE: forms the MMSE estimate of the RE
+   from its eight branches and the two estimate words of its PRB, normalizes it
+   with the interpolated reciprocal, slices it, and writes the decision to the
+   decision macro at slot ``i``.
+3. Pass 2, for slots 2 to 253: subtracts from each branch the ICI rebuilt from
+   the decisions of slots ``i - 2`` to ``i + 2`` (not ``i``), combines again and
+   sends the soft symbol. The inner sum of each head comes from an offset-binary
+   table of its four taps, as in the DA-OBC inner-product paper (sections 2 and
+   3.2).
+4. Output: soft symbols leave in slot order through an output FIFO; the word of
+   slot 253 has ``out_last``.
+
+Each lane does one branch-pass a cycle. With two lanes a partition needs four
+cycles per RE and pass, so a chunk takes ``256 * 4 + 252 * 4 = 2,032`` lane
+cycles, and four partitions finish ``4 * 252 / 2,032 = 0.496`` REs a cycle
+(248 per lane per 1,000 cycles, against the target of 240). Pass 1 of slot
+``i + D`` and pass 2 of slot ``i`` alternate on the lanes, with the lag ``D``
+set by the pass-1 pipeline depth, and pass 1 of the next chunk starts while
+pass 2 finishes the last ``D`` slots. Each sample macro then sees three
+accesses per RE in eight cycles: the write, the pass-1 read and the pass-2
+read. A sample write to slot ``i`` waits until pass 2 of the previous chunk has
+read slot ``i``.
+
+A partition prefetches the two words of every PRB that its slots need, in the
+order the passes consume them, through a request stream of its own.
+
+Merge
+~~~~~
+
+The merge takes words from the four partitions round-robin and sends them on
+``m_sym_`` with the partition number as ``m_sym_tid``.
+
+Numerics
+--------
+
+All quantities are two's complement integers. ``rnd(x, k)`` is
+``(x + 2^(k-1)) >>> k`` (an arithmetic shift, so ties round up), ``sat16``
+clamps to [-32768, 32767], and ``>>`` on unsigned values truncates. The tables
+come from ``model/tables.py``, which writes ``rtl/pusch_tables_pkg.sv``.
+
+Interpolated reciprocal
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``RECIP(v)`` for an unsigned ``v >= 1`` follows the piecewise linear LOG unit
+of the energy-scalable functional unit paper (section 3.2): normalize by the
+leading one, look up the interval of width 1/16, and interpolate.
+
+* ``n = floor(log2 v)``; ``x = v << (15 - n)`` if ``n <= 15``, else
+  ``x = v >> (n - 15)``, so ``32768 <= x < 65536``.
+* ``j = x[14:11]``, ``f = x[10:0]``.
+* ``r = RT[j] - (((RT[j] - RT[j+1]) * f) >> 11)`` with
+  ``RT[j] = round(2^19 / (16 + j))`` for ``j = 0`` to 16.
+* The result is the pair ``(r, n)``; ``r / 2^(15+n)`` approximates ``1/v``.
+
+Derotation
+~~~~~~~~~~
+
+For a sample ``y`` of a branch of head ``hd`` and that head's phasor
+``(pc, ps)`` for the symbol:
+
+* ``z_i = sat16(rnd(y_i * pc + y_q * ps, 12))``
+* ``z_q = sat16(rnd(y_q * pc - y_i * ps, 12))``
+
+Pass 1
+~~~~~~
+
+For each branch ``b`` with estimate ``h`` (12-bit I/Q), inverse variance ``w``
+(8-bit unsigned) and derotated sample ``z``:
+
+* ``p_i = rnd(h_i * z_i + h_q * z_q, 8)``, ``p_q = rnd(h_i * z_q - h_q * z_i, 8)``
+* ``e = rnd(h_i^2 + h_q^2, 8)``
+* ``num_i = sum(w * p_i)``, ``num_q = sum(w * p_q)``, ``den = sum(w * e)``
+  over the eight branches.
+
+Then ``(r, n) = RECIP(den + 4096)``, and with the configured scaling ``s``:
+
+* ``soft_i = sat16(rnd(num_i * r, n + 7 - s))``, likewise ``soft_q``.
+
+The slicer works per dimension with ``B = qam + 1`` bits: ``t = soft >>> 9``,
+clamped to [``-2^(B-1)``, ``2^(B-1) - 1``], and ``u = t + 2^(B-1)``. The
+decision word is ``{24'b0, u_q[3:0], u_i[3:0]}``, and its level is
+``d = 2u - (2^B - 1)``, an odd integer.
+
+Pass 2
+~~~~~~
+
+For slot ``i`` and each head, with the head's taps ``c_k`` (k = -2, -1, +1, +2)
+and the mask ``m_k = 0`` where RE ``i + k`` lies outside the carrier (1 elsewhere):
+
+* ``S_i = sum(m_k * c_k * d_i(i + k))``, ``S_q = sum(m_k * c_k * d_q(i + k))``.
+
+Written in offset binary, each level is ``d = sum over bits b of 2^b * s_b``
+with ``s_b = 2 u_b - 1`` in {-1, +1}, so each sum is
+``sum over b of 2^b * T(s_b)`` with ``T(s) = sum(m_k * c_k * s_k)``. ``T`` has
+sixteen entries of which eight are stored, since ``T(-s) = -T(s)``. The result
+is exactly the integer sum above.
+
+For each branch of the head:
+
+* ``q_i = h_i * S_i - h_q * S_q``, ``q_q = h_i * S_q + h_q * S_i``
+* ``z'_i = sat16(z_i - rnd(q_i, 11 + s))``, likewise ``z'_q``.
+
+Pass 2 then repeats pass 1 with ``z'`` in place of ``z``; ``den`` and so
+``(r, n)`` are those of pass 1. The output word carries ``soft_i``,
+``soft_q`` and ``rel = min(4095, den >> 8)``.
+
+Offset estimation
+~~~~~~~~~~~~~~~~~
+
+Per second-symbol word, branch by branch, the head's correlation (40-bit
+accumulators) gains ``h1_i * h2_i + h1_q * h2_q`` (I) and
+``h1_i * h2_q - h1_q * h2_i`` (Q).
+
+The angle ``theta`` of each head's correlation ``(X, Y)`` is in 1/65536 of a
+turn (16-bit):
+
+* ``ax = |X|``, ``ay = |Y|``. If both are 0, ``theta = 0``.
+* ``swap = ay > ax``; ``big`` and ``small`` are the larger and smaller.
+* ``nb = floor(log2 big)``; with ``sh = max(0, nb - 23)``, ``big' = big >> sh``
+  and ``small' = small >> sh``.
+* ``(r, n) = RECIP(big')``; ``q = min(65535, (small' * r * 2) >> n)``.
+* ``a = AT[q >> 12] + (((AT[(q >> 12) + 1] - AT[q >> 12]) * (q & 4095)) >> 12)``
+  with ``AT[j] = round(65536 * atan(j/16) / (2 pi))``.
+* If ``swap``, ``a = 16384 - a``; if ``X < 0``, ``a = 32768 - a``; if
+  ``Y < 0``, ``a = -a``. ``theta`` is ``a`` modulo 2^16.
+
+The DMRS distance is ``ds = (sym2 - sym1) mod 16``, read as 1 when 0. The phase
+step is ``step = (theta * SR[ds]) >>> 16`` with ``SR[k] = round(65536 / k)``.
+The phase of symbol ``sym`` counts from the first DMRS symbol:
+``phi = (step * (sym - sym1)) mod 2^16``. The offset range is therefore one
+half turn per DMRS distance, ``+-1 / (2 * dT)``.
+
+Interpolated sine
+~~~~~~~~~~~~~~~~~
+
+``SIN(phi)`` for a 16-bit phase: the quadrant is ``phi[15:14]`` and
+``p = phi[13:0]``; ``pp = 16384 - p`` in quadrants 1 and 3, else ``p``. With
+``k = pp >> 8`` and ``f = pp & 255``, ``v = ST[64]`` if ``k = 64``, else
+``v = ST[k] + (((ST[k+1] - ST[k]) * f) >> 8)``, where
+``ST[k] = round(16384 * sin(pi k / 128))``. The result is ``-v`` in quadrants
+2 and 3. The phasor is ``pc = SIN(phi + 16384)``, ``ps = SIN(phi)``.
+
+ICI taps
+~~~~~~~~
+
+The normalized offset is ``eps = step / 65536 / 1.0703125`` (symbol over
+useful length for the normal cyclic prefix). Each tap comes from a table over
+the phase step: ``v = step + 32768``, ``e = v >> 10``, ``f = v & 1023``,
+``c_k = CT_k[e] + (((CT_k[e+1] - CT_k[e]) * f) >>> 10)``, with
+``CT_k[e] = round(2048 * sinc(k + eps_e))`` at the table points
+``eps_e = ((1024 e - 32768) / 65536) / 1.0703125``, ``sinc(x) = sin(pi x)/(pi x)``.
+
+Estimate banks and crossbar
+---------------------------
+
+Eight banks of ``fakeram_256x128`` hold exactly one slot, interleaved by PRB.
+The crossbar serves the four partitions and the estimator (requester 4), with
+a round-robin arbiter per bank. Each requester has a four-entry request FIFO
+whose head is the edge-1 register; each requester is served in order, so its
+responses return in request order and at most one a cycle.
+
+====  ==========================================  ============================
+edge  register                                    place
+====  ==========================================  ============================
+0     partition request register                  partition, at its pins
+1     crossbar request register (FIFO head)       top, beside the partition
+2     bank command register (arbitrated)          top, at the bank's pins
+3     SRAM command                                bank
+4     bank read register                          at the bank's pins
+5     return select register (8 to 1, per port)   top, between the bank rows
+6     return repeat register                      top, beside the partition
+7     partition input register                    partition, at its pins
+====  ==========================================  ============================
+
+That is seven cycles without contention for every bank and partition pair.
+With contention a request waits in its FIFO. The macro's read data is valid
+only in the cycle after the access, so edge 4 captures it unconditionally.
+
+Memories
+--------
+
+==========================  =====================  =====  ==============================================
+group                       macro                  count  content
+==========================  =====================  =====  ==============================================
+top estimate banks          ``fakeram_256x128``    8      four branches' 12-bit I/Q estimates and inverse variances
+partition sample memory     ``fakeram_256x128``    2 ea.  derotated 16-bit I/Q of four branches, one head each
+partition decision memory   ``fakeram7_256x32``    1 ea.  pass-1 decision per chunk slot
+==========================  =====================  =====  ==============================================
+
+The macros' timing views are typical only, so every figure that depends on
+them is an estimate.
+
+Derived sizes
+-------------
+
+=============================================  =====================================
+figure                                         derivation
+=============================================  =====================================
+bank words for three carriers                  3 * 273 PRBs * 2 heads = 1,638 over 8 banks
+highest bank address                           2 * (818 div 8) + 1 = 205
+chunk lane cycles (LANES = 2)                  256 * 4 + 252 * 4 = 2,032
+throughput (LANES = 2)                         4 * 252 / 2,032 = 496 REs per 1,000 cycles
+throughput (LANES = 1)                         248 REs per 1,000 cycles
+required for three carriers                    275 M REs/s, 275 per 1,000 cycles
+bus beats per chunk                            2 header + 504 sample = 506
+estimate read latency                          7 cycles, equal for every bank
+=============================================  =====================================

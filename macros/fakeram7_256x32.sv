@@ -1,0 +1,26 @@
+// Simulation model of fakeram7_256x32
+module fakeram7_256x32 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [31:0]   wd_in,
+  output logic [31:0]   rd_out
+);
+
+  logic [31:0] mem [256];
+
+  // A write replaces the word, and the read port shows the old word in that cycle.
+  // Read data is unknown after a cycle with ce_in low.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

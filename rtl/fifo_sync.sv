@@ -1,0 +1,52 @@
+// Register FIFO
+module fifo_sync #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic [WIDTH-1:0] head,
+  output logic             empty,
+  output logic             full,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int PTR_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int CNT_W = $clog2(DEPTH+1);
+
+  logic [WIDTH-1:0] store [DEPTH];
+  logic [PTR_W-1:0] read_ptr;
+  logic [PTR_W-1:0] write_ptr;
+
+  // pointers and count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_ptr <= '0;
+      write_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      count <= count + CNT_W'(push) - CNT_W'(pop);
+    end
+  end
+
+  // storage
+  always_ff @(posedge clk) begin
+    if (push) begin
+      store[write_ptr] <= push_data;
+    end
+  end
+
+  assign head = store[read_ptr];
+  assign empty = (count == '0);
+  assign full = (count == CNT_W'(DEPTH));
+
+endmodule
