@@ -76,16 +76,16 @@ A and then head B. Each DMRS symbol therefore has ``carriers * 546`` words.
 ``s_est_tlast`` is set on the last word of the second symbol. ``s_est_tuser``
 carries the slot number on every word; the word that starts a slot gives it.
 
-===========  =========================================================
-bits         field
-===========  =========================================================
-24k+11:24k   branch k channel estimate I (k = 0 to 3), 12-bit signed
-24k+23:24k+12 branch k channel estimate Q
-103:96       branch 0 inverse noise-plus-interference variance, unsigned
-111:104      branch 1 inverse variance
-119:112      branch 2 inverse variance
-127:120      branch 3 inverse variance
-===========  =========================================================
+==============  =========================================================
+bits            field
+==============  =========================================================
+24k+11:24k      branch k channel estimate I (k = 0 to 3), 12-bit signed
+24k+23:24k+12   branch k channel estimate Q
+103:96          branch 0 inverse noise-plus-interference variance, unsigned
+111:104         branch 1 inverse variance
+119:112         branch 2 inverse variance
+127:120         branch 3 inverse variance
+==============  =========================================================
 
 Soft symbol stream
 ~~~~~~~~~~~~~~~~~~
@@ -210,6 +210,7 @@ offset  name          type  reset     fields
 0x030   ERRORS        w1c   0x0       [0] estimate count wrong, [1] sample order wrong, [2] samples discarded
 0x034   CLEAR         wo    \-        [0] write 1 to clear SLOTS and SYMBOLS
 0x038   STATUS        ro    0x0       [1:0] slot state (0 load, 1 ready, 2 detect, 3 drain), [7:4] slot number
+0x03C   INFO          ro    \-        [1:0] branch lanes per partition (LANES)
 ======  ============  ====  ========  ==================================================
 
 STEP_A and STEP_B sign-extend to 32 bits. They change when a slot's offsets
@@ -267,7 +268,7 @@ estimator write-back against a partition read         cannot happen: partitions 
 estimator read and write-back of one word             the read returns the first symbol's word; the write-back follows its own read in the estimator's request order
 next slot's estimates against the current detection   held at ``s_est_`` until the slot is released (state 4 ends)
 next slot's configuration                             snapshot only at the next slot's first word, after release
-sample write against pass reads in a partition        the write waits; pass reads of earlier REs go first
+sample write and a pass read in one cycle             the write goes first and the read follows; a write to slot ``i`` also waits until pass 2 of the previous chunk has read slot ``i``
 output order across chunks                            free; within a chunk RE order
 output order across slots                             every word of slot N leaves before any of slot N+1
 ====================================================  ==================================================

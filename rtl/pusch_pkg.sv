@@ -12,6 +12,9 @@ package pusch_pkg;
   localparam int CHUNK_SLOTS = 256;
   localparam int WORDS_PER_CARRIER = 546;
 
+  // branch lanes per partition
+  localparam int DET_LANES = 2;
+
   // scan chains
   localparam int DET_SCAN_CHAINS = 2;
   localparam int TOP_SCAN_CHAINS = 9;
