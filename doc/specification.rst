@@ -19,12 +19,12 @@ the structure, the arithmetic and the derived sizes.
 Levels
 ------
 
-=========  ===========  ===========================  ===================  ============================================
-level      module       instances                    own cells (plan)     macros
-=========  ===========  ===========================  ===================  ============================================
-top        ``pusch``    1                            17,000               8 ``fakeram_256x128`` (estimate banks)
-partition  ``detector``  4 (``u_det0`` to ``u_det3``)  27,000 at LANES = 2  2 ``fakeram_256x128``, 1 ``fakeram7_256x32``
-=========  ===========  ===========================  ===================  ============================================
+=========  ============  =============================  ====================  ==============================================
+level      module        instances                      own cells (plan)      macros
+=========  ============  =============================  ====================  ==============================================
+top        ``pusch``     1                              17,000                8 ``fakeram_256x128`` (estimate banks)
+partition  ``detector``  4 (``u_det0`` to ``u_det3``)   27,000 at LANES = 2   2 ``fakeram_256x128``, 1 ``fakeram7_256x32``
+=========  ============  =============================  ====================  ==============================================
 
 That gives about 125,000 placed cells and 20 macros. ``LANES`` (1 or 2) is a
 parameter of ``detector`` and sets its size. The sign-off cell ceilings are
@@ -317,3 +317,100 @@ required for three carriers                    275 M REs/s, 275 per 1,000 cycles
 bus beats per chunk                            2 header + 504 sample = 506
 estimate read latency                          7 cycles, equal for every bank
 =============================================  =====================================
+
+Floorplan
+---------
+
+The partition holds its three macros along its outer edge with their pins
+facing its logic, and its own pins on the edge that faces the top's middle
+column. The estimate pins lie at the end of that edge toward the die's
+mid-height, next to the banks; the stream pins take the rest. Partitions route
+on M1 to M6, the top on M1 to M7, and M8 and M9 carry supply only.
+
+==================================================  ==========================================
+figure                                              derivation
+==================================================  ==========================================
+partition cells after synthesis (plan)              about 3,600 um2
+after scan (+11 to 13%) and repair (+8 to 24%)      about 4,700 um2
+partition macros                                    2 * 16.72 * 84 + 8.36 * 42 = 3,160 um2
+partition core at 54%                               (4,700 + 3,160) / 0.54 = 14,560 um2, about 121 x 121 um
+die height                                          2 * 121 + 10 = 252 um
+die width                                           1.6 * 252 = 403 um
+middle column                                       403 - 2 * 121 = 161 um
+estimate banks                                      8 * 16.72 * 84 = 11,240 um2
+bank pair with its channel                          16.72 + 10 + 16.72 = 43.4 um wide, 84 um tall
+==================================================  ==========================================
+
+These figures are the plan's estimates. The outline is set at RTL freeze from
+the routed partition area of the first full pass, so that the routed partition
+lands at 53 to 55%, and it stays fixed from then on.
+
+The four partitions stand at the die's corners, flush with its north and south
+edges: ``u_det0`` south-west in R0, ``u_det1`` north-west in MX, ``u_det2``
+south-east in MY and ``u_det3`` north-east in R180. The two on each side are
+stacked with a 10 um plain channel. The banks stand upright in the middle
+column in two rows of two back-to-back pairs (``u_bank0`` to ``u_bank3`` in the
+south row, ``u_bank4`` to ``u_bank7`` in the north row). Each pair has its pins
+facing a shared channel of about 10 um, which holds the bank command and read
+registers and the hold buffers of the bank inputs. The estimator and the
+return select registers lie between the rows, the register block and the reset
+root north of them, and dispatch, merge and the stream ports south of them.
+The sample bus to the northern partitions runs between the pairs, so a return
+never passes through a plain channel between partitions. Top signals may cross
+the partitions on M7.
+
+Clock structure
+---------------
+
+``clk`` enters at the north edge and runs down the column to a balanced tree
+for the top's registers, the banks and the four partition clock pins. Each
+partition's own insertion delay comes from its timing view, and the top's tree
+reaches each partition's clock pin earlier by that amount, so that the
+registers on the two sides of every partition port see the same arrival within
+30 ps. ``axil_clk`` drives only the register block; its tree gets a root delay
+that matches ``clk``'s insertion at the crossing registers within 30 ps.
+
+Power
+-----
+
+The partition grid has M1 and M2 rails and M5 and M6 straps, and its pins are
+the M6 straps. The top adds M7 straps over the whole die, which reach the
+partitions' M6 pins, and M8 and M9 straps. The chip feeds the block's M9
+straps at bumps 50 um apart for each rail, VDD and VSS offset by 25 um.
+
+Static IR drop is shared between the levels, since their drops add: 2.0% for
+the top and 1.0% for a partition, 3% in total. The macros count 3 mW for each
+``fakeram_256x128`` and 1 mW for each ``fakeram7_256x32``, which are
+estimates. A partition then carries at least 7 mW of macro power, and the top
+24 mW in its banks plus four partitions.
+
+Budgets
+-------
+
+============================================================  ==========================================
+item                                                          budget
+============================================================  ==========================================
+setup                                                         1.0 ns at SS with 30 ps uncertainty and 5% OCV; ``axil_clk`` 2.0 ns
+hold                                                          SS and FF, 8 ps uncertainty
+south inputs (``s_smp_*``, ``s_est_*``, ``m_sym_tready``)     400 ps input delay
+south outputs                                                 450 ps output delay
+``s_axil_*``, ``axil_rst_n``                                  1.1 ns each way on ``axil_clk``
+other ports in ``func``                                       40% input and 45% output delay
+``shift``                                                     10 ns, scan ports 40% each way
+driver and load                                               ``BUFx2_ASAP7_75t_R``, 10 fF
+partition ports                                               0.4 ns of each port path inside, 0.6 ns outside
+estimate read                                                 7 cycles for every bank and partition pair
+SLVT                                                          at most 28% of cells at each level
+partition utilization                                         54%, between 53% and 55% after routing
+clock arrival                                                 within 30 ps across every partition port and every ``axil_clk`` to ``clk`` crossing
+plain channels between partitions                             at most 10 um
+throughput                                                    at least 240 REs per 1,000 cycles per lane
+IR drop                                                       top 2.0%, partition 1.0%
+cells                                                         top 17,000 and partition 27,000 (sign-off ceilings twice these)
+============================================================  ==========================================
+
+The partition's port budget follows from the top's pipeline: every partition
+port is registered on both sides, so a port path runs from a register in one
+level to a register in the other. Of the 1.0 ns, 0.4 ns is left to the
+partition (its pin to or from its register) and 0.6 ns to the top, which
+carries the longer wire across the column.

@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed against the requirements in two rounds, by reading, by
+reviewers who had no part in it. Each finding below gives the case that fails,
+its severity, the fix now in the specification or the reason for none, and the
+test or run that covers it. The testbench runs are named by their plusargs
+(``test=NAME``); unit tests are under ``tb/unit``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The kit's SRAM models OR each write into the old word, so the
+       estimator's write-back of 0x3FF over 0x400 stores 0x7FF, and chunk
+       j + 4's samples are ORed over chunk j's from the fifth chunk on.
+     - serious
+     - The project's own models of both macros, in ``macros/``: a write
+       replaces the word, read data is unknown after a cycle with ``ce_in``
+       low. Every simulation uses them and sign-off names them as the macro
+       models.
+     - ``sram_model_tb``; ``test=workload`` (ten chunks per partition)
+   * - DR-2
+     - Averaging the two DMRS estimates before the offset is known: at
+       131 degrees between them the stored mean is 0.41 of the channel, and at
+       180 degrees it is zero.
+     - serious
+     - No mean of the estimates is written. The second DMRS symbol only
+       correlates, and its write-back keeps ``h1`` and replaces the inverse
+       variance by the mean. Phases count from the first DMRS symbol.
+     - ``test=small_offset``, ``test=large_offset`` (90% of the range),
+       bit-exact, with the model's decisions error-free at high SNR
+   * - DR-3
+     - Chunk k of each carrier symbol to partition k mod 4, restarting per
+       carrier: ``u_det0`` gets four chunks in thirteen, 201.5 REs per lane
+       per 1,000 cycles.
+     - serious
+     - A free-running two-bit counter across carriers, symbols and slots picks
+       the partition.
+     - ``test=workload`` (three carriers, ``FIGURE re_per_kcycle``)
+   * - DR-4
+     - ``est_req_`` without flow control: two partitions on bank 5 in one
+       cycle, and the loser's request is overwritten.
+     - serious
+     - Four-entry request FIFO per requester ahead of the arbiters, a credit
+       counter in the partition, in-order service.
+     - ``xbar_tb`` (five requesters on one bank, back-to-back requests);
+       ``xbar_latency_tb`` (32 pairs, 7 cycles)
+   * - DR-5
+     - Leading guards passed before the new chunk's header and were derotated
+       with the phasor of the chunk four places earlier.
+     - moderate
+     - The header goes out between REs 249 and 250 of the previous chunk.
+     - Bit-exact comparison of every RE with a nonzero offset
+       (``test=large_offset``)
+   * - DR-6
+     - No slot framing on the estimate stream: a core reset in the second DMRS
+       symbol pairs every later slot's symbols wrongly.
+     - serious
+     - ``s_est_tlast`` marks a slot's last word. After a core reset the
+       estimator discards up to the next ``s_est_tlast`` and the dispatcher
+       waits for a slot-start beat of a ready slot. Snapshot at the first
+       word, count check at the last.
+     - ``test=reset_est``, ``test=reset_smp``
+   * - DR-7
+     - Counters and sticky flags on ``axil_clk`` miss one-cycle events on odd
+       ``clk`` edges.
+     - moderate
+     - Counters and flags are kept on ``clk``; the register block reads them.
+       Software and ``axil_rst_n`` clear them, a core reset keeps them.
+     - ``test=registers``, ``test=reset_axil``
+   * - DR-8
+     - A partition core sized from the synthesized area ends at 60 to 67%
+       utilization after scan and repair.
+     - serious
+     - The outline is set at RTL freeze from the routed area of the first
+       full pass.
+     - Floorplan check on the routed partition
+   * - DR-9
+     - A 250 um die with two stacked 115 um partitions leaves a 20 um
+       channel.
+     - moderate
+     - Die height is twice the partition height plus 10 um, width 1.6 times
+       the height.
+     - Floorplan check in CI
+   * - DR-10
+     - Registers on both sides of a partition port about 5 um apart, with the
+       partition's flops clocked 85 ps late: hold misses on ``est_rsp_data``.
+     - moderate
+     - The top's tree reaches each partition clock pin earlier by the
+       partition's insertion delay; lockup latches at partition crossings of
+       scan chains.
+     - Flat timing at SS and FF in both modes; clock-arrival report
+   * - DR-11
+     - ``axil_clk``'s short tree against ``clk``'s long one misses hold into
+       the core.
+     - moderate
+     - ``axil_clk``'s tree gets a root delay matched to ``clk`` at the
+       crossing registers.
+     - Sign-off hold in ``func``; clock-arrival report
+   * - DR-12
+     - The hold buffers on 1,104 bank inputs at FF were in neither the top's
+       cell count nor its channels.
+     - minor
+     - Counted in the top's budget, channels about 10 um wide.
+     - Cell counts of the first placement in the run table
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-13
+     - After a core reset, samples can be paired with another slot's
+       estimates for good: the estimator skips slot N + 1 and loads N + 2
+       while the next slot-start sample beat belongs to N + 1.
+     - serious
+     - A slot number travels in ``s_smp_tuser[23:20]`` and ``s_est_tuser``. A
+       slot is detected only when the two match; samples of an older slot are
+       discarded to their ``s_smp_tlast``, and an estimate slot older than the
+       samples is released unused.
+     - ``test=slot_sequence``, ``test=reset_est``, ``test=reset_smp``
+   * - DR-14
+     - The end of a slot's samples was undefined, so either the banks were
+       overwritten while symbols were still to come, or the block waited on
+       itself and hung.
+     - serious
+     - ``s_smp_tlast`` marks the slot's last sample beat. The banks are
+       released only after that beat and after every chunk of the slot has
+       left its partition.
+     - ``test=stalls`` (gaps between symbols), ``test=slot_sequence``
+   * - DR-15
+     - A slot with a wrong estimate count had no defined outcome and could
+       shift every later slot.
+     - serious
+     - Such a slot is dropped: its samples are accepted and discarded up to
+       their ``s_smp_tlast``, and only then are the next slot's estimates
+       accepted.
+     - ``test=slot_sequence`` with the ``bad_count`` case
+   * - DR-16
+     - The next slot's configuration reached partitions still finishing the
+       current slot.
+     - serious
+     - The snapshot is taken at the next slot's first estimate word, which is
+       accepted only after release, that is after the last soft symbol has
+       left its partition.
+     - ``test=qam`` (settings change between slots), ``test=reset_axil``
+   * - DR-17
+     - ``m_sym_tlast`` ended a chunk while words of two chunks interleave in
+       the stream.
+     - moderate
+     - ``m_sym_tid`` carries the partition number, and ``m_sym_tlast`` ends
+       the packet of that ``tid`` only.
+     - Scoreboard check of order and ``tlast`` per ``tid`` in every run
