@@ -458,7 +458,7 @@ def header_before(re):
     if re == 0:
         return 0
 
-    # Send the header ahead of the chunk's leading guards
+    # Find the chunk whose leading guards start here
     chunk, offset = divmod(re + 2, CHUNK_RES)
     return chunk if offset == 0 and chunk < CHUNKS else None
 
@@ -598,13 +598,19 @@ def position_key(word):
     return fields["symbol"], fields["carrier"], fields["re"]
 
 
+def detect_chunks(cfg, estimate, beats, counter=0):
+    """Return the detect_chunk results of a slot, partition by partition."""
+    bus, counter = dispatch_slot(cfg, estimate, beats, counter)
+    results = []
+    for partition in range(PARTITIONS):
+        results += [detect_chunk(cfg, estimate["banks"], chunk) for chunk in capture(bus, partition)]
+    return results, counter
+
+
 def detect_slot(cfg, estimate, beats, counter=0):
     """Return every output word of a slot, sorted by position, and the counter."""
-    bus, counter = dispatch_slot(cfg, estimate, beats, counter)
-    words = []
-    for partition in range(PARTITIONS):
-        for chunk in capture(bus, partition):
-            words += detect_chunk(cfg, estimate["banks"], chunk)["words"]
+    results, counter = detect_chunks(cfg, estimate, beats, counter)
+    words = [word for result in results for word in result["words"]]
     return sorted(words, key=position_key), counter
 
 
