@@ -661,7 +661,8 @@ def slot_line(slot, entry):
     parts = [f"slot {slot:3d} re {entry['re']:4d}",
              f"z {pair_text(entry['z'])}",
              f"num {entry['num'][0]},{entry['num'][1]} den {entry['den']} r {entry['r']} n {entry['n']}",
-             f"soft1 {pair_text([entry['soft1']])} u {entry['decision'][0]},{entry['decision'][1]}"]
+             f"soft1 {pair_text([entry['soft1']])} u {entry['decision'][0]},{entry['decision'][1]}"
+             f" word {decision_word(entry['decision']):08x}"]
     if "soft2" in entry:
         parts += [f"S {pair_text(entry['S'])}", f"soft2 {pair_text([entry['soft2']])}"]
     return " | ".join(parts)
