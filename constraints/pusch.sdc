@@ -1,0 +1,71 @@
+# Semporna-PUSCH top constraints
+
+source /opt/signoff/sdc.tcl
+
+# Pick the mode; synthesis and the layout flow time func.
+set mode [expr {[info exists ::env(SDC_MODE)] ? $::env(SDC_MODE) : "func"}]
+if {$mode eq "shift"} {
+  set core_period 10000
+  set axil_period 10000
+} else {
+  set core_period 1000
+  set axil_period 2000
+}
+
+# core clock
+create_clock -name clk -period $core_period [get_ports clk]
+
+# register interface clock, divided by two outside and rising with clk
+create_clock -name axil_clk -period $axil_period [get_ports axil_clk]
+
+source [file join [file dirname [info script]] margins.sdc]
+
+# The estimate banks have a typical timing view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Hold scan_en high in shift so that only the chains are timed at the tester's clock.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# budgets
+if {$mode eq "shift"} {
+  set stream_in [expr {0.40 * $core_period}]
+  set stream_out [expr {0.40 * $core_period}]
+  set axil_io [expr {0.40 * $axil_period}]
+  set other_in [expr {0.40 * $core_period}]
+  set other_out [expr {0.40 * $core_period}]
+} else {
+  set stream_in 400
+  set stream_out 450
+  set axil_io 1100
+  set other_in [expr {0.40 * $core_period}]
+  set other_out [expr {0.45 * $core_period}]
+}
+set core [at_mean_arrival clk]
+set axil [at_mean_arrival axil_clk]
+
+# south streams
+set stream_inputs [get_ports -filter "direction == input" {s_smp_* s_est_* m_sym_*}]
+set stream_outputs [get_ports -filter "direction == output" {s_smp_* s_est_* m_sym_*}]
+set_input_delay {*}$core -max $stream_in $stream_inputs
+set_input_delay {*}$core -min 0 $stream_inputs
+set_output_delay {*}$core -max $stream_out $stream_outputs
+set_output_delay {*}$core -min 0 $stream_outputs
+
+# register interface
+set axil_inputs [get_ports -filter "direction == input" {s_axil_* axil_rst_n}]
+set axil_outputs [get_ports -filter "direction == output" s_axil_*]
+set_input_delay {*}$axil -max $axil_io $axil_inputs
+set_input_delay {*}$axil -min 0 $axil_inputs
+set_output_delay {*}$axil -max $axil_io $axil_outputs
+set_output_delay {*}$axil -min 0 $axil_outputs
+
+# core reset and test ports
+set other_inputs [get_ports {rst_n scan_en scan_in*}]
+set other_outputs [get_ports scan_out*]
+set_input_delay {*}$core -max $other_in $other_inputs
+set_input_delay {*}$core -min 0 $other_inputs
+set_output_delay {*}$core -max $other_out $other_outputs
+set_output_delay {*}$core -min 0 $other_outputs
