@@ -60,7 +60,10 @@ read_rtl -top $top {*}$options $sources
 
 # The clock gates are instantiated through their wrapper and stay as placed.
 read_sdc -read_dir /opt/signoff constraints/$top.sdc
-set_dont_touch [get_cells -hierarchical *u_icg]
+set gates [get_cells -quiet -hierarchical *u_icg]
+if {[llength $gates]} {
+  set_dont_touch $gates
+}
 
 synthesize -stages $out/stages
 
