@@ -186,6 +186,10 @@ Estimate reads
 A partition may have at most four requests outstanding, which its own credit
 counter ensures. Responses come back in request order, one per cycle at the
 most, seven cycles after the request register is loaded when the bank is free.
+A request that follows its requester's previous one in the next cycle waits one
+cycle in the request FIFO if it goes to another bank (eight cycles), because
+the FIFO pops one cycle after the grant. Requests to one bank run at one per
+cycle in seven.
 
 Registers
 ---------
