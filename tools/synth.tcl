@@ -32,11 +32,11 @@ puts $listing [join $libraries \n]
 close $listing
 
 # Bar flops without a scan twin, negative-edge and asynchronous ones, latches, and the scan
-# and gate cells that the scan step and the RTL place themselves. SLVT flops are barred to
-# hold the SLVT share down, and the thin cells as the platform bars them in layout.
+# flops that the scan step places itself. SLVT flops are barred to hold the SLVT share down,
+# and the thin cells as the platform bars them in layout.
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
-  DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*
+  DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
   DFFHQN*_ASAP7_75t_SL
 }
 
