@@ -13,7 +13,11 @@ if {$mode eq "shift"} {
 # core clock
 create_clock -name clk -period $core_period [get_ports clk]
 
-source [file join [file dirname [info script]] margins.sdc]
+source constraints/margins.sdc
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
 
 # The SRAMs have a typical timing view only, so they take twice the derate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]

@@ -1,4 +1,4 @@
-# Margins and port conditions of both levels
+# Clock margins and derates of both levels
 
 # clock margins
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -9,7 +9,3 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-
-# port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]

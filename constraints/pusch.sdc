@@ -18,7 +18,11 @@ create_clock -name clk -period $core_period [get_ports clk]
 # register interface clock, divided by two outside and rising with clk
 create_clock -name axil_clk -period $axil_period [get_ports axil_clk]
 
-source [file join [file dirname [info script]] margins.sdc]
+source constraints/margins.sdc
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
 
 # The estimate banks have a typical timing view only, so they take twice the derate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
