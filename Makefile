@@ -13,8 +13,8 @@ include tools/tools.mk
 include flow/flow.mk
 
 # Results of the layout flow that CI and sign-off read
-DETECTOR_PLACED ?= build/detector/place/detector.def
-DETECTOR_PLACED_NETLIST ?= build/detector/place/detector.v
+DETECTOR_PLACED ?= $(DETECTOR_DIR)/2_place.def
+DETECTOR_PLACED_NETLIST ?= $(DETECTOR_DIR)/2_place.v
 DETECTOR_FINAL ?= build/detector/final/detector.def build/detector/final/detector.gds
 PUSCH_FINAL ?= build/pusch/final/pusch.def build/pusch/final/pusch.gds
 
@@ -54,6 +54,13 @@ $(eval $(call synthesis,detector,synth,))
 $(eval $(call synthesis,pusch,synth,))
 synth-detector: build/detector/synth/detector.v
 synth-pusch: build/pusch/synth/pusch.v
+
+# Hand the netlists to the layout flow.
+build/detector/synth.v: build/detector/synth/detector.v
+	cp $< $@
+
+build/pusch/synth.v: build/pusch/synth/pusch.v
+	cp $< $@
 
 # Count the partition's cells at one lane; this netlist goes no further.
 $(eval $(call synthesis,detector,lanes1,LANES=1))
