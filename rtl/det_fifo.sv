@@ -1,0 +1,62 @@
+// Register FIFO with a clock gate per entry
+module det_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       push,
+  input  logic [WIDTH-1:0]           push_data,
+  input  logic                       pop,
+  output logic [WIDTH-1:0]           head,
+  output logic                       empty,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int PTR_W = $clog2(DEPTH);
+  localparam int CNT_W = $clog2(DEPTH + 1);
+
+  logic [DEPTH-1:0] write_slot;
+  logic [PTR_W-1:0] read_ptr;
+  logic [WIDTH-1:0] store [DEPTH];
+
+  // Rotate a one-hot write slot and count the words held
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_slot <= DEPTH'(1);
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+      end
+      if (pop) begin
+        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      count <= count + CNT_W'(push) - CNT_W'(pop);
+    end
+  end
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] word;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (push && write_slot[k]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= push_data;
+    end
+
+    assign store[k] = word;
+  end
+
+  assign head = store[read_ptr];
+  assign empty = (count == '0);
+
+endmodule

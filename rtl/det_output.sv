@@ -1,0 +1,78 @@
+// Output FIFO and port registers
+module det_output #(
+  parameter int DEPTH = 6
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       push,
+  input  logic [64:0]                push_entry,
+  output logic [$clog2(DEPTH+1)-1:0] count,
+  output logic                       out_valid,
+  output logic [63:0]                out_data,
+  output logic                       out_last,
+  input  logic                       out_ready
+);
+
+  logic        ready;
+  logic        shown;
+  logic        sent;
+  logic        empty;
+  logic        load;
+  logic [64:0] head;
+  logic        word_clk;
+
+  det_fifo #(
+    .WIDTH (65),
+    .DEPTH (DEPTH)
+  ) u_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (push),
+    .push_data (push_entry),
+    .pop       (load),
+    .head      (head),
+    .empty     (empty),
+    .count     (count)
+  );
+
+  // Register the ready at the pin; a transfer is seen one cycle after it happens.
+  // The merge lowers its ready for at least one cycle after each transfer, so the
+  // word that stays on the port in that cycle is never taken twice.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+      shown <= 1'b0;
+    end else begin
+      ready <= out_ready;
+      shown <= out_valid;
+    end
+  end
+
+  assign sent = shown && ready;
+  assign load = !empty && (!out_valid || sent);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (load) begin
+      out_valid <= 1'b1;
+    end else if (sent) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_word_gate (
+    .clk     (clk),
+    .enable  (load),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    out_data <= head[63:0];
+    out_last <= head[64];
+  end
+
+endmodule
