@@ -1,0 +1,61 @@
+# Area and timing reports
+
+# Print cell counts and the utilization (cells, taps and macros over the core)
+proc report_area_figures {} {
+  set block [ord::get_db_block]
+  set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
+  set cells 0
+  set cell_area 0.0
+  set taps 0
+  set tap_area 0.0
+  set macros 0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * $to_um * [$master getHeight] * $to_um}]
+    if {[$master isBlock]} {
+      incr macros
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      incr taps
+      set tap_area [expr {$tap_area + $area}]
+    } else {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set core_area [expr {[$core dx] * $to_um * [$core dy] * $to_um}]
+  puts [format "Area: die %.2f x %.2f um, core %.2f x %.2f um" \
+    [expr {[$die dx] * $to_um}] [expr {[$die dy] * $to_um}] \
+    [expr {[$core dx] * $to_um}] [expr {[$core dy] * $to_um}]]
+  puts [format "Area: %d cells %.1f um2, %d taps %.1f um2, %d macros %.1f um2" \
+    $cells $cell_area $taps $tap_area $macros $macro_area]
+  puts [format "Area: utilization %.1f%%" \
+    [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+}
+
+# Time the late paths by group and print the worst of each
+proc report_setup_figures {report_file} {
+  group_path -name in2reg -from [all_inputs] -to [all_registers]
+  group_path -name reg2out -from [all_registers] -to [all_outputs]
+  group_path -name in2out -from [all_inputs] -to [all_outputs]
+  group_path -name reg2reg -from [all_registers] -to [all_registers]
+
+  puts "Timing: setup WNS [format %.1f [sta::worst_slack -max]], TNS [format %.1f [sta::total_negative_slack -max]]"
+  foreach group {reg2reg in2reg reg2out in2out} {
+    set paths [find_timing_paths -path_group $group -path_delay max -group_path_count 1]
+    if {[llength $paths] == 0} {
+      puts "Timing: $group has no paths"
+      continue
+    }
+    set path [lindex $paths 0]
+    puts [format "Timing: %-8s worst %.1f from %s to %s" $group [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $report_file
+  report_checks -path_delay max -format end -group_path_count 50 >> $report_file
+  report_tns >> $report_file
+  report_wns >> $report_file
+}

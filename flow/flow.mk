@@ -1,0 +1,103 @@
+# Floorplan, power grid and placement of both levels
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NUM_CORES ?= $(or $(THREADS),4)
+OPENROAD ?= openroad
+PYTHON ?= python3
+export PLATFORM_DIR NUM_CORES
+
+DETECTOR_DIR ?= build/detector
+PUSCH_DIR ?= build/pusch
+DETECTOR_SDC ?= constraints/detector.sdc
+PUSCH_SDC ?= constraints/pusch.sdc
+
+COMMON_TCL := flow/common/setup.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl \
+  flow/common/report.tcl
+DETECTOR_VIEWS := $(DETECTOR_DIR)/detector.lef $(DETECTOR_DIR)/detector_ss.lib $(DETECTOR_DIR)/detector_ff.lib
+
+DETECTOR_ENV := DESIGN_NAME=detector RESULTS_DIR=$(DETECTOR_DIR) NETLIST=$(DETECTOR_DIR)/synth.v \
+  SDC_FILE=$(DETECTOR_SDC) ABSTRACT_SDC_FILE=$(DETECTOR_DIR)/abstract.sdc
+PUSCH_ENV := DESIGN_NAME=pusch RESULTS_DIR=$(PUSCH_DIR) NETLIST=$(PUSCH_DIR)/synth.v SDC_FILE=$(PUSCH_SDC) \
+  ADDITIONAL_LEFS=$(DETECTOR_DIR)/detector.lef ADDITIONAL_LIBS=$(DETECTOR_DIR)/detector_ss.lib
+
+# Run a layout script with its log: $(call run_layout,SCRIPT,LOG[,VARIABLES])
+define run_layout
+	@test -n "$(pnr)" || { echo "pnr is not set: tools/tools.mk defines it"; exit 1; }
+	@mkdir -p $(dir $(2))
+	@echo "Running $(1), log in $(2)"
+	@$(3) $(call pnr,$(1)) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	@grep -E '^(Floorplan|Scan|Area|Timing|Checks|Place):' $(2) || true
+endef
+
+.PHONY: detector-floorplan detector-place detector-abstract pusch-floorplan pusch-place \
+  layout layout-images check-floorplan check-floorplan-pusch check-floorplan-bad
+.DELETE_ON_ERROR:
+
+layout: detector-place pusch-place
+detector-floorplan: $(DETECTOR_DIR)/1_floorplan.odb
+detector-place: $(DETECTOR_DIR)/2_place.odb
+detector-abstract: $(DETECTOR_VIEWS)
+pusch-floorplan: $(PUSCH_DIR)/1_floorplan.odb
+pusch-place: $(PUSCH_DIR)/2_place.odb
+
+# Detector floorplan, power grid and placement
+$(DETECTOR_DIR)/1_floorplan.odb $(DETECTOR_DIR)/1_floorplan.def &: $(DETECTOR_DIR)/synth.v $(DETECTOR_SDC) \
+    flow/detector/floorplan.tcl flow/detector/settings.tcl flow/common/grid.tcl $(COMMON_TCL)
+	$(call run_layout,flow/detector/floorplan.tcl,$(DETECTOR_DIR)/logs/1_floorplan.log,$(DETECTOR_ENV))
+
+$(DETECTOR_DIR)/2_place.odb $(DETECTOR_DIR)/2_place.def $(DETECTOR_DIR)/2_place.v &: $(DETECTOR_DIR)/1_floorplan.odb \
+    $(DETECTOR_SDC) flow/common/place.tcl flow/detector/settings.tcl $(COMMON_TCL)
+	$(call run_layout,flow/common/place.tcl,$(DETECTOR_DIR)/logs/2_place.log,$(DETECTOR_ENV))
+
+# Detector views for the top, one session a corner, from constraints
+# without the driving cells, which would count into every arc
+$(DETECTOR_DIR)/abstract.sdc: $(DETECTOR_SDC)
+	awk '/^[ \t]*set_driving_cell/ {skip = 1} !skip {print} {if (skip && $$0 !~ /\\$$/) skip = 0}' $< > $@
+
+$(DETECTOR_VIEWS) &: $(DETECTOR_DIR)/2_place.odb $(DETECTOR_DIR)/abstract.sdc flow/detector/abstract.tcl \
+    flow/detector/settings.tcl $(COMMON_TCL)
+	$(call run_layout,flow/detector/abstract.tcl,$(DETECTOR_DIR)/logs/abstract_ss.log,$(DETECTOR_ENV) CORNER=SS)
+	$(call run_layout,flow/detector/abstract.tcl,$(DETECTOR_DIR)/logs/abstract_ff.log,$(DETECTOR_ENV) CORNER=FF)
+
+# Top floorplan, power grid and placement
+$(PUSCH_DIR)/1_floorplan.odb $(PUSCH_DIR)/1_floorplan.def &: $(PUSCH_DIR)/synth.v $(PUSCH_SDC) $(DETECTOR_VIEWS) \
+    flow/pusch/floorplan.tcl flow/pusch/pdn.tcl flow/pusch/settings.tcl flow/common/grid.tcl $(COMMON_TCL)
+	$(call run_layout,flow/pusch/floorplan.tcl,$(PUSCH_DIR)/logs/1_floorplan.log,$(PUSCH_ENV))
+
+$(PUSCH_DIR)/2_place.odb $(PUSCH_DIR)/2_place.def $(PUSCH_DIR)/2_place.v &: $(PUSCH_DIR)/1_floorplan.odb \
+    $(PUSCH_SDC) flow/common/place.tcl flow/pusch/settings.tcl $(COMMON_TCL)
+	$(call run_layout,flow/common/place.tcl,$(PUSCH_DIR)/logs/2_place.log,$(PUSCH_ENV))
+
+# Pictures of the placed levels
+layout-images: doc/images/detector_placed.png doc/images/pusch_placed.png
+
+doc/images/detector_placed.png: $(DETECTOR_DIR)/2_place.def flow/common/image.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=500 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_splash flow/common/image.tcl > $(DETECTOR_DIR)/logs/image.log 2>&1
+	@test -s $@ || { cat $(DETECTOR_DIR)/logs/image.log; exit 1; }
+
+doc/images/pusch_placed.png: $(PUSCH_DIR)/2_place.def $(DETECTOR_DIR)/detector.lef flow/common/image.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=1000 ADDITIONAL_LEFS=$(DETECTOR_DIR)/detector.lef QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_splash flow/common/image.tcl > $(PUSCH_DIR)/logs/image.log 2>&1
+	@test -s $@ || { cat $(PUSCH_DIR)/logs/image.log; exit 1; }
+
+# Floorplan and scan targets of the placed levels. CI places the partition
+# alone, and sees the check reject a bad floorplan each time.
+check-floorplan: check-floorplan-bad $(DETECTOR_DIR)/2_place.def
+	$(PYTHON) scripts/check_floorplan.py detector $(DETECTOR_DIR)/2_place.def
+
+check-floorplan-pusch: $(PUSCH_DIR)/2_place.def $(DETECTOR_DIR)/detector.lef
+	$(PYTHON) scripts/check_floorplan.py pusch $(PUSCH_DIR)/2_place.def --lef $(DETECTOR_DIR)/detector.lef
+
+# The case under tests/cases/floorplan breaks the targets on purpose: the
+# check must end with a failure (not a crash) and name every broken target
+check-floorplan-bad:
+	@mkdir -p build
+	@$(PYTHON) scripts/check_floorplan.py detector tests/cases/floorplan/bad_detector.def \
+	  > build/check_floorplan_bad.log; status=$$?; cat build/check_floorplan_bad.log; \
+	test $$status -eq 1 || { echo "check-floorplan-bad: the check ended with $$status, not 1"; exit 1; }; \
+	while read -r check; do \
+	  grep -q "^FAIL $$check:" build/check_floorplan_bad.log || \
+	    { echo "check-floorplan-bad: the check missed the broken $$check"; exit 1; }; \
+	done < tests/cases/floorplan/bad_detector.expected; \
+	echo "check-floorplan-bad: the check rejected the bad floorplan, as it must"
