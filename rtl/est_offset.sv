@@ -7,8 +7,8 @@ module est_offset
   input  logic        scan_en,
   input  logic        start,
   input  logic [3:0]  distance,
-  input  logic [79:0] correlation_i,
-  input  logic [79:0] correlation_q,
+  output logic [1:0]  total_select,
+  input  logic [39:0] total,
   output logic        done,
   output logic [15:0] step_a,
   output logic [15:0] step_b,
@@ -16,11 +16,9 @@ module est_offset
 );
 
   typedef enum logic [4:0] {
-    PH_ABS,
+    PH_ABS_X,
+    PH_ABS_Y,
     PH_ORDER,
-    PH_LEAD,
-    PH_SHIFT_AMOUNT,
-    PH_SCALE,
     PH_NORMALIZE,
     PH_RECIP_OPERANDS,
     PH_RECIP_PRODUCT,
@@ -45,24 +43,23 @@ module est_offset
     PH_TAP_P2_SUM
   } phase_t;
 
-  typedef logic [10:0] recip_slope_t [16];
-  typedef logic [9:0] atan_slope_t [16];
+  typedef logic [15:0] slope_table_t [16];
   typedef logic signed [11:0] tap_table_t [65];
-  typedef logic signed [7:0] tap_slope_t [64];
+  typedef logic signed [12:0] tap_slope_t [64];
 
   // Derive the slope tables from the interpolation points
-  function automatic recip_slope_t recip_slopes();
-    recip_slope_t slopes;
+  function automatic slope_table_t recip_slopes();
+    slope_table_t slopes;
     for (int j = 0; j < 16; j++) begin
-      slopes[j] = 11'(RECIP_TABLE[j] - RECIP_TABLE[j+1]);
+      slopes[j] = RECIP_TABLE[j] - RECIP_TABLE[j+1];
     end
     return slopes;
   endfunction
 
-  function automatic atan_slope_t atan_slopes();
-    atan_slope_t slopes;
+  function automatic slope_table_t atan_slopes();
+    slope_table_t slopes;
     for (int j = 0; j < 16; j++) begin
-      slopes[j] = 10'(ATAN_TABLE[j+1] - ATAN_TABLE[j]);
+      slopes[j] = ATAN_TABLE[j+1] - ATAN_TABLE[j];
     end
     return slopes;
   endfunction
@@ -70,13 +67,13 @@ module est_offset
   function automatic tap_slope_t tap_slopes(tap_table_t points);
     tap_slope_t slopes;
     for (int e = 0; e < 64; e++) begin
-      slopes[e] = 8'(points[e+1] - points[e]);
+      slopes[e] = 13'(points[e+1]) - 13'(points[e]);
     end
     return slopes;
   endfunction
 
-  localparam recip_slope_t RECIP_SLOPE = recip_slopes();
-  localparam atan_slope_t ATAN_SLOPE = atan_slopes();
+  localparam slope_table_t RECIP_SLOPE = recip_slopes();
+  localparam slope_table_t ATAN_SLOPE = atan_slopes();
   localparam tap_slope_t TAP_SLOPE_M2 = tap_slopes(TAP_TABLE_M2);
   localparam tap_slope_t TAP_SLOPE_M1 = tap_slopes(TAP_TABLE_M1);
   localparam tap_slope_t TAP_SLOPE_P1 = tap_slopes(TAP_TABLE_P1);
@@ -86,6 +83,7 @@ module est_offset
   logic   busy;
   logic   head;
   logic   work_clk;
+  logic   normalized;
 
   // working registers
   logic [39:0]        larger;
@@ -94,54 +92,50 @@ module est_offset
   logic               sign_y;
   logic               swap;
   logic               zero;
-  logic [5:0]         lead;
-  logic [4:0]         shift;
-  logic [4:0]         n;
   logic signed [16:0] mul_a;
   logic [11:0]        mul_b;
   logic signed [29:0] mul_p;
   logic [15:0]        angle;
 
-  logic signed [39:0] x;
-  logic signed [39:0] y;
-  logic [5:0]         lead_one;
-  logic [15:0]        widened;
-  logic [40:0]        ratio;
+  logic [40:0]        add_a;
+  logic [40:0]        add_b;
+  logic               add_invert;
+  logic [40:0]        add_sum;
+  logic [3:0]         ratio_index;
   logic [15:0]        quotient;
   logic               negate;
   logic [1:0]         quadrant;
-  logic [15:0]        folded;
   logic [17:0]        step_recip;
-  logic signed [31:0] step_sum;
-  logic [15:0]        step;
   logic [15:0]        tap_phase;
-  logic [5:0]         tap_index;
+  logic [6:0]         tap_index;
   logic signed [11:0] tap_base;
   logic signed [11:0] tap_value;
-  logic [3:0]         tap_write;
+  logic               tap_write;
 
   // sequence
+  assign normalized = zero || (larger[39:23] == 17'd1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
-      phase <= PH_ABS;
+      phase <= PH_ABS_X;
       head <= 1'b0;
     end else begin
       done <= 1'b0;
       if (start && !busy) begin
         busy <= 1'b1;
-        phase <= PH_ABS;
+        phase <= PH_ABS_X;
         head <= 1'b0;
       end else if (busy) begin
         if (phase == PH_TAP_P2_SUM) begin
-          phase <= PH_ABS;
+          phase <= PH_ABS_X;
           head <= 1'b1;
           if (head) begin
             busy <= 1'b0;
             done <= 1'b1;
           end
-        end else begin
+        end else if (phase != PH_NORMALIZE || normalized) begin
           phase <= phase_t'(phase + 1'b1);
         end
       end
@@ -155,106 +149,97 @@ module est_offset
     .gclk    (work_clk)
   );
 
-  // select the head's correlation
-  assign x = head ? correlation_i[79:40] : correlation_i[39:0];
-  assign y = head ? correlation_q[79:40] : correlation_q[39:0];
+  // correlation of the head, real part first
+  assign total_select = {head, phase == PH_ABS_Y};
 
-  // find the leading one
+  // shared wide adder: magnitudes, order, ratio and step sums
   always_comb begin
-    lead_one = '0;
-    for (int b = 0; b < 40; b++) begin
-      if (larger[b]) begin
-        lead_one = 6'(b);
+    add_a = '0;
+    add_b = 41'(mul_p) << 12;
+    add_invert = 1'b0;
+    case (phase)
+      PH_ABS_X, PH_ABS_Y: begin
+        add_b = {total[39], total};
+        add_invert = total[39];
       end
-    end
+      PH_ORDER: begin
+        add_a = {1'b0, larger};
+        add_b = {1'b0, smaller};
+        add_invert = 1'b1;
+      end
+      default: begin
+        add_a = {larger[39], larger};
+      end
+    endcase
   end
 
-  // normalize for the reciprocal
-  assign widened = 16'({larger[23:0], 15'd0} >> n);
+  assign add_sum = add_a + (add_b ^ {41{add_invert}}) + 41'(add_invert);
 
-  // scale the ratio and clamp it to 16 bits
-  assign ratio = {larger, 1'b0} >> n;
-  assign quotient = (ratio[40:16] != '0) ? 16'hFFFF : ratio[15:0];
+  // Scale to 24 bits with the leading one at bit 23. The ratio then needs
+  // no shift by n: (small' * r * 2) >> n equals (small'' * r) >> 22.
+  assign ratio_index = larger[22:19];
+  assign quotient = (larger[39:38] != '0) ? 16'hFFFF : larger[37:22];
 
   // Fold the three octant corrections into one negation and a quadrant
   // offset. The sign of the result flips once for each correction taken.
   assign negate = swap ^ sign_x ^ sign_y;
   assign quadrant = {swap ? sign_y : sign_x, swap};
-  assign folded = (negate ? -angle : angle) + {quadrant, 14'd0};
 
-  // step = (theta * SR) >>> 16 from two partial products
   assign step_recip = STEP_RECIP_TABLE[distance];
-  assign step_sum = $signed(larger[31:0]) + (32'(mul_p) <<< 12);
-  assign step = 16'(step_sum >>> 16);
 
-  // tap interpolation
+  // tap interpolation over the phase step
   assign tap_phase = (head ? step_b : step_a) ^ 16'h8000;
-  assign tap_index = tap_phase[15:10];
+  assign tap_index = {1'b0, tap_phase[15:10]};
 
   always_comb begin
-    tap_base = TAP_TABLE_M2[{1'b0, tap_index}];
-    tap_write = '0;
+    tap_base = TAP_TABLE_M2[tap_index];
+    tap_write = 1'b1;
     case (phase)
-      PH_TAP_P1: begin
-        tap_write = 4'b0001;
-      end
-      PH_TAP_P2: begin
-        tap_base = TAP_TABLE_M1[{1'b0, tap_index}];
-        tap_write = 4'b0010;
-      end
-      PH_TAP_P1_SUM: begin
-        tap_base = TAP_TABLE_P1[{1'b0, tap_index}];
-        tap_write = 4'b0100;
-      end
-      PH_TAP_P2_SUM: begin
-        tap_base = TAP_TABLE_P2[{1'b0, tap_index}];
-        tap_write = 4'b1000;
-      end
-      default: begin
-      end
+      PH_TAP_P1: tap_base = TAP_TABLE_M2[tap_index];
+      PH_TAP_P2: tap_base = TAP_TABLE_M1[tap_index];
+      PH_TAP_P1_SUM: tap_base = TAP_TABLE_P1[tap_index];
+      PH_TAP_P2_SUM: tap_base = TAP_TABLE_P2[tap_index];
+      default: tap_write = 1'b0;
     endcase
   end
 
   assign tap_value = tap_base + 12'(mul_p >>> 10);
 
-  // angle, step and tap arithmetic
+  // angle and step arithmetic
   always_ff @(posedge work_clk) begin
     mul_p <= mul_a * $signed({1'b0, mul_b});
     case (phase)
-      PH_ABS: begin
-        larger <= x[39] ? 40'(-x) : x;
-        smaller <= y[39] ? 40'(-y) : y;
-        sign_x <= x[39];
-        sign_y <= y[39];
+      PH_ABS_X: begin
+        larger <= add_sum[39:0];
+        sign_x <= total[39];
+      end
+      PH_ABS_Y: begin
+        smaller <= add_sum[39:0];
+        sign_y <= total[39];
       end
       PH_ORDER: begin
-        swap <= smaller > larger;
+        swap <= add_sum[40];
         zero <= (larger == '0) && (smaller == '0);
-        if (smaller > larger) begin
+        if (add_sum[40]) begin
           larger <= smaller;
           smaller <= larger;
         end
       end
-      PH_LEAD: begin
-        lead <= lead_one;
-      end
-      PH_SHIFT_AMOUNT: begin
-        shift <= (lead > 6'd23) ? 5'(lead - 6'd23) : 5'd0;
-        n <= (lead > 6'd23) ? 5'd23 : lead[4:0];
-      end
-      PH_SCALE: begin
-        larger <= larger >> shift;
-        smaller <= smaller >> shift;
-      end
       PH_NORMALIZE: begin
-        larger <= {24'd0, widened};
+        if (larger[39:24] != '0) begin
+          larger <= larger >> 1;
+          smaller <= smaller >> 1;
+        end else if (!normalized) begin
+          larger <= larger << 1;
+          smaller <= smaller << 1;
+        end
       end
       PH_RECIP_OPERANDS: begin
-        mul_a <= 17'(RECIP_SLOPE[larger[14:11]]);
-        mul_b <= {1'b0, larger[10:0]};
+        mul_a <= 17'(RECIP_SLOPE[ratio_index]);
+        mul_b <= {1'b0, larger[18:8]};
       end
       PH_RECIP: begin
-        mul_a <= 17'(RECIP_TABLE[{1'b0, larger[14:11]}] - 16'(mul_p >>> 11));
+        mul_a <= 17'(RECIP_TABLE[{1'b0, ratio_index}] - 16'(mul_p >>> 11));
         mul_b <= smaller[11:0];
       end
       PH_RATIO_LOW: begin
@@ -264,7 +249,7 @@ module est_offset
         larger <= 40'(mul_p);
       end
       PH_RATIO_SUM: begin
-        larger <= larger + (40'(mul_p) << 12);
+        larger <= add_sum[39:0];
       end
       PH_RATIO: begin
         smaller <= {24'd0, quotient};
@@ -277,7 +262,7 @@ module est_offset
         angle <= ATAN_TABLE[{1'b0, smaller[15:12]}] + 16'(mul_p >>> 12);
       end
       PH_UNFOLD: begin
-        angle <= zero ? 16'd0 : folded;
+        angle <= zero ? 16'd0 : (negate ? -angle : angle) + {quadrant, 14'd0};
       end
       PH_STEP_LOW: begin
         mul_a <= 17'($signed(angle));
@@ -290,48 +275,53 @@ module est_offset
         larger <= 40'(mul_p);
       end
       PH_TAP_M2: begin
-        mul_a <= 17'(TAP_SLOPE_M2[tap_index]);
+        mul_a <= 17'(TAP_SLOPE_M2[tap_index[5:0]]);
         mul_b <= {2'd0, tap_phase[9:0]};
       end
       PH_TAP_M1: begin
-        mul_a <= 17'(TAP_SLOPE_M1[tap_index]);
+        mul_a <= 17'(TAP_SLOPE_M1[tap_index[5:0]]);
       end
       PH_TAP_P1: begin
-        mul_a <= 17'(TAP_SLOPE_P1[tap_index]);
+        mul_a <= 17'(TAP_SLOPE_P1[tap_index[5:0]]);
       end
       PH_TAP_P2: begin
-        mul_a <= 17'(TAP_SLOPE_P2[tap_index]);
+        mul_a <= 17'(TAP_SLOPE_P2[tap_index[5:0]]);
       end
       default: begin
       end
     endcase
   end
 
-  // results per head
+  // results per head, the taps shifted in from the top with k = -2 first
   logic [15:0] result_step [2];
   logic [47:0] result_taps [2];
 
   for (genvar h = 0; h < 2; h++) begin : g_result
-    logic        result_clk;
+    logic        step_clk;
+    logic        taps_clk;
     logic [15:0] head_step;
     logic [47:0] head_taps;
 
-    clock_gate u_gate (
+    clock_gate u_step_gate (
       .clk     (clk),
-      .enable  (busy && (head == h[0]) && (phase == PH_STEP || tap_write != '0)),
+      .enable  (busy && (head == h[0]) && (phase == PH_STEP)),
       .scan_en (scan_en),
-      .gclk    (result_clk)
+      .gclk    (step_clk)
     );
 
-    always_ff @(posedge result_clk) begin
-      if (phase == PH_STEP) begin
-        head_step <= step;
-      end
-      for (int k = 0; k < 4; k++) begin
-        if (tap_write[k]) begin
-          head_taps[12*k +: 12] <= tap_value;
-        end
-      end
+    clock_gate u_taps_gate (
+      .clk     (clk),
+      .enable  (busy && (head == h[0]) && tap_write),
+      .scan_en (scan_en),
+      .gclk    (taps_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+      head_step <= add_sum[31:16];
+    end
+
+    always_ff @(posedge taps_clk) begin
+      head_taps <= {tap_value, head_taps[47:12]};
     end
 
     assign result_step[h] = head_step;

@@ -44,8 +44,8 @@ module estimator
   output logic         err_count
 );
 
-  localparam int QUEUE_DEPTH = 6;
-  localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
+  localparam int PREFETCH_DEPTH = 5;
+  localparam int RESERVE_W = $clog2(PREFETCH_DEPTH + 1);
   localparam logic [8:0] LAST_PRB = 9'(PRB_PER_CARRIER - 1);
 
   typedef enum logic [2:0] {
@@ -57,8 +57,6 @@ module estimator
   } state_t;
 
   typedef struct packed {
-    logic       over;
-    logic       second;
     logic [1:0] carrier;
     logic [8:0] prb;
     logic [6:0] group;
@@ -66,9 +64,34 @@ module estimator
     logic       head;
   } position_t;
 
+  // Step to the next word of a DMRS symbol: head, then PRB, then carrier
+  function automatic logic symbol_end(logic head, logic [8:0] prb, logic [1:0] carrier,
+                                      logic [1:0] carriers);
+    return head && (prb == LAST_PRB) && (carrier == carriers - 2'd1);
+  endfunction
+
+  function automatic position_t next_position(position_t p, logic [1:0] carriers);
+    position_t n;
+    n = p;
+    n.head = !p.head;
+    if (p.head) begin
+      n.prb = p.prb + 1'b1;
+      {n.group, n.bank} = {p.group, p.bank} + 1'b1;
+      if (p.prb == LAST_PRB) begin
+        n.prb = '0;
+        n.carrier = p.carrier + 1'b1;
+      end
+    end
+    if (symbol_end(p.head, p.prb, p.carrier, carriers)) begin
+      n = '0;
+    end
+    return n;
+  endfunction
+
   state_t state;
   state_t state_next;
   logic   loading;
+  logic   draining;
   logic   started;
   logic   started_next;
   logic   accept;
@@ -79,63 +102,72 @@ module estimator
   logic   drained;
   logic   tready_next;
 
+  // stream position and read-ahead position
   position_t word;
-  logic      end_of_carrier;
-  logic      end_of_symbol;
+  logic      word_second;
+  logic      word_over;
+  position_t ahead;
+  logic      ahead_done;
+  logic      word_end;
+  logic      ahead_end;
 
   logic [3:0] slot_sym2;
 
-  logic               queue_valid;
-  logic               queue_read;
-  logic [10:0]        queue_addr;
-  logic [127:0]       queue_data;
-  logic               queue_retire;
-  logic               response_head;
-  logic [95:0]        response_second;
-  logic               response_taken;
-  logic [COUNT_W-1:0] queue_count;
-  logic [COUNT_W-1:0] count_next;
-  logic               request_free;
-  logic               request_take;
-  logic               request_clk;
+  // input word
+  logic         in_valid;
+  logic         in_valid_next;
+  logic         in_read;
+  logic [10:0]  in_addr;
+  logic [127:0] in_data;
+  logic         in_clk;
 
+  // requests
+  logic                 in_write;
+  logic                 pair_ready;
+  logic                 offer_in;
+  logic                 offer_read;
+  logic                 send_in;
+  logic                 send_read;
+  logic                 read_allowed;
+  logic [31:0]          average;
+  logic [RESERVE_W-1:0] reserved;
+  logic [RESERVE_W-1:0] outstanding;
+
+  logic         prefetch_valid;
+  logic [127:0] prefetch_head;
+
+  logic        correlator_ready;
   logic        correlator_busy;
-  logic [79:0] correlation_i;
-  logic [79:0] correlation_q;
+  logic        first_done;
+  logic [1:0]  total_select;
+  logic [39:0] total;
   logic        offset_done;
 
   assign loading = state == ST_LOAD;
+  assign draining = state == ST_DRAIN;
   assign accept = s_est_tvalid && s_est_tready;
   assign first_word = accept && loading && !started;
-  assign push = accept && loading && !word.over;
+  assign push = accept && loading && !word_over;
   assign end_slot = accept && loading && s_est_tlast;
+  assign word_end = symbol_end(word.head, word.prb, word.carrier, slot_carriers);
+  assign ahead_end = symbol_end(ahead.head, ahead.prb, ahead.carrier, slot_carriers);
+  assign count_ok = word_end && word_second && !word_over;
 
   // word position in the slot
-  assign end_of_carrier = word.head && (word.prb == LAST_PRB);
-  assign end_of_symbol = end_of_carrier && (word.carrier == slot_carriers - 2'd1);
-  assign count_ok = end_of_symbol && word.second && !word.over;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word <= '0;
+      word_second <= 1'b0;
+      word_over <= 1'b0;
     end else if (!loading) begin
       word <= '0;
+      word_second <= 1'b0;
+      word_over <= 1'b0;
     end else if (push) begin
-      word.head <= !word.head;
-      if (word.head) begin
-        word.prb <= word.prb + 1'b1;
-        {word.group, word.bank} <= {word.group, word.bank} + 1'b1;
-      end
-      if (end_of_carrier) begin
-        word.prb <= '0;
-        word.carrier <= word.carrier + 1'b1;
-      end
-      if (end_of_symbol) begin
-        word.carrier <= '0;
-        word.group <= '0;
-        word.bank <= '0;
-        word.second <= 1'b1;
-        word.over <= word.second;
+      word <= next_position(word, slot_carriers);
+      if (word_end) begin
+        word_second <= 1'b1;
+        word_over <= word_second;
       end
     end
   end
@@ -160,7 +192,7 @@ module estimator
   end
 
   // slot state
-  assign drained = (queue_count == '0) && !req_valid && !correlator_busy;
+  assign drained = !in_valid && !correlator_busy && (outstanding == '0);
 
   always_comb begin
     state_next = state;
@@ -196,15 +228,16 @@ module estimator
     endcase
   end
 
-  // Take a slot's first word only while enabled, and later words while the
-  // queue has room. The ready flag is a register, so it looks one word ahead.
+  // Take a slot's first word only while enabled, and a word only when the
+  // input register will be free. The ready flag is a register, so it looks
+  // one cycle ahead.
   assign started_next = (state_next == ST_LOAD) && (started || (accept && loading));
-  assign count_next = queue_count + COUNT_W'(push) - COUNT_W'(queue_retire);
+  assign in_valid_next = (in_valid && !send_in) || push;
 
   always_comb begin
     case (state_next)
       ST_DISCARD: tready_next = 1'b1;
-      ST_LOAD: tready_next = (started_next || cfg_enable) && (count_next < COUNT_W'(QUEUE_DEPTH));
+      ST_LOAD: tready_next = (started_next || cfg_enable) && !in_valid_next;
       default: tready_next = 1'b0;
     endcase
   end
@@ -233,86 +266,128 @@ module estimator
     end
   end
 
-  // reads and write-backs in order
-  est_queue #(
-    .DEPTH (QUEUE_DEPTH)
-  ) u_queue (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .push            (push),
-    .push_read       (word.second),
-    .push_addr       ({word.bank, word.group, word.head}),
-    .push_data       (s_est_tdata),
-    .request_valid   (queue_valid),
-    .request_read    (queue_read),
-    .request_addr    (queue_addr),
-    .request_data    (queue_data),
-    .read_blocked    (req_valid && !req_we),
-    .request_taken   (request_take),
-    .retire          (queue_retire),
-    .response_valid  (rsp_valid),
-    .response_data   (rsp_data),
-    .response_head   (response_head),
-    .response_second (response_second),
-    .response_taken  (response_taken),
-    .count           (queue_count)
-  );
-
-  // Load the request register when it is free. A read never follows a read
-  // directly, so that responses stay two cycles apart.
-  assign request_free = !req_valid || req_ready;
-  assign request_take = request_free && queue_valid;
-
+  // input word with its bank address
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_valid <= 1'b0;
-    end else if (request_free) begin
-      req_valid <= request_take;
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= in_valid_next;
     end
   end
 
-  clock_gate u_request_gate (
+  clock_gate u_in_gate (
     .clk     (clk),
-    .enable  (request_take),
+    .enable  (push),
     .scan_en (scan_en),
-    .gclk    (request_clk)
+    .gclk    (in_clk)
   );
 
-  always_ff @(posedge request_clk) begin
-    req_we <= !queue_read;
-    req_addr <= queue_addr;
-    req_wdata <= queue_data;
+  always_ff @(posedge in_clk) begin
+    in_read <= word_second;
+    in_addr <= {word.bank, word.group, word.head};
+    in_data <= s_est_tdata;
   end
+
+  // The second symbol's reads run ahead of the stream in the same order, so
+  // that h1 is waiting when its word arrives. A first-symbol write or a
+  // write-back goes first, a read fills the other cycles. The port pushes
+  // into the crossbar's request FIFO, so an offer may change before it is
+  // taken.
+  assign in_write = in_valid && !in_read;
+  assign pair_ready = in_valid && in_read && prefetch_valid && correlator_ready;
+  assign read_allowed = (loading ? word_second : (draining && in_valid && in_read && reserved == '0))
+                        && !ahead_done && (reserved < RESERVE_W'(PREFETCH_DEPTH));
+  assign offer_in = in_write || pair_ready;
+  assign offer_read = !offer_in && read_allowed;
+  assign send_in = offer_in && req_ready;
+  assign send_read = offer_read && req_ready;
+
+  assign req_valid = offer_in || offer_read;
+  assign req_we = offer_in;
+  assign req_addr = offer_in ? in_addr : {ahead.bank, ahead.group, ahead.head};
+  assign req_wdata = in_read ? {average, prefetch_head[95:0]} : in_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead <= '0;
+      ahead_done <= 1'b0;
+    end else if (!(loading || draining)) begin
+      ahead <= '0;
+      ahead_done <= 1'b0;
+    end else if (send_read) begin
+      ahead <= next_position(ahead, slot_carriers);
+      if (ahead_end) begin
+        ahead_done <= 1'b1;
+      end
+    end
+  end
+
+  // Count reads in flight and reads not yet taken by the correlator
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= '0;
+      outstanding <= '0;
+    end else if (draining && drained) begin
+      reserved <= '0;
+      outstanding <= '0;
+    end else begin
+      reserved <= reserved + RESERVE_W'(send_read) - RESERVE_W'(first_done);
+      outstanding <= outstanding + RESERVE_W'(send_read) - RESERVE_W'(rsp_valid);
+    end
+  end
+
+  // keep h1 and average the inverse variances
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      average[8*k +: 8] = 8'(({1'b0, prefetch_head[96 + 8*k +: 8]} + {1'b0, in_data[96 + 8*k +: 8]}) >> 1);
+    end
+  end
+
+  // first-symbol words read back
+  est_prefetch #(
+    .DEPTH (PREFETCH_DEPTH)
+  ) u_prefetch (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (rsp_valid),
+    .push_data  (rsp_data),
+    .pop        (first_done),
+    .flush      (draining && drained),
+    .head_valid (prefetch_valid),
+    .head       (prefetch_head)
+  );
 
   // correlation of the two symbols
   est_correlator u_correlator (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .clear         (first_word),
-    .in_valid      (response_taken),
-    .in_head       (response_head),
-    .in_first      (rsp_data[95:0]),
-    .in_second     (response_second),
-    .busy          (correlator_busy),
-    .correlation_i (correlation_i),
-    .correlation_q (correlation_q)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clear        (first_word),
+    .in_valid     (in_valid && in_read && prefetch_valid && req_ready),
+    .in_ready     (correlator_ready),
+    .in_head      (in_addr[0]),
+    .in_first     (prefetch_head[95:0]),
+    .in_second    (in_data[95:0]),
+    .first_done   (first_done),
+    .busy         (correlator_busy),
+    .total_select (total_select),
+    .total        (total)
   );
 
   // angle, step and taps once per slot
   est_offset u_offset (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .start         (state == ST_DRAIN && state_next == ST_COMPUTE),
-    .distance      (slot_sym2 - slot_sym1),
-    .correlation_i (correlation_i),
-    .correlation_q (correlation_q),
-    .done          (offset_done),
-    .step_a        (step_a),
-    .step_b        (step_b),
-    .taps          (taps)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .start        (draining && state_next == ST_COMPUTE),
+    .distance     (slot_sym2 - slot_sym1),
+    .total_select (total_select),
+    .total        (total),
+    .done         (offset_done),
+    .step_a       (step_a),
+    .step_b       (step_b),
+    .taps         (taps)
   );
 
 endmodule
