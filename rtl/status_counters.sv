@@ -1,0 +1,110 @@
+// Status counters and sticky flags
+module status_counters (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        slot_done,
+  input  logic        symbol_sent,
+  input  logic        err_count,
+  input  logic        err_order,
+  input  logic        err_discard,
+  input  logic        offsets_update,
+  input  logic [15:0] step_a,
+  input  logic [15:0] step_b,
+  input  logic [2:0]  errors_clear,
+  input  logic        counts_clear,
+  output logic [31:0] status_slots,
+  output logic [31:0] status_symbols,
+  output logic [2:0]  status_errors,
+  output logic [15:0] status_step_a,
+  output logic [15:0] status_step_b
+);
+
+  logic [2:0] errors_clear_seen;
+  logic       counts_clear_seen;
+  logic [2:0] errors_clear_edge;
+  logic       counts_clear_edge;
+  logic [2:0] error_set;
+  logic       slots_clk;
+  logic       symbols_clk;
+  logic       steps_clk;
+
+  // Act once per clear request, which lasts two clk cycles
+  assign errors_clear_edge = errors_clear & ~errors_clear_seen;
+  assign counts_clear_edge = counts_clear && !counts_clear_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      errors_clear_seen <= '0;
+      counts_clear_seen <= 1'b0;
+    end else begin
+      errors_clear_seen <= errors_clear;
+      counts_clear_seen <= counts_clear;
+    end
+  end
+
+  // Keep the flags; an error in the clear cycle stays set
+  assign error_set = {err_discard, err_order, err_count};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_errors <= '0;
+    end else begin
+      status_errors <= (status_errors & ~errors_clear_edge) | error_set;
+    end
+  end
+
+  // Count slots and soft symbols; an event in the clear cycle starts the new count
+  clock_gate u_slots_gate (
+    .clk     (clk),
+    .enable  (slot_done || counts_clear_edge || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (slots_clk)
+  );
+
+  always_ff @(posedge slots_clk) begin
+    if (!rst_n) begin
+      status_slots <= '0;
+    end else if (counts_clear_edge) begin
+      status_slots <= 32'(slot_done);
+    end else begin
+      status_slots <= status_slots + 32'd1;
+    end
+  end
+
+  clock_gate u_symbols_gate (
+    .clk     (clk),
+    .enable  (symbol_sent || counts_clear_edge || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (symbols_clk)
+  );
+
+  always_ff @(posedge symbols_clk) begin
+    if (!rst_n) begin
+      status_symbols <= '0;
+    end else if (counts_clear_edge) begin
+      status_symbols <= 32'(symbol_sent);
+    end else begin
+      status_symbols <= status_symbols + 32'd1;
+    end
+  end
+
+  // Capture the phase steps of each slot whose offsets become ready
+  clock_gate u_steps_gate (
+    .clk     (clk),
+    .enable  (offsets_update || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (steps_clk)
+  );
+
+  always_ff @(posedge steps_clk) begin
+    if (!rst_n) begin
+      status_step_a <= '0;
+      status_step_b <= '0;
+    end else begin
+      status_step_a <= step_a;
+      status_step_b <= step_b;
+    end
+  end
+
+endmodule
