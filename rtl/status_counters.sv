@@ -25,8 +25,8 @@ module status_counters (
   logic [2:0] errors_clear_edge;
   logic       counts_clear_edge;
   logic [2:0] error_set;
-  logic       slots_clk;
-  logic       symbols_clk;
+  logic [1:0]  count_event;
+  logic [31:0] count [2];
   logic       steps_clk;
 
   // Act once per clear request, which lasts two clk cycles
@@ -55,39 +55,34 @@ module status_counters (
   end
 
   // Count slots and soft symbols; an event in the clear cycle starts the new count
-  clock_gate u_slots_gate (
-    .clk     (clk),
-    .enable  (slot_done || counts_clear_edge || !rst_n),
-    .scan_en (scan_en),
-    .gclk    (slots_clk)
-  );
+  assign count_event = {symbol_sent, slot_done};
 
-  always_ff @(posedge slots_clk) begin
-    if (!rst_n) begin
-      status_slots <= '0;
-    end else if (counts_clear_edge) begin
-      status_slots <= 32'(slot_done);
-    end else begin
-      status_slots <= status_slots + 32'd1;
+  for (genvar k = 0; k < 2; k++) begin : g_count
+    logic        count_clk;
+    logic [31:0] value;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (count_event[k] || counts_clear_edge || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else if (counts_clear_edge) begin
+        value <= 32'(count_event[k]);
+      end else begin
+        value <= value + 32'd1;
+      end
     end
+
+    assign count[k] = value;
   end
 
-  clock_gate u_symbols_gate (
-    .clk     (clk),
-    .enable  (symbol_sent || counts_clear_edge || !rst_n),
-    .scan_en (scan_en),
-    .gclk    (symbols_clk)
-  );
-
-  always_ff @(posedge symbols_clk) begin
-    if (!rst_n) begin
-      status_symbols <= '0;
-    end else if (counts_clear_edge) begin
-      status_symbols <= 32'(symbol_sent);
-    end else begin
-      status_symbols <= status_symbols + 32'd1;
-    end
-  end
+  assign status_slots = count[0];
+  assign status_symbols = count[1];
 
   // Capture the phase steps of each slot whose offsets become ready
   clock_gate u_steps_gate (
