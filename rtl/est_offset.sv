@@ -95,8 +95,8 @@ module est_offset
   logic signed [16:0] mul_a;
   logic [11:0]        mul_b;
   logic signed [29:0] mul_p;
-  logic [15:0]        angle;
 
+  logic [15:0]        angle;
   logic [40:0]        add_a;
   logic [40:0]        add_b;
   logic               add_invert;
@@ -185,6 +185,8 @@ module est_offset
   assign negate = swap ^ sign_x ^ sign_y;
   assign quadrant = {swap ? sign_y : sign_x, swap};
 
+  // The angle replaces the ratio in the lower half of smaller
+  assign angle = smaller[15:0];
   assign step_recip = STEP_RECIP_TABLE[distance];
 
   // tap interpolation over the phase step
@@ -259,10 +261,10 @@ module est_offset
         mul_b <= smaller[11:0];
       end
       PH_ATAN: begin
-        angle <= ATAN_TABLE[{1'b0, smaller[15:12]}] + 16'(mul_p >>> 12);
+        smaller <= {24'd0, ATAN_TABLE[{1'b0, smaller[15:12]}] + 16'(mul_p >>> 12)};
       end
       PH_UNFOLD: begin
-        angle <= zero ? 16'd0 : (negate ? -angle : angle) + {quadrant, 14'd0};
+        smaller <= {24'd0, zero ? 16'd0 : (negate ? -angle : angle) + {quadrant, 14'd0}};
       end
       PH_STEP_LOW: begin
         mul_a <= 17'($signed(angle));

@@ -132,6 +132,7 @@ module estimator
   logic [31:0]          average;
   logic [RESERVE_W-1:0] reserved;
   logic [RESERVE_W-1:0] outstanding;
+  logic                 response;
 
   logic         prefetch_valid;
   logic [127:0] prefetch_head;
@@ -322,7 +323,11 @@ module estimator
     end
   end
 
-  // Count reads in flight and reads not yet taken by the correlator
+  // Count reads in flight and reads not yet taken by the correlator. A
+  // response without a read in flight is dropped, so that nothing left over
+  // from before a reset can pair with a later word.
+  assign response = rsp_valid && (outstanding != '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= '0;
@@ -332,7 +337,7 @@ module estimator
       outstanding <= '0;
     end else begin
       reserved <= reserved + RESERVE_W'(send_read) - RESERVE_W'(first_done);
-      outstanding <= outstanding + RESERVE_W'(send_read) - RESERVE_W'(rsp_valid);
+      outstanding <= outstanding + RESERVE_W'(send_read) - RESERVE_W'(response);
     end
   end
 
@@ -350,7 +355,7 @@ module estimator
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .push       (rsp_valid),
+    .push       (response),
     .push_data  (rsp_data),
     .pop        (first_done),
     .flush      (draining && drained),
