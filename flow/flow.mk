@@ -3,6 +3,7 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NUM_CORES ?= $(or $(THREADS),4)
 OPENROAD ?= openroad
+MAGICK ?= magick
 PYTHON ?= python3
 export PLATFORM_DIR NUM_CORES
 
@@ -68,18 +69,23 @@ $(PUSCH_DIR)/2_place.odb $(PUSCH_DIR)/2_place.def $(PUSCH_DIR)/2_place.v &: $(PU
     $(PUSCH_SDC) flow/common/place.tcl flow/pusch/settings.tcl $(COMMON_TCL)
 	$(call run_layout,flow/common/place.tcl,$(PUSCH_DIR)/logs/2_place.log,$(PUSCH_ENV))
 
-# Pictures of the placed levels
+# Pictures of the placed levels. A cell must be a pixel high to be drawn,
+# so each picture is drawn large and then shrunk to a small file.
 layout-images: doc/images/detector_placed.png doc/images/pusch_placed.png
 
+# $(call layout_image,DEF,PNG,DRAWN_WIDTH,WIDTH,LEFS,LOG)
+define layout_image
+	DEF_FILE=$(1) IMAGE_FILE=$(dir $(1))placed_large.png IMAGE_WIDTH=$(3) ADDITIONAL_LEFS="$(5)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/common/image.tcl > $(6) 2>&1
+	@test -s $(dir $(1))placed_large.png || { cat $(6); exit 1; }
+	$(MAGICK) $(dir $(1))placed_large.png -resize $(4)x -colors 16 $(2)
+endef
+
 doc/images/detector_placed.png: $(DETECTOR_DIR)/2_place.def flow/common/image.tcl
-	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=500 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -gui -no_splash flow/common/image.tcl > $(DETECTOR_DIR)/logs/image.log 2>&1
-	@test -s $@ || { cat $(DETECTOR_DIR)/logs/image.log; exit 1; }
+	$(call layout_image,$<,$@,1200,500,,$(DETECTOR_DIR)/logs/image.log)
 
 doc/images/pusch_placed.png: $(PUSCH_DIR)/2_place.def $(DETECTOR_DIR)/detector.lef flow/common/image.tcl
-	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=1000 ADDITIONAL_LEFS=$(DETECTOR_DIR)/detector.lef QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -gui -no_splash flow/common/image.tcl > $(PUSCH_DIR)/logs/image.log 2>&1
-	@test -s $@ || { cat $(PUSCH_DIR)/logs/image.log; exit 1; }
+	$(call layout_image,$<,$@,2400,1000,$(DETECTOR_DIR)/detector.lef,$(PUSCH_DIR)/logs/image.log)
 
 # Floorplan and scan targets of the placed levels. CI places the partition
 # alone, and sees the check reject a bad floorplan each time.
