@@ -1,43 +1,42 @@
 // Sample derotation, four branches a cycle
 module det_derotate (
-  input  logic                clk,
-  input  logic [95:0]         samples,
-  input  logic signed [15:0]  pc,
-  input  logic signed [15:0]  ps,
-  output logic [127:0]        rotated
+  input  logic               clk,
+  input  logic [95:0]        samples,
+  input  logic signed [12:0] sample_sum [4],
+  input  logic signed [15:0] pc,
+  input  logic signed [16:0] pc_minus_ps,
+  input  logic signed [16:0] pc_plus_ps,
+  output logic [127:0]       rotated
 );
 
+  // Three products a branch: pc (y_i + y_q), y_q (pc - ps) and y_i (pc + ps)
   for (genvar b = 0; b < 4; b++) begin : g_branch
     logic signed [11:0] y_i;
     logic signed [11:0] y_q;
-    logic signed [27:0] ic;
-    logic signed [27:0] qs;
-    logic signed [27:0] qc;
-    logic signed [27:0] is;
+    logic signed [28:0] common;
+    logic signed [28:0] part_i;
+    logic signed [28:0] part_q;
     logic signed [16:0] sum_i;
     logic signed [16:0] sum_q;
+    logic signed [15:0] sat_i;
+    logic signed [15:0] sat_q;
 
     assign y_i = samples[24*b +: 12];
     assign y_q = samples[24*b + 12 +: 12];
 
-    // Multiply by the phasor
     always_ff @(posedge clk) begin
-      ic <= y_i * pc;
-      qs <= y_q * ps;
-      qc <= y_q * pc;
-      is <= y_i * ps;
+      common <= pc * sample_sum[b];
+      part_i <= y_q * pc_minus_ps;
+      part_q <= y_i * pc_plus_ps;
     end
 
-    // Add and round by 2^12
+    // Subtract and round by 2^12
     always_ff @(posedge clk) begin
-      sum_i <= 17'((29'(ic) + 29'(qs) + 29'sd2048) >>> 12);
-      sum_q <= 17'((29'(qc) - 29'(is) + 29'sd2048) >>> 12);
+      sum_i <= 17'((30'(common) - 30'(part_i) + 30'sd2048) >>> 12);
+      sum_q <= 17'((30'(common) - 30'(part_q) + 30'sd2048) >>> 12);
     end
 
     // Saturate to 16 bits
-    logic signed [15:0] sat_i;
-    logic signed [15:0] sat_q;
-
     det_saturate u_sat_i (
       .value  (sum_i),
       .result (sat_i)

@@ -14,25 +14,24 @@ module det_fifo #(
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
-  localparam int PTR_W = $clog2(DEPTH);
   localparam int CNT_W = $clog2(DEPTH + 1);
 
   logic [DEPTH-1:0] write_slot;
-  logic [PTR_W-1:0] read_ptr;
+  logic [DEPTH-1:0] read_slot;
   logic [WIDTH-1:0] store [DEPTH];
 
-  // Rotate a one-hot write slot and count the words held
+  // Rotate one-hot write and read slots and count the words held
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_slot <= DEPTH'(1);
-      read_ptr <= '0;
+      read_slot <= DEPTH'(1);
       count <= '0;
     end else begin
       if (push) begin
         write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
       end
       if (pop) begin
-        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
       end
       count <= count + CNT_W'(push) - CNT_W'(pop);
     end
@@ -56,7 +55,12 @@ module det_fifo #(
     assign store[k] = word;
   end
 
-  assign head = store[read_ptr];
+  always_comb begin
+    head = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      head = head | (store[k] & {WIDTH{read_slot[k]}});
+    end
+  end
   assign empty = (count == '0);
 
 endmodule

@@ -32,59 +32,29 @@ module det_ici (
   logic               item_entry;
   logic [3:0]         mask;
   logic [7:0]         neighbour [4];
-  logic [1:0]         plane;
+  logic               capture;
+
+  // table state
   logic               table_valid;
   logic [3:0]         table_mask;
   logic               table_entry;
-  logic               reload;
-  logic               table_clk;
+  logic               rebuild;
+  logic [2:0]         step;
+  logic [2:0]         address;
+  logic [1:0]         flip;
   logic signed [14:0] pattern [2][8];
+
+  // plane state
+  logic [1:0]         plane;
+  logic [2:0]         remaining;
+  logic               term_valid;
+  logic signed [14:0] term [4];
   logic signed [17:0] acc [4];
-  logic               capture;
 
   // Capture the four neighbours of the next slot
   assign capture = (state == IDLE) && (window_count >= 4'd5);
   assign pop_one = capture && (slot != 8'd253);
   assign pop_chunk = capture && (slot == 8'd253);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state <= IDLE;
-      slot <= 8'd2;
-      entry <= 1'b0;
-      plane <= '0;
-      sum_valid <= 1'b0;
-    end else begin
-      if (take) begin
-        sum_valid <= 1'b0;
-      end
-      case (state)
-        IDLE: begin
-          if (capture) begin
-            state <= BUILD;
-            slot <= (slot == 8'd253) ? 8'd2 : slot + 8'd1;
-            entry <= (slot == 8'd253) ? !entry : entry;
-          end
-        end
-        BUILD: begin
-          state <= RUN;
-          plane <= qam;
-        end
-        RUN: begin
-          plane <= plane - 2'd1;
-          if (plane == 2'd0) begin
-            state <= DONE;
-          end
-        end
-        default: begin
-          if (!sum_valid || take) begin
-            state <= IDLE;
-            sum_valid <= 1'b1;
-          end
-        end
-      endcase
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (capture) begin
@@ -101,70 +71,135 @@ module det_ici (
     end
   end
 
-  // Rebuild the stored patterns for a new chunk or a new edge mask
-  assign reload = (state == BUILD)
-                  && (!table_valid || (table_mask != mask) || (table_entry != item_entry));
+  // Build the eight stored patterns again for a new chunk or a new edge mask
+  assign rebuild = !table_valid || (table_mask != mask) || (table_entry != item_entry);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      state <= IDLE;
+      slot <= 8'd2;
+      entry <= 1'b0;
+      step <= '0;
+      plane <= '0;
+      remaining <= '0;
+      term_valid <= 1'b0;
       table_valid <= 1'b0;
-    end else if (reload) begin
-      table_valid <= 1'b1;
+      sum_valid <= 1'b0;
+    end else begin
+      if (take) begin
+        sum_valid <= 1'b0;
+      end
+      case (state)
+        IDLE: begin
+          if (capture) begin
+            state <= BUILD;
+            slot <= (slot == 8'd253) ? 8'd2 : slot + 8'd1;
+            entry <= (slot == 8'd253) ? !entry : entry;
+          end
+        end
+        BUILD: begin
+          if (rebuild && (step != 3'd7)) begin
+            step <= step + 3'd1;
+            table_valid <= 1'b0;
+          end else begin
+            step <= '0;
+            table_valid <= 1'b1;
+            state <= RUN;
+            plane <= qam;
+            remaining <= {1'b0, qam} + 3'd1;
+          end
+        end
+        RUN: begin
+          term_valid <= (remaining != 3'd0);
+          if (remaining != 3'd0) begin
+            plane <= plane - 2'd1;
+            remaining <= remaining - 3'd1;
+          end else begin
+            state <= DONE;
+          end
+        end
+        default: begin
+          if (!sum_valid || take) begin
+            state <= IDLE;
+            sum_valid <= 1'b1;
+          end
+        end
+      endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reload) begin
+    if (state == BUILD) begin
       table_mask <= mask;
       table_entry <= item_entry;
     end
   end
 
-  clock_gate u_table_gate (
-    .clk     (clk),
-    .enable  (reload),
-    .scan_en (scan_en),
-    .gclk    (table_clk)
-  );
+  // Step through the patterns in Gray order, one tap changing sign a step
+  assign address = step ^ (step >> 1);
+  assign flip = step[0] ? 2'd0 : (step[1] ? 2'd1 : 2'd2);
 
   for (genvar h = 0; h < 2; h++) begin : g_head
     logic signed [11:0] tap [4];
+    logic signed [14:0] value;
+    logic signed [14:0] previous;
+    logic signed [14:0] twice;
 
     for (genvar p = 0; p < 4; p++) begin : g_tap
       assign tap[p] = mask[p] ? $signed(desc_taps[item_entry][48*h + 12*p +: 12]) : 12'sd0;
     end
 
-    always_ff @(posedge table_clk) begin
-      for (int a = 0; a < 8; a++) begin
-        pattern[h][a] <= (a[0] ? 15'(tap[0]) : -15'(tap[0]))
-                         + (a[1] ? 15'(tap[1]) : -15'(tap[1]))
-                         + (a[2] ? 15'(tap[2]) : -15'(tap[2]))
-                         - 15'(tap[3]);
+    assign twice = 15'(tap[flip]) <<< 1;
+    assign value = (step == 3'd0) ? -(15'(tap[0]) + 15'(tap[1]) + 15'(tap[2]) + 15'(tap[3]))
+                                  : (address[flip] ? previous + twice : previous - twice);
+
+    always_ff @(posedge clk) begin
+      if (state == BUILD) begin
+        previous <= value;
       end
+    end
+
+    for (genvar a = 0; a < 8; a++) begin : g_pattern
+      logic               pattern_clk;
+      logic signed [14:0] stored;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .enable  ((state == BUILD) && rebuild && (address == 3'(a))),
+        .scan_en (scan_en),
+        .gclk    (pattern_clk)
+      );
+
+      always_ff @(posedge pattern_clk) begin
+        stored <= value;
+      end
+
+      assign pattern[h][a] = stored;
     end
   end
 
-  // Add one bit plane a cycle, top plane first
+  // Look up one bit plane a cycle, top plane first, and add it in the next
   for (genvar x = 0; x < 4; x++) begin : g_sum
     localparam int HEAD = x / 2;
     localparam int DIMENSION = x % 2;
 
-    logic [3:0]         address;
-    logic signed [14:0] term;
+    logic [3:0] code;
 
     always_comb begin
       for (int p = 0; p < 4; p++) begin
-        address[p] = neighbour[p][4*DIMENSION + 32'(plane)];
+        code[p] = neighbour[p][4*DIMENSION + 32'(plane)];
       end
     end
 
-    assign term = address[3] ? -pattern[HEAD][~address[2:0]] : pattern[HEAD][address[2:0]];
+    always_ff @(posedge clk) begin
+      term[x] <= code[3] ? -pattern[HEAD][~code[2:0]] : pattern[HEAD][code[2:0]];
+    end
 
     always_ff @(posedge clk) begin
       if (state == BUILD) begin
         acc[x] <= '0;
-      end else if (state == RUN) begin
-        acc[x] <= (acc[x] <<< 1) + 18'(term);
+      end else if (term_valid) begin
+        acc[x] <= (acc[x] <<< 1) + 18'(term[x]);
       end
     end
   end

@@ -16,7 +16,7 @@ module det_input (
 
   import pusch_pkg::*;
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 6;
   // Once in_ready is seen high, beats can still arrive at the five edges that follow.
   localparam int READY_LIMIT = DEPTH - 5;
 
@@ -36,7 +36,7 @@ module det_input (
   logic        own_header;
   logic        push;
   logic        fifo_empty;
-  logic [3:0]  fifo_count;
+  logic [2:0]  fifo_count;
   logic [97:0] fifo_head;
 
   // Register the bus at the pins
@@ -128,7 +128,7 @@ module det_input (
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= (fifo_count <= 4'(READY_LIMIT));
+      in_ready <= (fifo_count <= 3'(READY_LIMIT));
     end
   end
 

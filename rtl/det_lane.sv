@@ -6,73 +6,71 @@ module det_lane (
   input  logic [31:0]        sample,
   input  logic [23:0]        estimate,
   input  logic [7:0]         weight,
-  input  logic signed [17:0] ici_i,
-  input  logic signed [17:0] ici_q,
+  input  logic signed [17:0] ici,
+  input  logic signed [18:0] ici_diff,
+  input  logic signed [18:0] ici_sum,
   output logic signed [31:0] num_i,
   output logic signed [31:0] num_q
 );
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 9;
 
-  // operands
-  logic signed [15:0] l0_z_i;
-  logic signed [15:0] l0_z_q;
-  logic signed [11:0] h_i [STAGES-3];
-  logic signed [11:0] h_q [STAGES-3];
-  logic [7:0]         w [STAGES-1];
-  logic               start [STAGES];
-  logic signed [17:0] l0_s_i;
-  logic signed [17:0] l0_s_q;
+  // operands carried along
+  logic signed [11:0] h_i [6];
+  logic signed [11:0] h_q [6];
+  logic [7:0]         w [8];
+  logic               start [9];
+  logic signed [15:0] z_i [4];
+  logic signed [15:0] z_q [4];
 
   // ICI rebuild
-  logic signed [28:0] l1_ii;
-  logic signed [28:0] l1_qq;
-  logic signed [28:0] l1_iq;
-  logic signed [28:0] l1_qi;
-  logic signed [15:0] l1_z_i;
-  logic signed [15:0] l1_z_q;
+  logic signed [12:0] l0_h_sum;
+  logic signed [30:0] l1_common;
+  logic signed [30:0] l1_part_i;
+  logic signed [30:0] l1_part_q;
   logic signed [30:0] l2_q_i;
   logic signed [30:0] l2_q_q;
-  logic signed [15:0] l2_z_i;
-  logic signed [15:0] l2_z_q;
   logic signed [19:0] l3_t_i;
   logic signed [19:0] l3_t_q;
-  logic signed [15:0] l3_z_i;
-  logic signed [15:0] l3_z_q;
   logic signed [15:0] cancel_i;
   logic signed [15:0] cancel_q;
   logic signed [15:0] l4_z_i;
   logic signed [15:0] l4_z_q;
 
   // matched combining
-  logic signed [27:0] l5_ii;
-  logic signed [27:0] l5_qq;
-  logic signed [27:0] l5_iq;
-  logic signed [27:0] l5_qi;
-  logic signed [20:0] l6_p_i;
-  logic signed [20:0] l6_p_q;
-  logic signed [28:0] l7_wp_i;
-  logic signed [28:0] l7_wp_q;
+  logic signed [15:0] l5_z_i;
+  logic signed [16:0] l5_z_diff;
+  logic signed [16:0] l5_z_sum;
+  logic signed [12:0] l5_h_diff;
+  logic signed [28:0] l6_common;
+  logic signed [28:0] l6_part_i;
+  logic signed [28:0] l6_part_q;
+  logic signed [20:0] l7_p_i;
+  logic signed [20:0] l7_p_q;
+  logic signed [28:0] l8_wp_i;
+  logic signed [28:0] l8_wp_q;
 
   // Register the branch operands
   always_ff @(posedge clk) begin
-    l0_z_i <= sample[15:0];
-    l0_z_q <= sample[31:16];
+    z_i[0] <= sample[15:0];
+    z_q[0] <= sample[31:16];
     h_i[0] <= estimate[11:0];
     h_q[0] <= estimate[23:12];
+    l0_h_sum <= 13'($signed(estimate[11:0])) + 13'($signed(estimate[23:12]));
     w[0] <= weight;
     start[0] <= first;
-    l0_s_i <= ici_i;
-    l0_s_q <= ici_q;
   end
 
-  // Carry the estimate, weight and first flag along
   always_ff @(posedge clk) begin
-    for (int k = 1; k < STAGES - 3; k++) begin
+    for (int k = 1; k < 6; k++) begin
       h_i[k] <= h_i[k-1];
       h_q[k] <= h_q[k-1];
     end
-    for (int k = 1; k < STAGES - 1; k++) begin
+    for (int k = 1; k < 4; k++) begin
+      z_i[k] <= z_i[k-1];
+      z_q[k] <= z_q[k-1];
+    end
+    for (int k = 1; k < 8; k++) begin
       w[k] <= w[k-1];
     end
     for (int k = 1; k < STAGES; k++) begin
@@ -80,43 +78,36 @@ module det_lane (
     end
   end
 
-  // Rebuild the ICI of the branch
+  // Rebuild the ICI with three products: S_i (h_i + h_q), h_q (S_i + S_q), h_i (S_q - S_i)
   always_ff @(posedge clk) begin
-    l1_ii <= h_i[0] * l0_s_i;
-    l1_qq <= h_q[0] * l0_s_q;
-    l1_iq <= h_i[0] * l0_s_q;
-    l1_qi <= h_q[0] * l0_s_i;
-    l1_z_i <= l0_z_i;
-    l1_z_q <= l0_z_q;
+    l1_common <= ici * l0_h_sum;
+    l1_part_i <= h_q[0] * ici_sum;
+    l1_part_q <= h_i[0] * ici_diff;
   end
 
-  // Add with the rounding constant of 2^(11+s)
+  // Add with the rounding constant of 2^(11+s), then shift
   always_ff @(posedge clk) begin
-    l2_q_i <= 31'(l1_ii) - 31'(l1_qq) + (31'sd1024 <<< scale);
-    l2_q_q <= 31'(l1_iq) + 31'(l1_qi) + (31'sd1024 <<< scale);
-    l2_z_i <= l1_z_i;
-    l2_z_q <= l1_z_q;
+    l2_q_i <= l1_common - l1_part_i + (31'sd1024 <<< scale);
+    l2_q_q <= l1_common + l1_part_q + (31'sd1024 <<< scale);
   end
 
   always_ff @(posedge clk) begin
     l3_t_i <= 20'(l2_q_i >>> (5'd11 + {1'b0, scale}));
     l3_t_q <= 20'(l2_q_q >>> (5'd11 + {1'b0, scale}));
-    l3_z_i <= l2_z_i;
-    l3_z_q <= l2_z_q;
   end
 
   // Subtract and saturate
   det_saturate #(
     .WIDTH (21)
   ) u_sat_i (
-    .value  (21'(l3_z_i) - 21'(l3_t_i)),
+    .value  (21'(z_i[3]) - 21'(l3_t_i)),
     .result (cancel_i)
   );
 
   det_saturate #(
     .WIDTH (21)
   ) u_sat_q (
-    .value  (21'(l3_z_q) - 21'(l3_t_q)),
+    .value  (21'(z_q[3]) - 21'(l3_t_q)),
     .result (cancel_q)
   );
 
@@ -125,28 +116,34 @@ module det_lane (
     l4_z_q <= cancel_q;
   end
 
-  // Match the estimate
+  // Match the estimate with three products: z_i (h_i - h_q), h_q (z_i + z_q), h_i (z_q - z_i)
   always_ff @(posedge clk) begin
-    l5_ii <= h_i[4] * l4_z_i;
-    l5_qq <= h_q[4] * l4_z_q;
-    l5_iq <= h_i[4] * l4_z_q;
-    l5_qi <= h_q[4] * l4_z_i;
+    l5_z_i <= l4_z_i;
+    l5_z_diff <= 17'(l4_z_q) - 17'(l4_z_i);
+    l5_z_sum <= 17'(l4_z_i) + 17'(l4_z_q);
+    l5_h_diff <= 13'(h_i[4]) - 13'(h_q[4]);
   end
 
   always_ff @(posedge clk) begin
-    l6_p_i <= 21'((29'(l5_ii) + 29'(l5_qq) + 29'sd128) >>> 8);
-    l6_p_q <= 21'((29'(l5_iq) - 29'(l5_qi) + 29'sd128) >>> 8);
+    l6_common <= l5_z_i * l5_h_diff;
+    l6_part_i <= h_q[5] * l5_z_sum;
+    l6_part_q <= h_i[5] * l5_z_diff;
+  end
+
+  always_ff @(posedge clk) begin
+    l7_p_i <= 21'((l6_common + l6_part_i + 29'sd128) >>> 8);
+    l7_p_q <= 21'((l6_common + l6_part_q + 29'sd128) >>> 8);
   end
 
   // Weight and accumulate
   always_ff @(posedge clk) begin
-    l7_wp_i <= $signed({1'b0, w[6]}) * l6_p_i;
-    l7_wp_q <= $signed({1'b0, w[6]}) * l6_p_q;
+    l8_wp_i <= $signed({1'b0, w[7]}) * l7_p_i;
+    l8_wp_q <= $signed({1'b0, w[7]}) * l7_p_q;
   end
 
   always_ff @(posedge clk) begin
-    num_i <= (start[7] ? 32'sd0 : num_i) + 32'(l7_wp_i);
-    num_q <= (start[7] ? 32'sd0 : num_q) + 32'(l7_wp_q);
+    num_i <= (start[8] ? 32'sd0 : num_i) + 32'(l8_wp_i);
+    num_q <= (start[8] ? 32'sd0 : num_q) + 32'(l8_wp_q);
   end
 
 endmodule

@@ -29,7 +29,9 @@ module det_sched #(
   output logic               read_start [2],
   output logic [7:0]         read_slot [2],
   output logic [1:0]         lane_ring,
-  output logic signed [17:0] lane_sum [4],
+  output logic signed [17:0] lane_ici [2],
+  output logic signed [18:0] lane_ici_diff [2],
+  output logic signed [18:0] lane_ici_sum [2],
   output logic               tail_valid,
   output logic               tail_pass2,
   output logic [7:0]         tail_slot,
@@ -57,6 +59,7 @@ module det_sched #(
 
   logic               decide;
   logic               load_lane;
+  logic               load_ring;
 
   // pass 1 position
   logic [2:0]         pass1_chunk;
@@ -87,7 +90,7 @@ module det_sched #(
   logic [1:0]         ring;
   item_t              issued;
   item_t              chain [TAIL_INDEX+1];
-  logic signed [17:0] item_sum [4];
+  logic               load_sums;
   logic [3:0]         need2;
   logic [3:0]         free_seq;
   logic [3:0]         free_pending;
@@ -103,6 +106,7 @@ module det_sched #(
 
   assign decide = (phase == 3'd0);
   assign load_lane = (phase == 3'd2);
+  assign load_ring = (phase == 3'd1);
 
   // Next pass-1 slot: its samples written and its PRB normalized
   assign entry1 = pass1_chunk[0];
@@ -123,7 +127,6 @@ module det_sched #(
   // Alternate the passes when both are ready
   assign issue2 = decide && ready2 && (!ready1 || last_pass1);
   assign issue1 = decide && ready1 && !issue2;
-  assign take = issue2;
 
   assign ring = issue2 ? seq2[1:0] : pass1_seq[1:0];
 
@@ -237,9 +240,6 @@ module det_sched #(
         chain[k].shift <= chain[k-1].shift;
         chain[k].rel <= chain[k-1].rel;
       end
-      for (int x = 0; x < 4; x++) begin
-        item_sum[x] <= issue2 ? sum[x] : 18'sd0;
-      end
     end
   end
 
@@ -255,12 +255,22 @@ module det_sched #(
     assign read_slot[1] = chain[0].slot;
   end
 
-  // Hand the item to the lanes
+  // Hand the item to the lanes, the ICI sums two cycles after the estimates
   always_ff @(posedge clk) begin
-    if (load_lane) begin
+    if (load_ring) begin
       lane_ring <= chain[0].ring;
-      for (int x = 0; x < 4; x++) begin
-        lane_sum[x] <= item_sum[x];
+    end
+  end
+
+  assign load_sums = (phase == 3'd3);
+  assign take = load_sums && chain[0].valid && chain[0].pass2;
+
+  always_ff @(posedge clk) begin
+    if (load_sums) begin
+      for (int h = 0; h < 2; h++) begin
+        lane_ici[h] <= take ? sum[2*h] : 18'sd0;
+        lane_ici_diff[h] <= take ? 19'(sum[2*h+1]) - 19'(sum[2*h]) : 19'sd0;
+        lane_ici_sum[h] <= take ? 19'(sum[2*h]) + 19'(sum[2*h+1]) : 19'sd0;
       end
     end
   end

@@ -53,12 +53,10 @@ module det_tail #(
 
   tag_t               early;
   late_t              late;
-  logic [15:0]        low_half;
-  logic [15:0]        high_half;
   logic signed [31:0] sum_i;
   logic signed [31:0] sum_q;
-  logic signed [31:0] pair_i;
-  logic signed [31:0] pair_q;
+  logic signed [31:0] current;
+  logic signed [31:0] next_q;
   logic               first;
   logic               second;
   logic [5:0]         is_i;
@@ -90,8 +88,10 @@ module det_tail #(
 
   always_ff @(posedge clk) begin
     if (load) begin
-      pair_i <= sum_i;
-      pair_q <= sum_q;
+      current <= sum_i;
+      next_q <= sum_q;
+    end else begin
+      current <= next_q;
     end
   end
 
@@ -155,12 +155,9 @@ module det_tail #(
   end
 
   // Multiply by r in two halves
-  assign low_half = first ? pair_i[15:0] : pair_q[15:0];
-  assign high_half = first ? pair_i[31:16] : pair_q[31:16];
-
   always_ff @(posedge clk) begin
-    t1_low <= 32'(low_half) * 32'(early.r);
-    t1_high <= $signed(high_half) * $signed({1'b0, early.r});
+    t1_low <= 32'(current[15:0]) * 32'(early.r);
+    t1_high <= $signed(current[31:16]) * $signed({1'b0, early.r});
   end
 
   always_ff @(posedge clk) begin

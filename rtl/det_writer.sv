@@ -34,7 +34,11 @@ module det_writer (
   logic        entry_free;
   logic        sample_free;
   logic [2:0]  writing;
-  logic [15:0] phasor [4];
+  logic signed [15:0] phasor_c [2];
+  logic signed [16:0] phasor_d [2];
+  logic signed [16:0] phasor_s [2];
+  logic signed [15:0] header_c [2];
+  logic signed [15:0] header_s [2];
   logic        phasor_clk;
   logic [7:0]  slot;
   logic [7:0]  last_slot;
@@ -52,8 +56,10 @@ module det_writer (
   logic [7:0]  beat_slot;
   logic        beat_end;
   logic [95:0] samples;
-  logic [15:0] pc;
-  logic [15:0] ps;
+  logic signed [12:0] sample_sum [4];
+  logic signed [15:0] pc;
+  logic signed [16:0] pc_minus_ps;
+  logic signed [16:0] pc_plus_ps;
   logic        beat_clk;
 
   assign is_header0 = head_valid && (head_kind == KIND_HEADER_0);
@@ -141,11 +147,17 @@ module det_writer (
     .gclk    (phasor_clk)
   );
 
+  assign header_c[0] = head_data[HDR_COS_A_LSB +: 16];
+  assign header_s[0] = head_data[HDR_SIN_A_LSB +: 16];
+  assign header_c[1] = head_data[HDR_COS_B_LSB +: 16];
+  assign header_s[1] = head_data[HDR_SIN_B_LSB +: 16];
+
   always_ff @(posedge phasor_clk) begin
-    phasor[0] <= head_data[HDR_COS_A_LSB +: 16];
-    phasor[1] <= head_data[HDR_SIN_A_LSB +: 16];
-    phasor[2] <= head_data[HDR_COS_B_LSB +: 16];
-    phasor[3] <= head_data[HDR_SIN_B_LSB +: 16];
+    for (int h = 0; h < 2; h++) begin
+      phasor_c[h] <= header_c[h];
+      phasor_d[h] <= 17'(header_c[h]) - 17'(header_s[h]);
+      phasor_s[h] <= 17'(header_c[h]) + 17'(header_s[h]);
+    end
     last_slot <= head_data[HDR_TRAIL] ? 8'd255 : 8'd253;
   end
 
@@ -179,19 +191,25 @@ module det_writer (
 
   always_ff @(posedge beat_clk) begin
     samples <= head_data;
-    pc <= head_kind[0] ? phasor[2] : phasor[0];
-    ps <= head_kind[0] ? phasor[3] : phasor[1];
+    for (int b = 0; b < 4; b++) begin
+      sample_sum[b] <= 13'($signed(head_data[24*b +: 12])) + 13'($signed(head_data[24*b + 12 +: 12]));
+    end
+    pc <= phasor_c[head_kind[0]];
+    pc_minus_ps <= phasor_d[head_kind[0]];
+    pc_plus_ps <= phasor_s[head_kind[0]];
     beat_head <= head_kind[0];
     beat_slot <= slot;
     beat_end <= beat_last;
   end
 
   det_derotate u_derotate (
-    .clk     (clk),
-    .samples (samples),
-    .pc      (pc),
-    .ps      (ps),
-    .rotated (wr_data)
+    .clk         (clk),
+    .samples     (samples),
+    .sample_sum  (sample_sum),
+    .pc          (pc),
+    .pc_minus_ps (pc_minus_ps),
+    .pc_plus_ps  (pc_plus_ps),
+    .rotated     (wr_data)
   );
 
   // Follow the beat down the derotator

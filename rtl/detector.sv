@@ -25,7 +25,9 @@ module detector #(
 );
 
   localparam int HALF_FRAME = 8 / LANES;
-  localparam int OUT_DEPTH = 6;
+  // The lanes hold an item's sums 12 + HALF_FRAME cycles after its decision.
+  localparam int TAIL_PHASE = 12 % HALF_FRAME;
+  localparam int OUT_DEPTH = 4;
 
   logic               rst_q_n;
   logic               unused_inputs;
@@ -68,7 +70,9 @@ module detector #(
   logic               read_start [2];
   logic [7:0]         read_slot [2];
   logic [1:0]         lane_ring;
-  logic signed [17:0] lane_sum [4];
+  logic signed [17:0] lane_ici [2];
+  logic signed [18:0] lane_ici_diff [2];
+  logic signed [18:0] lane_ici_sum [2];
   logic               tail_valid;
   logic               tail_pass2;
   logic [7:0]         tail_slot;
@@ -87,6 +91,7 @@ module detector #(
   logic               sample_we [2];
   logic [7:0]         sample_addr [2];
   logic [2:0]         branch;
+  logic [2:0]         branch_early;
 
   // lanes and tail
   logic signed [31:0] lane_num_i [LANES];
@@ -232,7 +237,9 @@ module detector #(
     .read_start     (read_start),
     .read_slot      (read_slot),
     .lane_ring      (lane_ring),
-    .lane_sum       (lane_sum),
+    .lane_ici       (lane_ici),
+    .lane_ici_diff  (lane_ici_diff),
+    .lane_ici_sum   (lane_ici_sum),
     .tail_valid     (tail_valid),
     .tail_pass2     (tail_pass2),
     .tail_slot      (tail_slot),
@@ -309,30 +316,50 @@ module detector #(
     .rdata (sample_word[1])
   );
 
-  // Feed one branch a cycle to each lane
+  // Feed one branch a cycle to each lane; the estimate is picked a cycle ahead
   assign branch = 3'(phase + 3'(HALF_FRAME - 3)) & 3'(HALF_FRAME - 1);
+  assign branch_early = 3'(phase + 3'(HALF_FRAME - 2)) & 3'(HALF_FRAME - 1);
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic        head;
-    logic [1:0]  index;
-    logic [31:0] sample;
-    logic [127:0] estimate;
+    logic         head;
+    logic         head_early;
+    logic         head_late;
+    logic [1:0]   index;
+    logic [1:0]   index_early;
+    logic [31:0]  sample;
+    logic [127:0] word;
+    logic [23:0]  estimate;
+    logic [7:0]   weight;
 
     assign head = (LANES == 2) ? 1'(l) : branch[2];
     assign index = branch[1:0];
     assign sample = ((index == 2'd0) && sample_fired[head]) ? sample_word[head][31:0]
                                                              : sample_hold[head][32*index +: 32];
-    assign estimate = ring_word[{lane_ring, head}];
+
+    assign head_early = (LANES == 2) ? 1'(l) : branch_early[2];
+    assign index_early = branch_early[1:0];
+    assign word = ring_word[{lane_ring, head_early}];
+
+    always_ff @(posedge clk) begin
+      estimate <= word[24*index_early +: 24];
+      weight <= word[96 + 8*index_early +: 8];
+    end
+
+    // The ICI sums enter a cycle after the branch operands.
+    always_ff @(posedge clk) begin
+      head_late <= head;
+    end
 
     det_lane u_lane (
       .clk      (clk),
       .scale    (scale),
       .first    (branch == 3'd0),
       .sample   (sample),
-      .estimate (estimate[24*index +: 24]),
-      .weight   (estimate[96 + 8*index +: 8]),
-      .ici_i    (lane_sum[2*head]),
-      .ici_q    (lane_sum[2*head + 1]),
+      .estimate (estimate),
+      .weight   (weight),
+      .ici      (lane_ici[head_late]),
+      .ici_diff (lane_ici_diff[head_late]),
+      .ici_sum  (lane_ici_sum[head_late]),
       .num_i    (lane_num_i[l]),
       .num_q    (lane_num_q[l])
     );
@@ -344,7 +371,7 @@ module detector #(
   ) u_tail (
     .clk          (clk),
     .rst_n        (rst_q_n),
-    .load         (phase == 3'd3),
+    .load         (phase == 3'(TAIL_PHASE)),
     .lane_num_i   (lane_num_i),
     .lane_num_q   (lane_num_q),
     .tag_valid    (tail_valid),
