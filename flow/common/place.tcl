@@ -9,6 +9,7 @@ read_sdc $::env(SDC_FILE)
 # Place once for wire length, to order the scan chains
 global_placement -density $place_density -skip_io
 stitch_scan_chains scan_in scan_out
+check_constraints $results/2_place_constraints.rpt
 
 # Place again, timing driven
 global_placement -density $place_density -timing_driven
@@ -24,7 +25,6 @@ optimize_mirroring
 check_placement
 check_macros
 check_supplies
-check_constraints $results/2_place_constraints.rpt
 
 # Report and save
 estimate_parasitics -placement

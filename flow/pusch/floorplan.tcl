@@ -121,10 +121,9 @@ foreach name $south_ports {
     lappend south_pins $name\[$bit\]
   }
 }
-# Leave a fifth of the edge for the slots that the M5 straps take.
 set column_length [expr {$column_east - $column_west}]
 set pitch [expr {[[[ord::get_db_tech] findLayer $pin_layer] getPitch] / double($dbu)}]
-set spacing [expr {int(0.8 * $column_length / [llength $south_pins] / $pitch)}]
+set spacing [expr {int($column_length / [llength $south_pins] / $pitch)}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:$column_west-$column_east -group -order
 
 # Place the clock, reset, register and scan pins on the north edge

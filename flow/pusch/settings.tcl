@@ -10,7 +10,6 @@ set core_margin 2.16
 # Partitions and banks
 set macro_halo 2.0
 set partition_orientations {u_det0 R0 u_det1 MX u_det2 MY u_det3 R180}
-
 set bank_channel 10.0
 set bank_row_gap 30.0
 
