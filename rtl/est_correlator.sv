@@ -70,7 +70,7 @@ module est_correlator (
     second_held <= in_second;
   end
 
-  // conj(h1) * h2 per branch
+  // form conj(h1) * h2 per branch
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       logic signed [11:0] first_i;

@@ -112,7 +112,7 @@ module est_offset
   logic signed [11:0] tap_value;
   logic               tap_write;
 
-  // sequence
+  // step through the phases
   assign normalized = zero || (larger[39:23] == 17'd1);
 
   always_ff @(posedge clk) begin
@@ -149,10 +149,10 @@ module est_offset
     .gclk    (work_clk)
   );
 
-  // correlation of the head, real part first
+  // read the head's correlation, real part first
   assign total_select = {head, phase == PH_ABS_Y};
 
-  // shared wide adder: magnitudes, order, ratio and step sums
+  // share one wide adder for magnitudes, order, ratio and step sums
   always_comb begin
     add_a = '0;
     add_b = 41'(mul_p) << 12;
@@ -189,7 +189,7 @@ module est_offset
   assign angle = smaller[15:0];
   assign step_recip = STEP_RECIP_TABLE[distance];
 
-  // tap interpolation over the phase step
+  // interpolate the taps over the phase step
   assign tap_phase = (head ? step_b : step_a) ^ 16'h8000;
   assign tap_index = {1'b0, tap_phase[15:10]};
 
@@ -207,7 +207,7 @@ module est_offset
 
   assign tap_value = tap_base + 12'(mul_p >>> 10);
 
-  // angle and step arithmetic
+  // run the angle and step arithmetic
   always_ff @(posedge work_clk) begin
     mul_p <= mul_a * $signed({1'b0, mul_b});
     case (phase)
@@ -294,7 +294,7 @@ module est_offset
     endcase
   end
 
-  // results per head, the taps shifted in from the top with k = -2 first
+  // keep the results per head, shifting the taps in from the top, k = -2 first
   logic [15:0] result_step [2];
   logic [47:0] result_taps [2];
 

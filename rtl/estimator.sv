@@ -64,12 +64,13 @@ module estimator
     logic       head;
   } position_t;
 
-  // Step to the next word of a DMRS symbol: head, then PRB, then carrier
+  // find the last word of a DMRS symbol
   function automatic logic symbol_end(logic head, logic [8:0] prb, logic [1:0] carrier,
                                       logic [1:0] carriers);
     return head && (prb == LAST_PRB) && (carrier == carriers - 2'd1);
   endfunction
 
+  // Step to the next word, head first, then PRB, then carrier
   function automatic position_t next_position(position_t p, logic [1:0] carriers);
     position_t n;
     n = p;
@@ -154,7 +155,7 @@ module estimator
   assign ahead_end = symbol_end(ahead.head, ahead.prb, ahead.carrier, slot_carriers);
   assign count_ok = word_end && word_second && !word_over;
 
-  // word position in the slot
+  // count the word position in the slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word <= '0;
@@ -173,7 +174,7 @@ module estimator
     end
   end
 
-  // slot snapshot
+  // take the slot snapshot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_carriers <= 2'd1;
@@ -192,7 +193,7 @@ module estimator
     end
   end
 
-  // slot state
+  // step the slot state
   assign drained = !in_valid && !correlator_busy && (outstanding == '0);
 
   always_comb begin
@@ -267,7 +268,7 @@ module estimator
     end
   end
 
-  // input word with its bank address
+  // hold the input word with its bank address
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
@@ -296,7 +297,8 @@ module estimator
   // taken.
   assign in_write = in_valid && !in_read;
   assign pair_ready = in_valid && in_read && prefetch_valid && correlator_ready;
-  assign read_allowed = (loading ? word_second : (draining && in_valid && in_read && reserved == '0))
+  assign read_allowed = (loading ? word_second
+                                 : (draining && in_valid && in_read && reserved == '0))
                         && !ahead_done && (reserved < RESERVE_W'(PREFETCH_DEPTH));
   assign offer_in = in_write || pair_ready;
   assign offer_read = !offer_in && read_allowed;
@@ -308,6 +310,7 @@ module estimator
   assign req_addr = offer_in ? in_addr : {ahead.bank, ahead.group, ahead.head};
   assign req_wdata = in_read ? {average, prefetch_head[95:0]} : in_data;
 
+  // advance the read-ahead position
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ahead <= '0;
@@ -344,11 +347,12 @@ module estimator
   // keep h1 and average the inverse variances
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      average[8*k +: 8] = 8'(({1'b0, prefetch_head[96 + 8*k +: 8]} + {1'b0, in_data[96 + 8*k +: 8]}) >> 1);
+      average[8*k +: 8] = 8'(({1'b0, prefetch_head[96 + 8*k +: 8]}
+                              + {1'b0, in_data[96 + 8*k +: 8]}) >> 1);
     end
   end
 
-  // first-symbol words read back
+  // hold the first-symbol words read back
   est_prefetch #(
     .DEPTH (PREFETCH_DEPTH)
   ) u_prefetch (
@@ -363,7 +367,7 @@ module estimator
     .head       (prefetch_head)
   );
 
-  // correlation of the two symbols
+  // correlate the two symbols
   est_correlator u_correlator (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -380,7 +384,7 @@ module estimator
     .total        (total)
   );
 
-  // angle, step and taps once per slot
+  // compute angle, step and taps once per slot
   est_offset u_offset (
     .clk          (clk),
     .rst_n        (rst_n),
