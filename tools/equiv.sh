@@ -2,14 +2,15 @@
 # Equivalence of a netlist with the RTL
 set -euo pipefail
 
-# Take the top, its clocks (comma-separated), the netlist, the level's synthesis folder,
-# the output folder and then the RTL files.
+# Take the top, its clocks and its active-low resets (both comma-separated), the netlist,
+# the level's synthesis folder, the output folder and then the RTL files.
 top=$1
 clocks=$2
-netlist=$3
-synth=$4
-out=$5
-shift 5
+resets=$3
+netlist=$4
+synth=$5
+out=$6
+shift 6
 
 # Work in the real folder, with the inputs one folder below, as the checker requires.
 mkdir -p "$out"
@@ -41,7 +42,13 @@ open(sys.argv[2], "w").write(text)
 PYTHON
 cp -r "$synth/stages" "$work/in/stages"
 
-# Write the job; two clocks need the control rule off.
+# Let an x of the RTL match any value where the reference has one, as the checker asks.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/reference.found"; then
+  golden_x=dont_care
+fi
+
+# Write the job, compared after the resets; two clocks need the control rule off.
 {
   echo "input_paths:"
   echo "  - ['in/reference.v', 'in/reference.v.boxes']"
@@ -49,8 +56,10 @@ cp -r "$synth/stages" "$work/in/stages"
   echo "verilog_design1_top: '$top'"
   echo "verilog_design2_top: '$top'"
   printf "liberty_files: [%s]\n" "$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')"
-  echo "mode: replace"
-  echo "golden_x: free"
+  echo "mode: reset"
+  printf "reset: {%s}\n" "$(echo "$resets" | sed 's/\([^,]*\)/\1: 0/g; s/,/, /g')"
+  echo "reset_cycles: 6"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   printf "clock: [%s]\n" "$(echo "$clocks" | sed "s/\([^,]*\)/'\1'/g; s/,/, /g")"
   [[ $clocks == *,* ]] && echo "control_rule: off"

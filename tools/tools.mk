@@ -13,8 +13,8 @@ synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(THREADS) $(3) $(RTL)
 # Run a layout script: $(call pnr,SCRIPT)
 pnr = $(PNR) -no_init -exit -threads $(THREADS) $(1)
 
-# Prove a netlist equal to the RTL: $(call equivalence,TOP,CLOCKS,NETLIST,SYNTH_DIR,OUT)
-equivalence = THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(RTL)
+# Prove a netlist equal to the RTL: $(call equivalence,TOP,CLOCKS,RESETS,NETLIST,SYNTH_DIR,OUT)
+equivalence = THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(6) $(RTL)
 
 # Versions that a stage's result depends on
 synth_version := $(shell $(SYNTH) --version 2>&1)
