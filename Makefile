@@ -79,7 +79,7 @@ build/detector/equiv/inputs.sha256: FORCE
 
 build/detector/equiv/passed: build/detector/equiv/inputs.sha256 build/detector/synth/detector.v $(DETECTOR_PLACED_NETLIST)
 	rm -f $@
-	$(call equivalence,detector,clk,$(DETECTOR_PLACED_NETLIST),build/detector/synth,$(@D))
+	$(call equivalence,detector,clk,rst_n,$(DETECTOR_PLACED_NETLIST),build/detector/synth,$(@D))
 	touch $@
 
 # sign-off, partition first since the top's run reads its report
