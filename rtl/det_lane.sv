@@ -50,18 +50,18 @@ module det_lane (
   logic signed [28:0] l8_wp_i;
   logic signed [28:0] l8_wp_q;
 
-  // Register the branch operands
+  // Register the branch operands and carry them along
+  always_ff @(posedge clk) begin
+    l0_h_sum <= 13'($signed(estimate[11:0])) + 13'($signed(estimate[23:12]));
+  end
+
   always_ff @(posedge clk) begin
     z_i[0] <= sample[15:0];
     z_q[0] <= sample[31:16];
     h_i[0] <= estimate[11:0];
     h_q[0] <= estimate[23:12];
-    l0_h_sum <= 13'($signed(estimate[11:0])) + 13'($signed(estimate[23:12]));
     w[0] <= weight;
     start[0] <= first;
-  end
-
-  always_ff @(posedge clk) begin
     for (int k = 1; k < 6; k++) begin
       h_i[k] <= h_i[k-1];
       h_q[k] <= h_q[k-1];

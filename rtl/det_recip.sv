@@ -25,10 +25,9 @@ module det_recip (
   logic [4:0]  n_mul;
   logic [11:0] rel_stage [6];
 
-  // Offset and clamp the reliability
+  // Offset by 4096
   always_ff @(posedge clk) begin
     v <= {1'b0, den} + 27'd4096;
-    rel_stage[0] <= (den[25:8] > 18'd4095) ? 12'd4095 : den[19:8];
   end
 
   // Find the leading one
@@ -73,8 +72,9 @@ module det_recip (
     n <= n_mul;
   end
 
-  // Align the reliability with r
+  // Clamp the reliability and align it with r
   always_ff @(posedge clk) begin
+    rel_stage[0] <= (den[25:8] > 18'd4095) ? 12'd4095 : den[19:8];
     for (int k = 1; k < 6; k++) begin
       rel_stage[k] <= rel_stage[k-1];
     end

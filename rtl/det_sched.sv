@@ -46,7 +46,6 @@ module det_sched #(
   localparam int TAIL_INDEX = (LANES == 2) ? 3 : 2;
 
   typedef struct packed {
-    logic        valid;
     logic        pass2;
     logic [7:0]  slot;
     logic        entry;
@@ -88,7 +87,9 @@ module det_sched #(
   logic               issue1;
   logic               issue2;
   logic [1:0]         ring;
+  logic               issued_valid;
   item_t              issued;
+  logic               chain_valid [TAIL_INDEX+1];
   item_t              chain [TAIL_INDEX+1];
   logic               load_sums;
   logic [3:0]         need2;
@@ -130,8 +131,9 @@ module det_sched #(
 
   assign ring = issue2 ? seq2[1:0] : pass1_seq[1:0];
 
+  assign issued_valid = issue1 || issue2;
+
   always_comb begin
-    issued.valid = issue1 || issue2;
     issued.pass2 = issue2;
     issued.slot = issue2 ? sum_slot : slot1;
     issued.entry = issue2 ? sum_entry : entry1;
@@ -210,48 +212,34 @@ module det_sched #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 0; k <= TAIL_INDEX; k++) begin
-        chain[k].valid <= 1'b0;
+        chain_valid[k] <= 1'b0;
       end
     end else if (decide) begin
-      chain[0].valid <= issued.valid;
+      chain_valid[0] <= issued_valid;
       for (int k = 1; k <= TAIL_INDEX; k++) begin
-        chain[k].valid <= chain[k-1].valid;
+        chain_valid[k] <= chain_valid[k-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (decide) begin
-      chain[0].pass2 <= issued.pass2;
-      chain[0].slot <= issued.slot;
-      chain[0].entry <= issued.entry;
-      chain[0].last <= issued.last;
-      chain[0].ring <= issued.ring;
-      chain[0].r <= issued.r;
-      chain[0].shift <= issued.shift;
-      chain[0].rel <= issued.rel;
+      chain[0] <= issued;
       for (int k = 1; k <= TAIL_INDEX; k++) begin
-        chain[k].pass2 <= chain[k-1].pass2;
-        chain[k].slot <= chain[k-1].slot;
-        chain[k].entry <= chain[k-1].entry;
-        chain[k].last <= chain[k-1].last;
-        chain[k].ring <= chain[k-1].ring;
-        chain[k].r <= chain[k-1].r;
-        chain[k].shift <= chain[k-1].shift;
-        chain[k].rel <= chain[k-1].rel;
+        chain[k] <= chain[k-1];
       end
     end
   end
 
   // Start the sample reads of the item
-  assign read_start[0] = issued.valid && decide;
+  assign read_start[0] = issued_valid && decide;
   assign read_slot[0] = issued.slot;
 
   if (LANES == 2) begin : g_read_two
-    assign read_start[1] = issued.valid && decide;
+    assign read_start[1] = issued_valid && decide;
     assign read_slot[1] = issued.slot;
   end else begin : g_read_one
-    assign read_start[1] = chain[0].valid && (phase == 3'd4);
+    assign read_start[1] = chain_valid[0] && (phase == 3'd4);
     assign read_slot[1] = chain[0].slot;
   end
 
@@ -263,7 +251,7 @@ module det_sched #(
   end
 
   assign load_sums = (phase == 3'd3);
-  assign take = load_sums && chain[0].valid && chain[0].pass2;
+  assign take = load_sums && chain_valid[0] && chain[0].pass2;
 
   always_ff @(posedge clk) begin
     if (load_sums) begin
@@ -280,7 +268,7 @@ module det_sched #(
     if (!rst_n) begin
       pass2_chunks <= '0;
       pass2_free <= '0;
-    end else if (load_lane && chain[0].valid && chain[0].pass2) begin
+    end else if (load_lane && chain_valid[0] && chain[0].pass2) begin
       if (chain[0].last) begin
         pass2_chunks <= pass2_chunks + 3'd1;
         pass2_free <= '0;
@@ -290,7 +278,7 @@ module det_sched #(
     end
   end
 
-  assign tail_valid = chain[TAIL_INDEX].valid;
+  assign tail_valid = chain_valid[TAIL_INDEX];
   assign tail_pass2 = chain[TAIL_INDEX].pass2;
   assign tail_slot = chain[TAIL_INDEX].slot;
   assign tail_entry = chain[TAIL_INDEX].entry;
