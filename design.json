@@ -6,9 +6,17 @@
     "rtl/axil_regs.sv",
     "rtl/clock_gate.sv",
     "rtl/det_derotate.sv",
+    "rtl/det_estimates.sv",
     "rtl/det_fifo.sv",
+    "rtl/det_ici.sv",
     "rtl/det_input.sv",
+    "rtl/det_lane.sv",
+    "rtl/det_output.sv",
     "rtl/det_recip.sv",
+    "rtl/det_saturate.sv",
+    "rtl/det_sched.sv",
+    "rtl/det_tail.sv",
+    "rtl/det_window.sv",
     "rtl/det_writer.sv",
     "rtl/detector.sv",
     "rtl/disp_input.sv",
@@ -17,7 +25,7 @@
     "rtl/dispatcher.sv",
     "rtl/est_correlator.sv",
     "rtl/est_offset.sv",
-    "rtl/est_queue.sv",
+    "rtl/est_prefetch.sv",
     "rtl/estimator.sv",
     "rtl/fifo_sync.sv",
     "rtl/merge.sv",
@@ -60,6 +68,11 @@
   "bench": {
     "top": "pusch_tb",
     "files": [
+      "tb/tb_pkg.sv",
+      "tb/tb_stream_rules.sv",
+      "tb/tb_stream_source.sv",
+      "tb/tb_axil_master.sv",
+      "tb/tb_scoreboard.sv",
       "tb/pusch_tb.sv"
     ],
     "inc": [],

@@ -3,8 +3,24 @@
   "files": [
     "rtl/pusch_pkg.sv",
     "rtl/pusch_tables_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/det_derotate.sv",
+    "rtl/det_estimates.sv",
+    "rtl/det_fifo.sv",
+    "rtl/det_ici.sv",
+    "rtl/det_input.sv",
+    "rtl/det_lane.sv",
+    "rtl/det_output.sv",
+    "rtl/det_recip.sv",
+    "rtl/det_saturate.sv",
+    "rtl/det_sched.sv",
+    "rtl/det_tail.sv",
+    "rtl/det_window.sv",
+    "rtl/det_writer.sv",
     "rtl/detector.sv",
-    "rtl/reset_stage.sv"
+    "rtl/reset_stage.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_256x32.sv"
   ],
   "inc": [],
   "clocks": [
@@ -23,31 +39,28 @@
     "top": "pusch_tb",
     "files": [
       "rtl/axil_regs.sv",
-      "rtl/clock_gate.sv",
-      "rtl/det_derotate.sv",
-      "rtl/det_fifo.sv",
-      "rtl/det_input.sv",
-      "rtl/det_recip.sv",
-      "rtl/det_writer.sv",
       "rtl/disp_input.sv",
       "rtl/disp_phasor.sv",
       "rtl/disp_sine.sv",
       "rtl/dispatcher.sv",
       "rtl/est_correlator.sv",
       "rtl/est_offset.sv",
-      "rtl/est_queue.sv",
+      "rtl/est_prefetch.sv",
       "rtl/estimator.sv",
       "rtl/fifo_sync.sv",
       "rtl/merge.sv",
       "rtl/pusch.sv",
-      "rtl/sram_256x128.sv",
-      "rtl/sram_256x32.sv",
       "rtl/status_counters.sv",
       "rtl/xbar.sv",
       "rtl/xbar_arbiter.sv",
       "rtl/xbar_bank.sv",
       "rtl/xbar_port.sv",
       "rtl/xbar_select.sv",
+      "tb/tb_pkg.sv",
+      "tb/tb_stream_rules.sv",
+      "tb/tb_stream_source.sv",
+      "tb/tb_axil_master.sv",
+      "tb/tb_scoreboard.sv",
       "tb/pusch_tb.sv"
     ],
     "inc": [],
