@@ -37,7 +37,7 @@ module det_output #(
     .count     (count)
   );
 
-  // Register the ready at the pin; a transfer is seen one cycle after it happens.
+  // Register the ready at the pin, so a transfer is seen one cycle after it happens.
   // The merge lowers its ready for at least one cycle after each transfer, so the
   // word that stays on the port in that cycle is never taken twice.
   always_ff @(posedge clk) begin

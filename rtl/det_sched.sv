@@ -109,7 +109,7 @@ module det_sched #(
   assign load_lane = (phase == 3'd2);
   assign load_ring = (phase == 3'd1);
 
-  // Next pass-1 slot: its samples written and its PRB normalized
+  // Take pass 1 once its slot is written and its PRB normalized
   assign entry1 = pass1_chunk[0];
   assign lead1 = desc_lead[entry1];
   assign slot1 = pass1_fresh ? (lead1 ? 8'd0 : 8'd2) : pass1_slot;
@@ -119,7 +119,7 @@ module det_sched #(
                   && ((written_chunks != pass1_chunk) || (slot1 < written_slots))
                   && (done_seq != pass1_seq);
 
-  // Next pass-2 slot: its ICI sums ready and room at the output
+  // Take pass 2 once its ICI sums are ready and the output has room
   assign seq2 = pass2_start ? pass2_seq + {3'd0, desc_lead[sum_entry]} : pass2_seq;
   assign pos2 = pass2_start ? 4'd0 : pass2_pos;
   assign end2 = (sum_slot == 8'd253);

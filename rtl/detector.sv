@@ -1,6 +1,6 @@
 // Detector partition
 module detector #(
-  parameter int LANES = 2
+  parameter int LANES = pusch_pkg::DET_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -252,11 +252,12 @@ module detector #(
 
   // Sample memories: a write goes first and a pass read waits one cycle.
   for (genvar m = 0; m < 2; m++) begin : g_sample
-    logic       write;
-    logic       pending;
-    logic [7:0] read_addr;
-    logic       fire;
-    logic       hold_clk;
+    logic         write;
+    logic         pending;
+    logic [7:0]   read_addr;
+    logic         fire;
+    logic         hold_clk;
+    logic [127:0] hold;
 
     assign write = wr_valid && (wr_head == 1'(m));
     assign fire = pending && !write;
@@ -288,8 +289,6 @@ module detector #(
       .scan_en (scan_en),
       .gclk    (hold_clk)
     );
-
-    logic [127:0] hold;
 
     always_ff @(posedge hold_clk) begin
       hold <= sample_word[m];
@@ -331,6 +330,8 @@ module detector #(
     logic [23:0]  estimate;
     logic [7:0]   weight;
 
+    // A read that waited for a write still has its word on the macro when the first branch
+    // enters, so that branch takes it straight from the read port.
     assign head = (LANES == 2) ? 1'(l) : branch[2];
     assign index = branch[1:0];
     assign sample = ((index == 2'd0) && sample_fired[head]) ? sample_word[head][31:0]
