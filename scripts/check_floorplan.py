@@ -246,10 +246,12 @@ def trace_chain(design, start_net, end_pin):
     """Follow a scan chain from a net through scan flops, buffers, lockup
     latches and partitions. Return the flops passed and how the chain ends."""
     flops = []
+    blocks = []
+    latched = False
     net = start_net
     for _ in range(100000):
         if ("PIN", end_pin) in design.nets.get(net, []):
-            return flops, "port"
+            return flops, "port" + "".join(f" through {b}" for b in blocks)
         step = None
         frontier, seen = [net], set()
         while frontier and step is None:
@@ -258,7 +260,7 @@ def trace_chain(design, start_net, end_pin):
             for component, pin in design.nets.get(current, []):
                 if component == "PIN":
                     if pin == end_pin:
-                        return flops, "port"
+                        return flops, "port" + "".join(f" through {b}" for b in blocks)
                     continue
                 master = design.components[component]["master"]
                 if master.startswith("SDF") and pin == "SI":
@@ -280,10 +282,13 @@ def trace_chain(design, start_net, end_pin):
             if step[1] in flops:
                 return flops, "loop"
             flops.append(step[1])
+            latched = False
             net = design.net_of.get((step[1], "QN"))
         elif step[0] == "follow":
+            latched = True
             net = step[1]
         else:
+            blocks.append(step[1] if latched else f"{step[1]} without a lockup latch")
             net = design.net_of.get((step[1], step[2].replace("scan_in", "scan_out")))
         if net is None:
             return flops, "open"
@@ -303,7 +308,7 @@ def check_scan(design, report, expected_chains):
             continue
         members, ending = trace_chain(design, start, f"scan_out[{index}]")
         print(f"     chain {index}: {len(members)} flops, ends at {ending}")
-        if ending != "port":
+        if not ending.startswith("port") or "without" in ending:
             problems.append(f"chain {index} ends {ending}")
         chained.update(members)
         chains += 1

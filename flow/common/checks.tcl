@@ -13,11 +13,15 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   }]
 }
 
-# Stop on unconstrained endpoints, unclocked registers and other gaps
+# Stop on unconstrained endpoints, unclocked registers and other gaps, each
+# of which check_setup counts in a line of its own
 proc check_constraints {report_file} {
   check_setup -verbose > $report_file
-  if {[file size $report_file] > 0} {
-    error "the constraints leave gaps, see $report_file"
+  set stream [open $report_file]
+  set gaps [regexp -all -line {^Warning: There (is|are) [0-9]+} [read $stream]]
+  close $stream
+  if {$gaps > 0} {
+    error "the constraints leave $gaps kinds of gaps, see $report_file"
   }
 }
 

@@ -93,8 +93,27 @@ proc serpentine_order {insts strip} {
   return [lmap item $sorted {lindex $item 2}]
 }
 
-# Drive a scan output port from the net of the last flop in its chain. The
-# port is tied low until now, through a port buffer or straight from the tie.
+# Remove a tie cell once nothing reads its net
+proc remove_unread_tie {net} {
+  if {$net eq "" || $net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set tie ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  if {$tie ne "" && [string match TIE* [[$tie getMaster] getName]]} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+
+# Drive a scan output port from a chain's last net. The port is tied low
+# until now, through a port buffer or straight from the tie.
 proc connect_scan_output {port net} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $port] getNet]
@@ -104,41 +123,69 @@ proc connect_scan_output {port net} {
       set driver $iterm
     }
   }
-  set tie_net ""
   if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set input [[$driver getInst] findITerm A]
     set tie_net [$input getNet]
     $input disconnect
     $input connect $net
-  } else {
-    if {$driver ne ""} {
-      set tie_net $port_net
-      $driver disconnect
-    }
-    set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-    set buffer [odb::dbInst_create $block $buffer_master [regsub -all {\W} $port _]_buffer]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    remove_unread_tie $tie_net
+    return
   }
-
-  # Remove the tie cell once nothing else reads it
-  set tie ""
-  set loads 0
-  if {$tie_net eq $port_net} {
+  if {$driver ne ""} {
     set tie [$driver getInst]
-  } elseif {$tie_net ne "" && $tie_net ne "NULL"} {
-    foreach iterm [$tie_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set tie [$iterm getInst]
-      } else {
-        incr loads
-      }
+    $driver disconnect
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
     }
   }
-  if {$tie ne "" && $loads == 0 && [string match TIE* [[$tie getMaster] getName]]} {
-    odb::dbInst_destroy $tie
-    if {$tie_net ne $port_net} {
-      odb::dbNet_destroy $tie_net
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $buffer_master [regsub -all {\W} $port _]_buffer]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+}
+
+# Join the partitions' chains to the top's scan ports in order: chain j of
+# the n-th partition by name takes the top's chain 2n + j. Its output drives
+# the top's scan output, and its input hangs on the top's scan input until
+# the stitch puts the top's own flops and a lockup latch ahead of it.
+proc join_partition_chains {scan_in scan_out} {
+  set block [ord::get_db_block]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm ${scan_in}\[0\]] ne "NULL"} {
+      lappend partitions [$inst getName]
+    }
+  }
+  set port 0
+  foreach name [lsort $partitions] {
+    set inst [$block findInst $name]
+    for {set chain 0} {[$inst findITerm ${scan_in}\[$chain\]] ne "NULL"} {incr chain} {
+      set in_term [$block findBTerm ${scan_in}\[$port\]]
+      if {$in_term eq "NULL"} {
+        error "no top scan chain left for $name chain $chain"
+      }
+      set in_net [$in_term getNet]
+      if {$in_net eq "NULL"} {
+        set in_net [odb::dbNet_create $block ${scan_in}\[$port\]]
+        $in_term connect $in_net
+      } elseif {[llength [$in_net getITerms]] > 0} {
+        error "top scan input $port is already in use"
+      }
+      set input [$inst findITerm ${scan_in}\[$chain\]]
+      set tie_net [$input getNet]
+      $input disconnect
+      $input connect $in_net
+      remove_unread_tie $tie_net
+
+      set output [$inst findITerm ${scan_out}\[$chain\]]
+      set out_net [$output getNet]
+      if {$out_net eq "NULL"} {
+        set out_net [odb::dbNet_create $block ${name}_${scan_out}_$chain]
+        $output connect $out_net
+      }
+      connect_scan_output ${scan_out}\[$port\] $out_net
+      puts "Scan: $name chain $chain joined to top chain $port"
+      incr port
     }
   }
 }

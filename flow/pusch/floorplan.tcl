@@ -48,8 +48,10 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# Replace the flops by scan flops
+# Replace the flops by scan flops, and join the partitions' chains to the
+# top's scan ports
 replace_scan_flops scan_en
+join_partition_chains scan_in scan_out
 
 # Place the partitions at the corners, flush with the die, pins facing the
 # column. They reach into the core margin, where place_macro refuses them.
