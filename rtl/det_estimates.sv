@@ -41,7 +41,6 @@ module det_estimates (
   // response and ring
   logic         rsp_valid;
   logic [127:0] rsp_data;
-  logic         rsp_clk;
   logic [4:0]   arrived;
 
   // energy engine
@@ -131,14 +130,7 @@ module det_estimates (
   end
 
   // Register the responses at the pins
-  clock_gate u_rsp_gate (
-    .clk     (clk),
-    .enable  (est_rsp_valid),
-    .scan_en (scan_en),
-    .gclk    (rsp_clk)
-  );
-
-  always_ff @(posedge rsp_clk) begin
+  always_ff @(posedge clk) begin
     rsp_data <= est_rsp_data;
   end
 

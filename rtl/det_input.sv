@@ -30,7 +30,6 @@ module det_input (
   logic        bus_valid;
   logic [1:0]  bus_kind;
   logic [95:0] bus_data;
-  logic        bus_clk;
   logic [9:0]  remaining;
   logic        is_sample;
   logic        own_header;
@@ -40,14 +39,7 @@ module det_input (
   logic [97:0] fifo_head;
 
   // Register the bus at the pins
-  clock_gate u_bus_gate (
-    .clk     (clk),
-    .enable  (in_valid),
-    .scan_en (scan_en),
-    .gclk    (bus_clk)
-  );
-
-  always_ff @(posedge bus_clk) begin
+  always_ff @(posedge clk) begin
     bus_kind <= in_kind;
     bus_data <= in_data;
   end

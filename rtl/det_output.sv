@@ -6,7 +6,7 @@ module det_output #(
   input  logic                       rst_n,
   input  logic                       scan_en,
   input  logic                       push,
-  input  logic [64:0]                push_entry,
+  input  logic [62:0]                push_entry,
   output logic [$clog2(DEPTH+1)-1:0] count,
   output logic                       out_valid,
   output logic [63:0]                out_data,
@@ -19,11 +19,11 @@ module det_output #(
   logic        sent;
   logic        empty;
   logic        load;
-  logic [64:0] head;
+  logic [62:0] head;
   logic        word_clk;
 
   det_fifo #(
-    .WIDTH (65),
+    .WIDTH (63),
     .DEPTH (DEPTH)
   ) u_fifo (
     .clk       (clk),
@@ -71,8 +71,10 @@ module det_output #(
   );
 
   always_ff @(posedge word_clk) begin
-    out_data <= head[63:0];
-    out_last <= head[64];
+    out_data[61:0] <= head[61:0];
+    out_last <= head[62];
   end
+
+  assign out_data[63:62] = 2'b00;
 
 endmodule

@@ -20,7 +20,7 @@ module det_tail #(
   input  logic [1:0]         desc_carrier [2],
   input  logic [11:0]        desc_re_base [2],
   output logic               out_push,
-  output logic [64:0]        out_entry,
+  output logic [62:0]        out_entry,
   output logic [2:0]         out_chunks,
   output logic               dec_write,
   output logic [7:0]         dec_slot,
@@ -215,27 +215,24 @@ module det_tail #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_push <= 1'b0;
       out_chunks <= '0;
-    end else begin
-      out_push <= is_q[4] && late.valid && late.pass2;
-      if (is_q[4] && late.valid && late.pass2 && late.last) begin
-        out_chunks <= out_chunks + 3'd1;
-      end
+    end else if (out_push && late.last) begin
+      out_chunks <= out_chunks + 3'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (is_q[4]) begin
-      out_entry <= '0;
-      out_entry[OUT_I_LSB +: 16] <= soft_i;
-      out_entry[OUT_Q_LSB +: 16] <= t5_soft;
-      out_entry[OUT_REL_LSB +: 12] <= late.rel;
-      out_entry[OUT_SYMBOL_LSB +: 4] <= desc_symbol[late.entry];
-      out_entry[OUT_CARRIER_LSB +: 2] <= desc_carrier[late.entry];
-      out_entry[OUT_RE_LSB +: 12] <= re;
-      out_entry[64] <= late.last;
-    end
+  // The output FIFO registers the word, with the last flag above the position.
+  assign out_push = is_q[4] && late.valid && late.pass2;
+
+  always_comb begin
+    out_entry = '0;
+    out_entry[OUT_I_LSB +: 16] = soft_i;
+    out_entry[OUT_Q_LSB +: 16] = t5_soft;
+    out_entry[OUT_REL_LSB +: 12] = late.rel;
+    out_entry[OUT_SYMBOL_LSB +: 4] = desc_symbol[late.entry];
+    out_entry[OUT_CARRIER_LSB +: 2] = desc_carrier[late.entry];
+    out_entry[OUT_RE_LSB +: 12] = re;
+    out_entry[62] = late.last;
   end
 
   // Write the decision word

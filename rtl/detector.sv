@@ -97,7 +97,7 @@ module detector #(
   logic signed [31:0] lane_num_i [LANES];
   logic signed [31:0] lane_num_q [LANES];
   logic               out_push;
-  logic [64:0]        out_entry;
+  logic [62:0]        out_entry;
   logic [2:0]         out_chunks;
   logic [2:0]         out_count;
   logic               dec_write;
