@@ -79,6 +79,7 @@ module dispatcher (
   logic        release_slot;
   logic        discard;
   logic [9:0]  outstanding;
+  logic        chunk_sent;
   logic [2:0]  done_count;
 
   // Chunk sequencer
@@ -92,16 +93,21 @@ module dispatcher (
   logic [3:0]  chunk;
   logic [1:0]  own_part;
   logic [3:0]  capture_mask;
+  logic [3:0]  mask_after_beat;
+  logic [3:0]  mask_after_header;
   logic [3:0]  header_chunk;
   logic [3:0]  symbol;
   logic [1:0]  carrier;
   logic [1:0]  target_part;
+  logic [3:0]  partition_ready;
   logic        header_ok;
   logic        capture_ok;
   logic        sample_ok;
   logic        symbol_end;
   logic        header_due;
   logic        phasor_start;
+  logic        symbol_take;
+  logic        phasors_fresh;
   logic        phasor_busy;
   logic [63:0] phasors;
   logic        send_header0;
@@ -160,10 +166,21 @@ module dispatcher (
     slot_stale <= !slot_distance[3] && (slot_distance != 4'd0);
   end
 
+  // Register the partitions' readiness at the top, so that the decision starts
+  // from a local flop. The extra cycle uses the second of the two cycles that
+  // a partition grants after it lowers in_ready.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partition_ready <= '0;
+    end else begin
+      partition_ready <= part_ready;
+    end
+  end
+
   // Check the capturing partitions
   assign target_part = own_part + 2'd1;
-  assign header_ok = part_ready[target_part];
-  assign capture_ok = &(part_ready | ~capture_mask);
+  assign header_ok = partition_ready[target_part];
+  assign capture_ok = &(partition_ready | ~capture_mask);
   assign sample_ok = (head_valid || padding) && capture_ok;
 
   // Flag the chunk positions
@@ -200,6 +217,7 @@ module dispatcher (
     discard = 1'b0;
     release_slot = 1'b0;
     phasor_start = 1'b0;
+    symbol_take = 1'b0;
     send_header0 = 1'b0;
     send_header1 = 1'b0;
     send_sample = 1'b0;
@@ -252,11 +270,17 @@ module dispatcher (
 
       DETECT: begin
         case (phase)
+          // Reuse the phasors when the next carrier repeats the symbol
           SYMBOL_WAIT: begin
             if (head_valid) begin
-              phasor_start = 1'b1;
+              symbol_take = 1'b1;
               carrier_error = (head_carrier >= slot_carriers);
-              phase_next = PHASOR_WAIT;
+              if (phasors_fresh && head_symbol == symbol) begin
+                phase_next = HEADER0;
+              end else begin
+                phasor_start = 1'b1;
+                phase_next = PHASOR_WAIT;
+              end
             end
           end
           PHASOR_WAIT: begin
@@ -339,6 +363,7 @@ module dispatcher (
       release_pending <= 1'b0;
       detected <= 1'b0;
       outstanding <= '0;
+      chunk_sent <= 1'b0;
       slot_release <= 1'b0;
       slot_done <= 1'b0;
       err_discard <= 1'b0;
@@ -358,7 +383,10 @@ module dispatcher (
       end else if (state_next == DETECT) begin
         detected <= 1'b1;
       end
-      outstanding <= outstanding + 10'(send_header1) - 10'(done_count);
+      // Count a chunk one cycle after its header, off the ready path. The drain
+      // cannot miss it, because a slot's last beat trails its last header by a chunk.
+      chunk_sent <= send_header1;
+      outstanding <= outstanding + 10'(chunk_sent) - 10'(done_count);
       slot_release <= release_slot;
       slot_done <= release_slot && detected;
       err_discard <= discard;
@@ -391,17 +419,34 @@ module dispatcher (
         local_re <= local_after;
         chunk <= chunk_after;
         own_part <= own_after;
-        capture_mask <= capture_set(own_after, local_after, chunk_after);
+        capture_mask <= mask_after_beat;
       end else if (advance_own) begin
-        own_part <= own_part + 2'd1;
-        capture_mask <= capture_set(own_part + 2'd1, local_re, chunk);
+        own_part <= target_part;
+        capture_mask <= mask_after_header;
       end
     end
   end
 
+  // Prepare the next capture sets a cycle early, off the ready path. The position
+  // moves at most every second cycle, since an RE takes two beats.
+  always_ff @(posedge clk) begin
+    mask_after_beat <= capture_set(own_after, local_after, chunk_after);
+    mask_after_header <= 4'b0001 << target_part;
+  end
+
   // Hold the carrier symbol and the next header's chunk
   always_ff @(posedge clk) begin
-    if (phasor_start) begin
+    if (!rst_n) begin
+      phasors_fresh <= 1'b0;
+    end else if (state == READY) begin
+      phasors_fresh <= 1'b0;
+    end else if (phasor_start) begin
+      phasors_fresh <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (symbol_take) begin
       symbol <= head_symbol;
       carrier <= head_carrier;
       header_chunk <= '0;
@@ -435,17 +480,22 @@ module dispatcher (
     header0[HDR_COS_A_LSB +: 64] = phasors;
   end
 
+  // Select the word by phase alone, so that readiness reaches only the bus clock gate
   always_comb begin
-    if (send_header0) begin
-      kind_next = KIND_HEADER_0;
-      data_next = header0;
-    end else if (send_header1) begin
-      kind_next = KIND_HEADER_1;
-      data_next = {32'd0, taps};
-    end else begin
-      kind_next = beat_b ? KIND_SAMPLE_B : KIND_SAMPLE_A;
-      data_next = {32'd0, padding ? 96'd0 : head_data};
-    end
+    case (phase)
+      HEADER0: begin
+        kind_next = KIND_HEADER_0;
+        data_next = header0;
+      end
+      HEADER1: begin
+        kind_next = KIND_HEADER_1;
+        data_next = {32'd0, taps};
+      end
+      default: begin
+        kind_next = beat_b ? KIND_SAMPLE_B : KIND_SAMPLE_A;
+        data_next = {32'd0, padding ? 96'd0 : head_data};
+      end
+    endcase
   end
 
   always_ff @(posedge clk) begin
