@@ -16,12 +16,30 @@ module disp_phasor (
   logic               issuing;
   logic [1:0]         issue_count;
   logic [1:0]         result_count;
+  logic [4:0]         valid_pipe;
+  logic [4:0]         cosine_pipe;
   logic signed [15:0] step;
+  logic [15:0]        step_delayed;
+  logic [15:0]        step_triple;
+  logic [4:0]         distance_delayed;
+  logic [15:0]        part_low;
+  logic [15:0]        part_mid;
+  logic [15:0]        part_top;
+  logic [15:0]        part_top_delayed;
+  logic [15:0]        sum_low;
   logic [15:0]        phase;
-  logic               phase_valid;
   logic               sine_valid;
   logic signed [15:0] sine_value;
   logic               phasor_clk;
+
+  function automatic logic [15:0] digit_multiple(logic [1:0] digit, logic [15:0] once, logic [15:0] triple);
+    case (digit)
+      2'd0: return '0;
+      2'd1: return once;
+      2'd2: return once << 1;
+      default: return triple;
+    endcase
+  endfunction
 
   // Count the four evaluations: cos A, sin A, cos B, sin B
   always_ff @(posedge clk) begin
@@ -30,7 +48,7 @@ module disp_phasor (
       issue_count <= '0;
       result_count <= '0;
       busy <= 1'b0;
-      phase_valid <= 1'b0;
+      valid_pipe <= '0;
     end else begin
       if (start) begin
         issuing <= 1'b1;
@@ -47,7 +65,7 @@ module disp_phasor (
           busy <= 1'b0;
         end
       end
-      phase_valid <= issuing;
+      valid_pipe <= {valid_pipe[3:0], issuing};
     end
   end
 
@@ -58,18 +76,45 @@ module disp_phasor (
     end
   end
 
-  // Form the phase, a quarter turn ahead for the cosine
-  assign step = issue_count[1] ? $signed(step_b) : $signed(step_a);
+  // Pick the head's step
+  always_ff @(posedge clk) begin
+    step <= issue_count[1] ? $signed(step_b) : $signed(step_a);
+    cosine_pipe[0] <= !issue_count[0];
+  end
+
+  // Multiply by the distance with one adder a stage: form three times the step,
+  // select a multiple for each two-bit digit, add them, then take off the sign bit
+  always_ff @(posedge clk) begin
+    step_triple <= 16'(step) + (16'(step) << 1);
+    step_delayed <= 16'(step);
+    distance_delayed <= distance;
+    cosine_pipe[1] <= cosine_pipe[0];
+  end
 
   always_ff @(posedge clk) begin
-    phase <= 16'(step * distance) + {1'b0, !issue_count[0], 14'd0};
+    part_low <= digit_multiple(distance_delayed[1:0], step_delayed, step_triple);
+    part_mid <= digit_multiple(distance_delayed[3:2], step_delayed, step_triple) << 2;
+    part_top <= distance_delayed[4] ? step_delayed << 4 : 16'd0;
+    cosine_pipe[2] <= cosine_pipe[1];
+  end
+
+  always_ff @(posedge clk) begin
+    sum_low <= part_low + part_mid;
+    part_top_delayed <= part_top;
+    cosine_pipe[3] <= cosine_pipe[2];
+  end
+
+  always_ff @(posedge clk) begin
+    phase <= sum_low - part_top_delayed;
+    cosine_pipe[4] <= cosine_pipe[3];
   end
 
   disp_sine u_sine (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (phase_valid),
+    .in_valid  (valid_pipe[4]),
     .phase     (phase),
+    .quarter   (cosine_pipe[4]),
     .out_valid (sine_valid),
     .value     (sine_value)
   );
