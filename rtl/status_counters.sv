@@ -20,14 +20,14 @@ module status_counters (
   output logic [15:0] status_step_b
 );
 
-  logic [2:0] errors_clear_seen;
-  logic       counts_clear_seen;
-  logic [2:0] errors_clear_edge;
-  logic       counts_clear_edge;
-  logic [2:0] error_set;
+  logic [2:0]  errors_clear_seen;
+  logic        counts_clear_seen;
+  logic [2:0]  errors_clear_edge;
+  logic        counts_clear_edge;
+  logic [2:0]  error_set;
   logic [1:0]  count_event;
   logic [31:0] count [2];
-  logic       steps_clk;
+  logic        steps_clk;
 
   // Act once per clear request, which lasts two clk cycles
   assign errors_clear_edge = errors_clear & ~errors_clear_seen;
@@ -54,12 +54,16 @@ module status_counters (
     end
   end
 
-  // Count slots and soft symbols; an event in the clear cycle starts the new count
+  // Count slots and soft symbols; an event in the clear cycle starts the new count.
+  // Each count is kept in two halves, and a flag that the low half is full carries
+  // into the high half, so that no carry ripples through all 32 bits.
   assign count_event = {symbol_sent, slot_done};
 
   for (genvar k = 0; k < 2; k++) begin : g_count
     logic        count_clk;
-    logic [31:0] value;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic        low_full;
 
     clock_gate u_gate (
       .clk     (clk),
@@ -70,15 +74,21 @@ module status_counters (
 
     always_ff @(posedge count_clk) begin
       if (!rst_n) begin
-        value <= '0;
+        low <= '0;
+        high <= '0;
+        low_full <= 1'b0;
       end else if (counts_clear_edge) begin
-        value <= 32'(count_event[k]);
+        low <= 16'(count_event[k]);
+        high <= '0;
+        low_full <= 1'b0;
       end else begin
-        value <= value + 32'd1;
+        low <= low + 16'd1;
+        high <= high + 16'(low_full);
+        low_full <= (low == 16'hFFFE);
       end
     end
 
-    assign count[k] = value;
+    assign count[k] = {high, low};
   end
 
   assign status_slots = count[0];
