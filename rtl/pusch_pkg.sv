@@ -12,8 +12,8 @@ package pusch_pkg;
   localparam int CHUNK_SLOTS = 256;
   localparam int WORDS_PER_CARRIER = 546;
 
-  // branch lanes per partition
-  localparam int DET_LANES = 2;
+  // branch lanes per partition, set to the count nearest the planned 27,000 cells
+  localparam int DET_LANES = 1;
 
   // scan chains
   localparam int DET_SCAN_CHAINS = 2;
