@@ -102,6 +102,7 @@ module estimator
   logic   count_ok;
   logic   drained;
   logic   tready_next;
+  logic   tready_q;
 
   // stream position and read-ahead position
   position_t word;
@@ -147,6 +148,8 @@ module estimator
 
   assign loading = state == ST_LOAD;
   assign draining = state == ST_DRAIN;
+  // Hold tready low in every cycle of reset, not only from the edge after it.
+  assign s_est_tready = tready_q && rst_n;
   assign accept = s_est_tvalid && s_est_tready;
   assign first_word = accept && loading && !started;
   assign push = accept && loading && !word_over;
@@ -248,7 +251,7 @@ module estimator
     if (!rst_n) begin
       state <= ST_DISCARD;
       started <= 1'b0;
-      s_est_tready <= 1'b0;
+      tready_q <= 1'b0;
       slot_ready <= 1'b0;
       slot_dropped <= 1'b0;
       offsets_update <= 1'b0;
@@ -256,7 +259,7 @@ module estimator
     end else begin
       state <= state_next;
       started <= started_next;
-      s_est_tready <= tready_next;
+      tready_q <= tready_next;
       slot_ready <= state_next == ST_READY;
       offsets_update <= offset_done;
       err_count <= end_slot && !count_ok;
