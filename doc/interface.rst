@@ -180,6 +180,14 @@ only in a cycle in which ``in_ready`` is high for every partition that captures
 it. A partition must still take every beat that it captures during the two
 cycles after it lowers ``in_ready``.
 
+Soft symbol output
+~~~~~~~~~~~~~~~~~~
+
+``out_ready`` is registered at the partition's pin, so the partition sees a
+transfer one cycle late. The merge therefore lowers ``out_ready`` for at least
+one cycle after each transfer from that partition, and a partition sends at
+most one word every two cycles, which is twice its own rate with two lanes.
+
 Estimate reads
 ~~~~~~~~~~~~~~
 
