@@ -9,18 +9,31 @@ module disp_sine (
   output logic signed [15:0] value
 );
 
-  typedef logic [10:0] rise_table_t [65];
+  typedef logic [14:0] point_table_t [128];
+  typedef logic [10:0] rise_table_t [128];
 
-  // Rise from each table point to the next, once and three times, zero past the quarter
+  // Fill the tables to a power of two, so that no index can pass their end
+  function automatic point_table_t sine_points();
+    point_table_t points;
+    for (int k = 0; k < 128; k++) begin
+      points[k] = (k <= 64) ? pusch_tables_pkg::SINE_TABLE[k][14:0] : '0;
+    end
+    return points;
+  endfunction
+
+  // Rise from each table point to the next, once and three times, zero from the quarter on
   function automatic rise_table_t sine_rises(int multiple);
     rise_table_t rises;
-    for (int k = 0; k < 64; k++) begin
-      rises[k] = 11'(multiple * (int'(pusch_tables_pkg::SINE_TABLE[k+1]) - int'(pusch_tables_pkg::SINE_TABLE[k])));
+    for (int k = 0; k < 128; k++) begin
+      rises[k] = '0;
+      if (k < 64) begin
+        rises[k] = 11'(multiple * (int'(pusch_tables_pkg::SINE_TABLE[k+1]) - int'(pusch_tables_pkg::SINE_TABLE[k])));
+      end
     end
-    rises[64] = '0;
     return rises;
   endfunction
 
+  localparam point_table_t SINE_POINT = sine_points();
   localparam rise_table_t SINE_RISE = sine_rises(1);
   localparam rise_table_t SINE_RISE3 = sine_rises(3);
 
@@ -57,7 +70,7 @@ module disp_sine (
   assign point = folded[14:8];
 
   always_ff @(posedge clk) begin
-    base <= pusch_tables_pkg::SINE_TABLE[point][14:0];
+    base <= SINE_POINT[point];
     for (int j = 0; j < 4; j++) begin
       case (folded[2*j +: 2])
         2'd0: digit_product[j] <= '0;
