@@ -99,8 +99,8 @@ check-floorplan-pusch: $(PUSCH_DIR)/2_place.def $(DETECTOR_DIR)/detector.lef
 # check must end with a failure (not a crash) and name every broken target
 check-floorplan-bad:
 	@mkdir -p build
-	@$(PYTHON) scripts/check_floorplan.py detector tests/cases/floorplan/bad_detector.def \
-	  > build/check_floorplan_bad.log; status=$$?; cat build/check_floorplan_bad.log; \
+	@status=0; $(PYTHON) scripts/check_floorplan.py detector tests/cases/floorplan/bad_detector.def \
+	  > build/check_floorplan_bad.log || status=$$?; cat build/check_floorplan_bad.log; \
 	test $$status -eq 1 || { echo "check-floorplan-bad: the check ended with $$status, not 1"; exit 1; }; \
 	while read -r check; do \
 	  grep -q "^FAIL $$check:" build/check_floorplan_bad.log || \
