@@ -19,7 +19,8 @@ module merge (
   logic [3:0]  take;
   logic [3:0]  held;
   logic [3:0]  held_next;
-  logic [64:0] held_word [4];
+  logic [62:0] held_word [4];
+  logic [61:0] out_fields;
   logic [3:0]  held_clk;
   logic [1:0]  first;
   logic [1:0]  grant;
@@ -40,10 +41,10 @@ module merge (
       .gclk    (held_clk[k])
     );
 
-    logic [64:0] word;
+    logic [62:0] word;
 
     always_ff @(posedge held_clk[k]) begin
-      word <= {part_last[k], part_data[64*k +: 64]};
+      word <= {part_last[k], part_data[64*k +: 62]};
     end
 
     assign held_word[k] = word;
@@ -99,10 +100,12 @@ module merge (
   );
 
   always_ff @(posedge out_clk) begin
-    {m_sym_tlast, m_sym_tdata} <= held_word[grant];
+    {m_sym_tlast, out_fields} <= held_word[grant];
     m_sym_tid <= grant;
   end
 
+  // Leave the two reserved bits unregistered, since the partitions drive them as zero.
+  assign m_sym_tdata = {2'b00, out_fields};
   assign m_sym_tvalid = out_valid && rst_n;
   assign sent = m_sym_tvalid && m_sym_tready;
 
