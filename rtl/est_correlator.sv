@@ -23,12 +23,20 @@ module est_correlator (
   logic        second_clk;
   logic [95:0] second_held;
 
+  logic               product_valid;
+  logic               product_imag;
+  logic               product_head;
+  logic               product_clk;
+  logic signed [23:0] product_i [4];
+  logic signed [23:0] product_q [4];
+  logic signed [23:0] product_i_next [4];
+  logic signed [23:0] product_q_next [4];
+
   logic               dot_valid;
   logic               dot_imag;
   logic               dot_head;
   logic               dot_clk;
   logic signed [24:0] dot [4];
-  logic signed [24:0] dot_next [4];
 
   logic               sum_valid;
   logic [1:0]         sum_target;
@@ -47,16 +55,18 @@ module est_correlator (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       imag_pending <= 1'b0;
+      product_valid <= 1'b0;
       dot_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
       imag_pending <= take;
-      dot_valid <= take || imag_pending;
+      product_valid <= take || imag_pending;
+      dot_valid <= product_valid;
       sum_valid <= dot_valid;
     end
   end
 
-  assign busy = imag_pending || dot_valid || sum_valid;
+  assign busy = imag_pending || product_valid || dot_valid || sum_valid;
 
   clock_gate u_second_gate (
     .clk     (clk),
@@ -77,33 +87,49 @@ module est_correlator (
       logic signed [11:0] first_q;
       logic signed [11:0] other_i;
       logic signed [11:0] other_q;
-      logic signed [23:0] product_i;
-      logic signed [23:0] product_q;
       first_i = in_first[24*k +: 12];
       first_q = in_first[24*k+12 +: 12];
       other_i = imag_pending ? second_held[24*k+12 +: 12] : in_second[24*k +: 12];
       other_q = imag_pending ? second_held[24*k +: 12] : in_second[24*k+12 +: 12];
-      product_i = 24'(first_i) * 24'(other_i);
-      product_q = 24'(first_q) * 24'(other_q);
-      if (imag_pending) begin
-        dot_next[k] = 25'(product_i) - 25'(product_q);
-      end else begin
-        dot_next[k] = 25'(product_i) + 25'(product_q);
-      end
+      product_i_next[k] = 24'(first_i) * 24'(other_i);
+      product_q_next[k] = 24'(first_q) * 24'(other_q);
     end
   end
 
-  clock_gate u_dot_gate (
+  // Register the products before the add, since the operand select and a
+  // multiply-add in one stage miss the period.
+  clock_gate u_product_gate (
     .clk     (clk),
     .enable  (take || imag_pending),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_imag <= imag_pending;
+    product_head <= imag_pending ? imag_head : in_head;
+    product_i <= product_i_next;
+    product_q <= product_q_next;
+  end
+
+  // combine the two products
+  clock_gate u_dot_gate (
+    .clk     (clk),
+    .enable  (product_valid),
     .scan_en (scan_en),
     .gclk    (dot_clk)
   );
 
   always_ff @(posedge dot_clk) begin
-    dot_imag <= imag_pending;
-    dot_head <= imag_pending ? imag_head : in_head;
-    dot <= dot_next;
+    dot_imag <= product_imag;
+    dot_head <= product_head;
+    for (int k = 0; k < 4; k++) begin
+      if (product_imag) begin
+        dot[k] <= 25'(product_i[k]) - 25'(product_q[k]);
+      end else begin
+        dot[k] <= 25'(product_i[k]) + 25'(product_q[k]);
+      end
+    end
   end
 
   // add the four branches
