@@ -42,12 +42,14 @@ module merge (
     );
 
     logic [62:0] word;
+    logic        unused_reserved;
 
     always_ff @(posedge held_clk[k]) begin
       word <= {part_last[k], part_data[64*k +: 62]};
     end
 
     assign held_word[k] = word;
+    assign unused_reserved = ^part_data[64*k+62 +: 2];
   end
 
   // Pick the next held word round-robin
