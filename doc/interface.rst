@@ -302,7 +302,10 @@ drops the slot in flight. The register block, the counters SLOTS and SYMBOLS,
 the flags in ERRORS and the offsets STEP_A and STEP_B keep their values. After
 a core reset the estimator discards estimate words up to and including the
 next ``s_est_tlast``, and the dispatcher discards sample beats until a
-slot-start beat of a slot whose offsets are ready.
+slot-start beat of a slot whose offsets are ready. The estimate stream has no
+start marker, so this holds for the first reset after power-up too: the first
+slot of estimates after any core reset is discarded, and the first slot that
+can be detected is the second one.
 
 ``axil_rst_n`` is sampled at its pin on ``axil_clk`` and pipelined through one
 more stage. An ``axil_rst_n`` reset alone returns the registers to their reset
