@@ -18,7 +18,7 @@ DETECTOR_PLACED_NETLIST ?= $(DETECTOR_DIR)/2_place.v
 DETECTOR_FINAL ?= build/detector/final/detector.def build/detector/final/detector.gds
 PUSCH_FINAL ?= build/pusch/final/pusch.def build/pusch/final/pusch.gds
 
-.PHONY: all cases synth-detector synth-pusch count-lanes1 unit equiv-detector \
+.PHONY: all cases synth-detector synth-pusch count-lanes2 unit equiv-detector \
   signoff signoff-detector signoff-pusch ci ci-function ci-early ci-floorplan FORCE
 
 all: synth-detector synth-pusch
@@ -62,10 +62,10 @@ build/detector/synth.v: build/detector/synth/detector.v
 build/pusch/synth.v: build/pusch/synth/pusch.v
 	cp $< $@
 
-# Count the partition's cells at one lane; this netlist goes no further.
-$(eval $(call synthesis,detector,lanes1,LANES=1))
-count-lanes1: build/detector/lanes1/detector.v
-	cat build/detector/lanes1/summary.txt
+# Count the partition's cells at two lanes; this netlist goes no further.
+$(eval $(call synthesis,detector,lanes2,LANES=2))
+count-lanes2: build/detector/lanes2/detector.v
+	cat build/detector/lanes2/summary.txt
 
 # unit tests
 unit: cases
@@ -94,9 +94,10 @@ signoff-pusch: cases synth-pusch $(PUSCH_FINAL) signoff-detector
 # continuous integration
 ci: ci-function ci-early equiv-detector ci-floorplan
 
+# Mutants run at the top alone, where they are drawn over the partition's RTL too, to keep CI near 20 minutes.
 ci-function: cases
 	signoff run signoff/detector.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci/detector
-	signoff run signoff/pusch.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci/pusch
+	signoff run signoff/pusch.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci/pusch
 
 ci-early: $(DETECTOR_PLACED) synth-pusch
 	signoff run signoff/detector.toml --early $(DETECTOR_PLACED) -j $(THREADS) --out build/signoff/early/detector
