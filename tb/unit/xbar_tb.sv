@@ -338,8 +338,8 @@ module xbar_tb;
       for (int i = 0; i < 24; i++) begin
         add(p, (3 + p) % 8, (i * 11) % 256, 1'b0, '0, 0);
       end
-      add(p, 1, 9, 1'b0, '0, 0);
-      add(p, 1, 9, 1'b0, '0, 0);
+      add(p, (3 + p) % 8, 9, 1'b0, '0, 0);
+      add(p, (3 + p) % 8, 9, 1'b0, '0, 0);
       finish_phase($sformatf("partition %0d back to back", p), 1000);
       if (served_by(p) != 26) begin
         error($sformatf("partition %0d got %0d responses for 26 reads", p, served_by(p)));
@@ -347,6 +347,18 @@ module xbar_tb;
       if (fastest_of(p) != LATENCY || slowest_of(p) != LATENCY) begin
         error($sformatf("partition %0d alone took %0d to %0d cycles, not %0d", p, fastest_of(p), slowest_of(p), LATENCY));
       end
+    end
+
+    // Change bank at every request. Each one that follows its predecessor in the next cycle waits one cycle more
+    // than it, so the fourth of a burst takes three more.
+    start_phase();
+    for (int i = 0; i < 40; i++) begin
+      add(1, i % 8, (i * 29) % 256, 1'b0, '0, 0);
+    end
+    finish_phase("partition 1 changing bank", 1000);
+    if (served_by(1) != 40 || fastest_of(1) != LATENCY || slowest_of(1) > LATENCY + CREDITS - 1) begin
+      error($sformatf("partition 1 changing bank: %0d responses in %0d to %0d cycles", served_by(1), fastest_of(1),
+                      slowest_of(1)));
     end
 
     // put all five requesters on one bank at once

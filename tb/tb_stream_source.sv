@@ -1,0 +1,79 @@
+// AXI4-Stream source
+module tb_stream_source #(
+  parameter int DATA_W = 128,
+  parameter int USER_W = 4
+) (
+  input  logic              clk,
+  input  int                edge_count,
+  input  logic              hold,
+  output logic              tvalid,
+  input  logic              tready,
+  output logic [DATA_W-1:0] tdata,
+  output logic [USER_W-1:0] tuser,
+  output logic              tlast
+);
+
+  localparam int BEAT_W = 1 + USER_W + DATA_W;
+
+  logic [BEAT_W-1:0] beats [$];
+  int                sent = 0;
+  int                last_edge = -1;
+  int                resume_edge = -1;
+  int                gap_percent = 0;
+  int                gap_longest = 1;
+  int                gap_left = 0;
+  bit                resuming = 1'b0;
+  bit                held = 1'b1;
+
+  initial begin
+    tvalid = 1'b0;
+    tdata = '0;
+    tuser = '0;
+    tlast = 1'b0;
+  end
+
+  function automatic void push(logic [BEAT_W-1:0] beat);
+    beats.push_back(beat);
+  endfunction
+
+  function automatic int pending();
+    return beats.size() + int'(tvalid);
+  endfunction
+
+  // Draw gaps of one to gap_longest cycles before a gap_percent share of the beats.
+  function automatic void set_gaps(int percent, int longest);
+    gap_percent = percent;
+    gap_longest = longest;
+  endfunction
+
+  // Present the next beat at the rising edge after the last one is taken, unless held or in a gap.
+  always @(posedge clk) begin
+    if (tvalid && tready) begin
+      sent++;
+      last_edge = edge_count;
+      if (resuming) begin
+        resume_edge = edge_count;
+        resuming = 1'b0;
+      end
+    end
+    if (held && !hold) begin
+      resuming = 1'b1;
+    end
+    held = hold;
+    if (!tvalid || tready) begin
+      if (gap_left > 0) begin
+        gap_left--;
+        tvalid <= 1'b0;
+      end else if (beats.size() > 0 && !hold) begin
+        {tlast, tuser, tdata} <= beats.pop_front();
+        tvalid <= 1'b1;
+        if (gap_percent > 0 && tb_pkg::chance(gap_percent)) begin
+          gap_left = 1 + tb_pkg::random_below(gap_longest);
+        end
+      end else begin
+        tvalid <= 1'b0;
+      end
+    end
+  end
+
+endmodule
