@@ -102,7 +102,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/pusch/settings.tcl",
     "sdc": [
       "constraints/pusch.sdc"
     ]

@@ -90,7 +90,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/detector/settings.tcl",
     "sdc": [
       "constraints/detector.sdc"
     ]

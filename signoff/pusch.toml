@@ -25,9 +25,9 @@ model = ["macros/fakeram7_256x32.sv"]
 # hardened partition, four instances
 [[macro]]
 name = "detector"
-lef = "build/detector/final/detector.lef"
+lef = "build/detector/detector.lef"
 gds = "build/detector/final/detector.gds"
-lib = { slow = "build/detector/final/detector_slow.lib", typical = "build/detector/final/detector_typical.lib", fast = "build/detector/final/detector_fast.lib" }
+lib = { slow = "build/detector/detector_ss.lib", typical = "build/detector/detector_tt.lib", fast = "build/detector/detector_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
