@@ -1,4 +1,4 @@
-# Floorplan, power grid and placement of both levels
+# Floorplan, power grid, placement and routing of both levels
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NUM_CORES ?= $(or $(THREADS),4)
@@ -13,8 +13,11 @@ DETECTOR_SDC ?= constraints/detector.sdc
 PUSCH_SDC ?= constraints/pusch.sdc
 
 COMMON_TCL := flow/common/setup.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl \
-  flow/common/report.tcl
+  flow/common/report.tcl flow/common/clock.tcl flow/common/route.tcl
 DETECTOR_VIEWS := $(DETECTOR_DIR)/detector.lef $(DETECTOR_DIR)/detector_ss.lib $(DETECTOR_DIR)/detector_ff.lib
+DETECTOR_FINAL_DIR := $(DETECTOR_DIR)/final
+DETECTOR_SPEF := $(DETECTOR_FINAL_DIR)/detector_ss.spef $(DETECTOR_FINAL_DIR)/detector_ff.spef
+KLAYOUT ?= klayout
 
 DETECTOR_ENV := DESIGN_NAME=detector RESULTS_DIR=$(DETECTOR_DIR) NETLIST=$(DETECTOR_DIR)/synth.v \
   SDC_FILE=$(DETECTOR_SDC) ABSTRACT_SDC_FILE=$(DETECTOR_DIR)/abstract.sdc
@@ -27,16 +30,23 @@ define run_layout
 	@mkdir -p $(dir $(2))
 	@echo "Running $(1), log in $(2)"
 	@$(3) $(call pnr,$(1)) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
-	@grep -E '^(Floorplan|Scan|Area|Timing|Checks|Place):' $(2) || true
+	@grep -E '^(Floorplan|Scan|Area|Timing|Checks|Place|Clock|Route|Final):' $(2) || true
 endef
 
-.PHONY: detector-floorplan detector-place detector-abstract pusch-floorplan pusch-place \
+.PHONY: detector-floorplan detector-place detector-cts detector-groute detector-droute detector-eco detector-final \
+  detector-gds detector-abstract pusch-floorplan pusch-place \
   layout layout-images check-floorplan check-floorplan-pusch check-floorplan-bad
 .DELETE_ON_ERROR:
 
 layout: detector-place pusch-place
 detector-floorplan: $(DETECTOR_DIR)/1_floorplan.odb
 detector-place: $(DETECTOR_DIR)/2_place.odb
+detector-cts: $(DETECTOR_DIR)/3_cts.odb
+detector-groute: $(DETECTOR_DIR)/4_groute.odb
+detector-droute: $(DETECTOR_DIR)/5_route.odb
+detector-eco: $(DETECTOR_DIR)/5_eco.odb
+detector-final: $(DETECTOR_FINAL_DIR)/detector.def
+detector-gds: $(DETECTOR_FINAL_DIR)/detector.gds
 detector-abstract: $(DETECTOR_VIEWS)
 pusch-floorplan: $(PUSCH_DIR)/1_floorplan.odb
 pusch-place: $(PUSCH_DIR)/2_place.odb
@@ -50,13 +60,41 @@ $(DETECTOR_DIR)/2_place.odb $(DETECTOR_DIR)/2_place.def $(DETECTOR_DIR)/2_place.
     $(DETECTOR_SDC) flow/common/place.tcl flow/detector/settings.tcl $(COMMON_TCL)
 	$(call run_layout,flow/common/place.tcl,$(DETECTOR_DIR)/logs/2_place.log,$(DETECTOR_ENV))
 
+# Detector clock tree and repair at both corners, global and detailed routing
+$(DETECTOR_DIR)/3_cts.odb $(DETECTOR_DIR)/3_cts.def &: $(DETECTOR_DIR)/2_place.odb $(DETECTOR_SDC) \
+    flow/common/cts.tcl flow/detector/settings.tcl $(COMMON_TCL)
+	$(call run_layout,flow/common/cts.tcl,$(DETECTOR_DIR)/logs/3_cts.log,$(DETECTOR_ENV) CORNERS="SS FF")
+
+$(DETECTOR_DIR)/4_groute.odb $(DETECTOR_DIR)/4_groute.def &: $(DETECTOR_DIR)/3_cts.odb \
+    flow/common/groute.tcl flow/detector/settings.tcl $(COMMON_TCL)
+	$(call run_layout,flow/common/groute.tcl,$(DETECTOR_DIR)/logs/4_groute.log,$(DETECTOR_ENV) CORNERS="SS FF")
+
+$(DETECTOR_DIR)/5_route.odb $(DETECTOR_DIR)/5_route.def &: $(DETECTOR_DIR)/4_groute.odb \
+    flow/common/droute.tcl flow/detector/settings.tcl $(COMMON_TCL)
+	$(call run_layout,flow/common/droute.tcl,$(DETECTOR_DIR)/logs/5_route.log,$(DETECTOR_ENV) CORNERS="SS FF")
+
+# Detector changes on the routed layout
+$(DETECTOR_DIR)/5_eco.odb $(DETECTOR_DIR)/5_eco.def &: $(DETECTOR_DIR)/5_route.odb \
+    flow/common/eco.tcl flow/detector/settings.tcl $(COMMON_TCL)
+	$(call run_layout,flow/common/eco.tcl,$(DETECTOR_DIR)/logs/5_eco.log,$(DETECTOR_ENV) CORNERS="SS FF")
+
+# Detector database, netlist and parasitics of each corner, then its GDS
+$(DETECTOR_FINAL_DIR)/detector.odb $(DETECTOR_FINAL_DIR)/detector.def $(DETECTOR_FINAL_DIR)/detector.v $(DETECTOR_SPEF) &: \
+    $(DETECTOR_DIR)/5_eco.odb flow/common/final.tcl flow/detector/settings.tcl $(COMMON_TCL)
+	$(call run_layout,flow/common/final.tcl,$(DETECTOR_DIR)/logs/6_final.log,$(DETECTOR_ENV) CORNERS="SS FF")
+
+$(DETECTOR_FINAL_DIR)/detector.gds: $(DETECTOR_FINAL_DIR)/detector.def flow/common/gds.py
+	$(KLAYOUT) -zz -r flow/common/gds.py -rd def_file=$< -rd gds_file=$@ -rd platform_dir=$(PLATFORM_DIR) \
+	  > $(DETECTOR_DIR)/logs/7_gds.log 2>&1 || { tail -20 $(DETECTOR_DIR)/logs/7_gds.log; exit 1; }
+	@grep '^GDS:' $(DETECTOR_DIR)/logs/7_gds.log
+
 # Detector views for the top, one session a corner, from constraints
 # without the driving cells, which would count into every arc
 $(DETECTOR_DIR)/abstract.sdc: $(DETECTOR_SDC)
 	awk '/^[ \t]*set_driving_cell/ {skip = 1} !skip {print} {if (skip && $$0 !~ /\\$$/) skip = 0}' $< > $@
 
-$(DETECTOR_VIEWS) &: $(DETECTOR_DIR)/2_place.odb $(DETECTOR_DIR)/abstract.sdc flow/detector/abstract.tcl \
-    flow/detector/settings.tcl $(COMMON_TCL)
+$(DETECTOR_VIEWS) &: $(DETECTOR_FINAL_DIR)/detector.odb $(DETECTOR_SPEF) $(DETECTOR_DIR)/abstract.sdc \
+    flow/detector/abstract.tcl flow/detector/settings.tcl $(COMMON_TCL)
 	$(call run_layout,flow/detector/abstract.tcl,$(DETECTOR_DIR)/logs/abstract_ss.log,$(DETECTOR_ENV) CORNER=SS)
 	$(call run_layout,flow/detector/abstract.tcl,$(DETECTOR_DIR)/logs/abstract_ff.log,$(DETECTOR_ENV) CORNER=FF)
 
@@ -68,6 +106,44 @@ $(PUSCH_DIR)/1_floorplan.odb $(PUSCH_DIR)/1_floorplan.def &: $(PUSCH_DIR)/synth.
 $(PUSCH_DIR)/2_place.odb $(PUSCH_DIR)/2_place.def $(PUSCH_DIR)/2_place.v &: $(PUSCH_DIR)/1_floorplan.odb \
     $(PUSCH_SDC) flow/common/place.tcl flow/pusch/settings.tcl $(COMMON_TCL)
 	$(call run_layout,flow/common/place.tcl,$(PUSCH_DIR)/logs/2_place.log,$(PUSCH_ENV))
+
+# Top clock tree and repair, routing and final views at both corners, each
+# corner with its own partition view
+PUSCH_FINAL_DIR := $(PUSCH_DIR)/final
+PUSCH_STAGE_ENV := $(PUSCH_ENV) CORNERS="SS FF" ADDITIONAL_LIBS= \
+  PARTITION_LIBS="SS $(DETECTOR_DIR)/detector_ss.lib FF $(DETECTOR_DIR)/detector_ff.lib"
+PUSCH_STAGE_TCL := flow/pusch/stage.tcl flow/pusch/arrivals.tcl flow/pusch/settings.tcl $(PUSCH_SDC) \
+  $(DETECTOR_VIEWS) $(COMMON_TCL)
+
+.PHONY: pusch-cts pusch-groute pusch-droute pusch-final pusch-gds
+pusch-cts: $(PUSCH_DIR)/3_cts.odb
+pusch-groute: $(PUSCH_DIR)/4_groute.odb
+pusch-droute: $(PUSCH_DIR)/5_route.odb
+pusch-final: $(PUSCH_FINAL_DIR)/pusch.def
+pusch-gds: $(PUSCH_FINAL_DIR)/pusch.gds
+
+$(PUSCH_DIR)/3_cts.odb $(PUSCH_DIR)/3_cts.def &: $(PUSCH_DIR)/2_place.odb flow/pusch/cts.tcl $(PUSCH_STAGE_TCL)
+	$(call run_layout,flow/pusch/cts.tcl,$(PUSCH_DIR)/logs/3_cts.log,$(PUSCH_STAGE_ENV))
+
+$(PUSCH_DIR)/4_groute.odb $(PUSCH_DIR)/4_groute.def &: $(PUSCH_DIR)/3_cts.odb flow/pusch/groute.tcl $(PUSCH_STAGE_TCL)
+	$(call run_layout,flow/pusch/groute.tcl,$(PUSCH_DIR)/logs/4_groute.log,$(PUSCH_STAGE_ENV))
+
+$(PUSCH_DIR)/5_route.odb $(PUSCH_DIR)/5_route.def &: $(PUSCH_DIR)/4_groute.odb flow/pusch/droute.tcl $(PUSCH_STAGE_TCL)
+	$(call run_layout,flow/pusch/droute.tcl,$(PUSCH_DIR)/logs/5_route.log,$(PUSCH_STAGE_ENV))
+
+$(PUSCH_FINAL_DIR)/pusch.odb $(PUSCH_FINAL_DIR)/pusch.def $(PUSCH_FINAL_DIR)/pusch.v \
+    $(PUSCH_FINAL_DIR)/pusch_ss.spef $(PUSCH_FINAL_DIR)/pusch_ff.spef &: $(PUSCH_DIR)/5_route.odb \
+    flow/pusch/final.tcl $(PUSCH_STAGE_TCL)
+	$(call run_layout,flow/pusch/final.tcl,$(PUSCH_DIR)/logs/6_final.log,$(PUSCH_STAGE_ENV))
+
+# The partition's own layout is merged where its GDS exists; until then it
+# stays the abstract of its LEF
+PUSCH_PARTITION_GDS = $(wildcard $(DETECTOR_FINAL_DIR)/detector.gds)
+$(PUSCH_FINAL_DIR)/pusch.gds: $(PUSCH_FINAL_DIR)/pusch.def flow/pusch/gds.py $(PUSCH_PARTITION_GDS)
+	$(KLAYOUT) -zz -r flow/pusch/gds.py -rd def_file=$< -rd gds_file=$@ -rd platform_dir=$(PLATFORM_DIR) \
+	  -rd partition_lef=$(DETECTOR_DIR)/detector.lef -rd partition_gds="$(PUSCH_PARTITION_GDS)" \
+	  > $(PUSCH_DIR)/logs/7_gds.log 2>&1 || { tail -20 $(PUSCH_DIR)/logs/7_gds.log; exit 1; }
+	@grep '^GDS:' $(PUSCH_DIR)/logs/7_gds.log
 
 # Pictures of the placed levels. A cell must be a pixel high to be drawn,
 # so each picture is drawn large and then shrunk to a small file.

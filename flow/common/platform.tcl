@@ -16,15 +16,22 @@ foreach lef [split [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITION
   read_lef $lef
 }
 
-# Read timing views of one corner
-foreach flavor $flavors {
-  foreach group {AO_%s_211120.lib.gz INVBUF_%s_220122.lib.gz OA_%s_211120.lib.gz SIMPLE_%s_211120.lib.gz SEQ_%s_220123.lib} {
-    set name [format $group ${flavor}VT_${corner}_nldm]
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
-  }
+# Read timing views of one corner, or of each in CORNERS
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach macro {fakeram_256x128 fakeram7_256x32} {
-  read_liberty $platform/lib/NLDM/$macro.lib
+foreach lib_corner $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+  foreach flavor $flavors {
+    foreach group {AO_%s_211120.lib.gz INVBUF_%s_220122.lib.gz OA_%s_211120.lib.gz SIMPLE_%s_211120.lib.gz SEQ_%s_220123.lib} {
+      set name [format $group ${flavor}VT_${lib_corner}_nldm]
+      read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_$name
+    }
+  }
+  foreach macro {fakeram_256x128 fakeram7_256x32} {
+    read_liberty {*}$scope $platform/lib/NLDM/$macro.lib
+  }
 }
 foreach lib [split [expr {[info exists ::env(ADDITIONAL_LIBS)] ? $::env(ADDITIONAL_LIBS) : ""}]] {
   read_liberty $lib

@@ -1,6 +1,7 @@
 # Area and timing reports
 
-# Print cell counts and the utilization (cells, taps and macros over the core)
+# Print cell counts and the utilization (cells, taps and macros over the
+# core); fillers count as free area
 proc report_area_figures {} {
   set block [ord::get_db_block]
   set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
@@ -13,7 +14,9 @@ proc report_area_figures {} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * $to_um * [$master getHeight] * $to_um}]
-    if {[$master isBlock]} {
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    } elseif {[$master isBlock]} {
       incr macros
       set macro_area [expr {$macro_area + $area}]
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
@@ -58,4 +61,30 @@ proc report_setup_figures {report_file} {
   report_checks -path_delay max -format end -group_path_count 50 >> $report_file
   report_tns >> $report_file
   report_wns >> $report_file
+}
+
+# Print the worst slack, total negative slack and failing ends of each corner
+proc report_corner_figures {stage corners} {
+  foreach corner $corners {
+    foreach {check delay} {setup max hold min} {
+      set ends [find_timing_paths -corner $corner -path_delay $delay -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]
+      set total 0.0
+      foreach end $ends {
+        set total [expr {$total + [get_property $end slack]}]
+      }
+      set worst [get_property [lindex [find_timing_paths -corner $corner -path_delay $delay] 0] slack]
+      puts [format "Timing: %s %s %s WNS %.1f, TNS %.1f, %d failing ends" \
+        $stage $corner $check $worst $total [llength $ends]]
+    }
+  }
+}
+
+# Print the tree's insertion delay and skew of each corner
+proc report_clock_figures {stage corners} {
+  foreach corner $corners {
+    puts "Clock: $stage $corner"
+    report_clock_latency -corner $corner -digits 1
+    report_clock_skew -corner $corner -digits 1
+  }
 }

@@ -9,4 +9,6 @@ source $flow_dir/common/platform.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/clock.tcl
+source $flow_dir/common/route.tcl
 set_thread_count $::env(NUM_CORES)

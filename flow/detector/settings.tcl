@@ -31,3 +31,30 @@ set scan_chains 2
 
 # Placement
 set place_density 0.60
+
+# Clock tree
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+
+# Repair margins
+# Hold inside a partition reads 4 to 6 ps worse in the top's flat timing
+# than alone, so hold is repaired to 15 ps at the fast corner.
+set hold_margin 15
+set setup_margin 10
+
+# Global routing
+# M6 loses a third of its tracks to the straps, and its only edges over
+# capacity lay over the decision SRAM, so it keeps a smaller reserve.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10}
+
+# Detailed routing and fill
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Extraction
+# The kit has one set of extraction rules, so both corners read the same
+# parasitics.
+set extraction_rules rcx_patterns.rules
+
+# Routed changes
+set port_buffer BUFx2_ASAP7_75t_R
