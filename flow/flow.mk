@@ -115,10 +115,11 @@ PUSCH_STAGE_ENV := $(PUSCH_ENV) CORNERS="SS FF" ADDITIONAL_LIBS= \
 PUSCH_STAGE_TCL := flow/pusch/stage.tcl flow/pusch/arrivals.tcl flow/pusch/settings.tcl $(PUSCH_SDC) \
   $(DETECTOR_VIEWS) $(COMMON_TCL)
 
-.PHONY: pusch-cts pusch-groute pusch-droute pusch-final pusch-gds
+.PHONY: pusch-cts pusch-groute pusch-droute pusch-eco pusch-final pusch-gds
 pusch-cts: $(PUSCH_DIR)/3_cts.odb
 pusch-groute: $(PUSCH_DIR)/4_groute.odb
 pusch-droute: $(PUSCH_DIR)/5_route.odb
+pusch-eco: $(PUSCH_DIR)/5_eco.odb
 pusch-final: $(PUSCH_FINAL_DIR)/pusch.def
 pusch-gds: $(PUSCH_FINAL_DIR)/pusch.gds
 
@@ -128,12 +129,17 @@ $(PUSCH_DIR)/3_cts.odb $(PUSCH_DIR)/3_cts.def &: $(PUSCH_DIR)/2_place.odb flow/p
 $(PUSCH_DIR)/4_groute.odb $(PUSCH_DIR)/4_groute.def &: $(PUSCH_DIR)/3_cts.odb flow/pusch/groute.tcl $(PUSCH_STAGE_TCL)
 	$(call run_layout,flow/pusch/groute.tcl,$(PUSCH_DIR)/logs/4_groute.log,$(PUSCH_STAGE_ENV))
 
-$(PUSCH_DIR)/5_route.odb $(PUSCH_DIR)/5_route.def &: $(PUSCH_DIR)/4_groute.odb flow/pusch/droute.tcl $(PUSCH_STAGE_TCL)
+$(PUSCH_DIR)/5_route.odb $(PUSCH_DIR)/5_route.def $(PUSCH_DIR)/5_route_trims.txt &: $(PUSCH_DIR)/4_groute.odb \
+    flow/pusch/droute.tcl $(PUSCH_STAGE_TCL)
 	$(call run_layout,flow/pusch/droute.tcl,$(PUSCH_DIR)/logs/5_route.log,$(PUSCH_STAGE_ENV))
 
+$(PUSCH_DIR)/5_eco.odb $(PUSCH_DIR)/5_eco.def &: $(PUSCH_DIR)/5_route.odb flow/common/eco.tcl \
+    flow/pusch/settings.tcl $(DETECTOR_VIEWS) $(COMMON_TCL)
+	$(call run_layout,flow/common/eco.tcl,$(PUSCH_DIR)/logs/5_eco.log,$(PUSCH_ENV) CORNERS="SS FF")
+
 $(PUSCH_FINAL_DIR)/pusch.odb $(PUSCH_FINAL_DIR)/pusch.def $(PUSCH_FINAL_DIR)/pusch.v \
-    $(PUSCH_FINAL_DIR)/pusch_ss.spef $(PUSCH_FINAL_DIR)/pusch_ff.spef &: $(PUSCH_DIR)/5_route.odb \
-    flow/pusch/final.tcl $(PUSCH_STAGE_TCL)
+    $(PUSCH_FINAL_DIR)/pusch_ss.spef $(PUSCH_FINAL_DIR)/pusch_ff.spef &: $(PUSCH_DIR)/5_eco.odb \
+    $(PUSCH_DIR)/5_route_trims.txt flow/pusch/final.tcl $(PUSCH_STAGE_TCL)
 	$(call run_layout,flow/pusch/final.tcl,$(PUSCH_DIR)/logs/6_final.log,$(PUSCH_STAGE_ENV))
 
 # The partition's own layout is merged where its GDS exists; until then it

@@ -38,6 +38,14 @@ set partition_height [expr {double([$partition_master getHeight]) / $dbu}]
 set row_height 0.27
 set site_width 0.054
 set die_height [expr {2 * $partition_height + floor($partition_channel / $row_height) * $row_height}]
+
+# Lower the die to the nearest height that keeps the pins of the mirrored
+# northern partitions on the tracks of their layer. A copy mirrored in y
+# has them there only where the die height is twice the tracks' offset plus
+# whole pitches, and the router finds no access to pins off the tracks.
+lassign $partition_pin_tracks track_offset track_pitch
+set die_height [expr {round(1000 * (floor(($die_height - 2 * $track_offset) / $track_pitch) * $track_pitch \
+  + 2 * $track_offset)) / 1000.0}]
 set die_width [expr {round($aspect_ratio * $die_height / $site_width) * $site_width}]
 puts [format "Floorplan: partition %.2f x %.2f um, die %.2f x %.2f um" \
   $partition_width $partition_height $die_width $die_height]

@@ -10,6 +10,8 @@ set core_margin 2.16
 # Partitions and banks
 set macro_halo 2.0
 set partition_orientations {u_det0 R0 u_det1 MX u_det2 MY u_det3 R180}
+# Offset and pitch of the M4 tracks, on which the partitions' pins lie
+set partition_pin_tracks {0.012 0.048}
 set bank_channel 10.0
 set bank_row_gap 30.0
 
@@ -33,3 +35,37 @@ set scan_chains 9
 
 # Placement
 set place_density 0.60
+
+# Clock tree
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+# axil_clk drives only the register block, so its tree is delayed at the
+# root by a chain of small buffers until it meets clk at the crossings
+set axil_delay_buffer BUFx2_ASAP7_75t_L
+set axil_delay_limit 40
+
+# Repair
+set setup_margin 10
+set hold_margin 10
+# On the routes, ends that slipped a little below the tree's margin are left
+# as they are. Padding them all again took 2,300 buffers at global route.
+set routed_hold_margin 4
+set scan_enable_buffer BUFx12f_ASAP7_75t_L
+# SLVT, freed for setup repair only, without the smallest drives
+set setup_cells {*/*_ASAP7_75t_SL}
+set small_cells {*/*x1p*_ASAP7_75t_SL */*xp*_ASAP7_75t_SL}
+# Delay cells, freed for hold repair only
+set hold_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}
+
+# Global route
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Detailed route and fill
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Routed change
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Extraction
+set extraction_rules rcx_patterns.rules
