@@ -196,12 +196,17 @@ def port_bits(design, name):
     return sorted(found, key=lambda p: (re.sub(r"\[\d+\]$", "", p), int((re.findall(r"\[(\d+)\]$", p) or ["0"])[0])))
 
 
-def check_utilization(design, report, routed):
+def utilization_figures(design):
+    """Return utilization in percent, core, cell and macro areas in um2."""
     cells = [c for c in design.cells().values() if not c["master"].startswith(("FILLER", "DECAP"))]
     cell_area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in cells)
     macro_area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in design.blocks().values())
     core_area = (design.core[2] - design.core[0]) * (design.core[3] - design.core[1])
-    utilization = 100.0 * (cell_area + macro_area) / core_area
+    return 100.0 * (cell_area + macro_area) / core_area, core_area, cell_area, macro_area
+
+
+def check_utilization(design, report, routed):
+    utilization, core_area, cell_area, macro_area = utilization_figures(design)
     low, high = UTILIZATION_ROUTED if routed else UTILIZATION_PLACED
     report.result("utilization", low <= utilization <= high,
                   f"{utilization:.1f}% of a {core_area:.0f} um2 core ({cell_area:.0f} um2 cells and taps, "
