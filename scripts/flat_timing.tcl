@@ -103,20 +103,25 @@ foreach {kind slack} [list setup $setup hold $hold] {
   }
 }
 
-# Compare the clock arrivals at both ends of every partition port path and
-# of every crossing between the clocks. The scan ports are left out, since
-# their lockup latches take the skew.
+# Compare the clock arrivals at the registers on both ends of every
+# partition port path and of every crossing between the clocks. The scan
+# ports are left out, since their lockup latches take the skew.
 proc worst_skew {ends} {
   set worst 0.0
   set pair "none"
+  set count 0
   foreach path_end $ends {
+    if {![$path_end is_check] || [[$path_end startpoint] is_top_level_port]} {
+      continue
+    }
+    incr count
     set skew [sta::time_sta_ui [$path_end clk_skew]]
     if {abs($skew) >= abs($worst)} {
       set worst $skew
       set pair "[get_full_name [$path_end startpoint]] to [get_full_name [$path_end pin]]"
     }
   }
-  return [list [llength $ends] $worst $pair]
+  return [list $count $worst $pair]
 }
 
 if {$mode eq "func" && [dict size $untreed]} {
@@ -137,8 +142,12 @@ if {$mode eq "func" && [dict size $untreed]} {
   puts [format "flat timing: port paths differ in clock arrival by up to %.2f ps (%d paths, %s)" $worst $count $pair]
 
   set ends {}
-  foreach {from to} {axil_clk clk clk axil_clk} {
-    lappend ends {*}[find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max {*}$counts]
+  foreach from [all_clocks] {
+    foreach to [all_clocks] {
+      if {$from ne $to} {
+        lappend ends {*}[find_timing_paths -from $from -to $to -path_delay max {*}$counts]
+      }
+    }
   }
   lassign [worst_skew $ends] count worst pair
   lappend lines [format "crossing_arrival_ps %.2f over %d paths, %s" $worst $count $pair]

@@ -1,4 +1,4 @@
-// Partition with a path too long for the core clock
+// Partition with a path too long for the core clock and a late clock
 module slow_part (clk, d, q);
  input clk;
  input d;
@@ -125,7 +125,15 @@ module slow_part (clk, d, q);
  wire n118;
  wire n119;
  wire n120;
+ wire clock_0;
+ wire clock_1;
+ wire clock_2;
+ wire clock_3;
 
+ BUFx2_ASAP7_75t_R clock_buffer_0 (.A(clk), .Y(clock_0));
+ BUFx2_ASAP7_75t_R clock_buffer_1 (.A(clock_0), .Y(clock_1));
+ BUFx2_ASAP7_75t_R clock_buffer_2 (.A(clock_1), .Y(clock_2));
+ BUFx2_ASAP7_75t_R clock_buffer_3 (.A(clock_2), .Y(clock_3));
  BUFx2_ASAP7_75t_R in_buffer (.A(d), .Y(n0));
  INVx1_ASAP7_75t_R stage_0 (.A(n0), .Y(n1));
  INVx1_ASAP7_75t_R stage_1 (.A(n1), .Y(n2));
@@ -247,5 +255,5 @@ module slow_part (clk, d, q);
  INVx1_ASAP7_75t_R stage_117 (.A(n117), .Y(n118));
  INVx1_ASAP7_75t_R stage_118 (.A(n118), .Y(n119));
  INVx1_ASAP7_75t_R stage_119 (.A(n119), .Y(n120));
- DFFHQNx1_ASAP7_75t_R capture (.CLK(clk), .D(n120), .QN(q));
+ DFFHQNx1_ASAP7_75t_R capture (.CLK(clock_3), .D(n120), .QN(q));
 endmodule
