@@ -135,7 +135,7 @@ $(PUSCH_DIR)/5_route.odb $(PUSCH_DIR)/5_route.def $(PUSCH_DIR)/5_route_trims.txt
 
 $(PUSCH_DIR)/5_eco.odb $(PUSCH_DIR)/5_eco.def &: $(PUSCH_DIR)/5_route.odb flow/common/eco.tcl \
     flow/pusch/settings.tcl $(DETECTOR_VIEWS) $(COMMON_TCL)
-	$(call run_layout,flow/common/eco.tcl,$(PUSCH_DIR)/logs/5_eco.log,$(PUSCH_ENV) CORNERS="SS FF")
+	$(call run_layout,flow/common/eco.tcl,$(PUSCH_DIR)/logs/5_eco.log,$(PUSCH_ENV) CORNERS=SS)
 
 $(PUSCH_FINAL_DIR)/pusch.odb $(PUSCH_FINAL_DIR)/pusch.def $(PUSCH_FINAL_DIR)/pusch.v \
     $(PUSCH_FINAL_DIR)/pusch_ss.spef $(PUSCH_FINAL_DIR)/pusch_ff.spef &: $(PUSCH_DIR)/5_eco.odb \

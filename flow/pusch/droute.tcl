@@ -19,11 +19,16 @@ write_def $results/5_route.def
 
 # Trim axil_clk's root delay on extracted wires, on which clk reached the
 # crossings 30 ps sooner than on the estimates that the chain was built on.
+# Each corner reads the parasitics from the file, since the timer reads the
+# extraction in place wrongly at the second corner.
 # A delay buffer changes to SLVT to be faster or to RVT to be slower, which
 # keeps its footprint and wires. The final stage takes the changes.
 define_process_corner -ext_model_index 0 $extraction_rules
 extract_parasitics -ext_model_file $platform/$extraction_rules
-read_built_constraints
+write_spef $results/5_route.spef
+foreach corner $corners {
+  read_spef -corner $corner $results/5_route.spef
+}
 
 # Return the largest gap at the crossings and the sign of the mean gap at
 # the corner where it is largest

@@ -48,9 +48,9 @@ set axil_delay_limit 40
 # Repair
 set setup_margin 10
 set hold_margin 10
-# On the routes, ends that slipped a little below the tree's margin are left
-# as they are. Padding them all again took 2,300 buffers at global route.
-set routed_hold_margin 4
+# On the routes only the ends below this margin are padded again. It leaves
+# room for extraction, which took a shift path 4 ps below a margin of 4 ps.
+set routed_hold_margin 8
 set scan_enable_buffer BUFx12f_ASAP7_75t_L
 # SLVT, freed for setup repair only, without the smallest drives
 set setup_cells {*/*_ASAP7_75t_SL}

@@ -69,6 +69,7 @@ proc report_stage_figures {stage report_file} {
   report_area_figures
   report_slvt_share
   report_corner_figures $stage $::corners
+  puts [format "Timing: %s hold WNS %.1f over the corners" $stage [sta::worst_slack -min]]
   report_partition_arrivals $stage $::corners $::views
   report_crossing_arrivals $stage $::corners $::views
   report_setup_figures $report_file
