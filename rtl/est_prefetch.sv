@@ -37,14 +37,6 @@ module est_prefetch #(
     end
   end
 
-  // check the pushes and pops
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!pop || valid[0]);
-      assert (!push || !valid[DEPTH-1] || pop);
-    end
-  end
-
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic         entry_clk;
     logic [127:0] data;

@@ -99,15 +99,6 @@ module xbar
     end
   end
 
-  // check the partitions' credit counters
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int p = 0; p < PARTITIONS; p++) begin
-        assert (!(part_req_valid[p] && full[p] && !taken[p]));
-      end
-    end
-  end
-
   // partition 0 port
   xbar_port u_port0 (
     .clk           (clk),

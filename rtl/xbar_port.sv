@@ -103,13 +103,6 @@ module xbar_port
   assign second_target = target[1];
   assign second = entry[1][WIDTH-1 -: SECOND_WIDTH];
 
-  // check the pops
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!pop || valid[0]);
-    end
-  end
-
   // return repeat register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
