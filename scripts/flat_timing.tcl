@@ -104,8 +104,23 @@ foreach {kind slack} [list setup $setup hold $hold] {
 }
 
 # Compare the clock arrivals at the registers on both ends of every
-# partition port path and of every crossing between the clocks. The scan
-# ports are left out, since their lockup latches take the skew.
+# partition port path and of every crossing between the clocks, each taken
+# midway between its early and late arrival. The scan ports are left out,
+# since their lockup latches take the skew, and so are clock gate enables,
+# which the tree reaches before the registers it gates.
+proc clock_pin {pin} {
+  foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+    if {[sta::is_clock $input]} {
+      return $input
+    }
+  }
+  return ""
+}
+
+proc mean_arrival {clock_pin} {
+  expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2}
+}
+
 proc worst_skew {ends} {
   set worst 0.0
   set pair "none"
@@ -114,11 +129,20 @@ proc worst_skew {ends} {
     if {![$path_end is_check] || [[$path_end startpoint] is_top_level_port]} {
       continue
     }
+    set launch [clock_pin [$path_end startpoint]]
+    set capture [clock_pin [$path_end pin]]
+    set gate 0
+    foreach output [get_pins -of_objects [get_cells -of_objects [$path_end pin]] -filter "direction == output"] {
+      set gate [expr {$gate || [sta::is_clock $output]}]
+    }
+    if {$launch eq "" || $capture eq "" || $gate} {
+      continue
+    }
     incr count
-    set skew [sta::time_sta_ui [$path_end clk_skew]]
+    set skew [expr {[mean_arrival $launch] - [mean_arrival $capture]}]
     if {abs($skew) >= abs($worst)} {
       set worst $skew
-      set pair "[get_full_name [$path_end startpoint]] to [get_full_name [$path_end pin]]"
+      set pair "[get_full_name $launch] to [get_full_name $capture]"
     }
   }
   return [list $count $worst $pair]
