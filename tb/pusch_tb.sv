@@ -162,10 +162,12 @@ module pusch_tb;
     end
   end
 
-  // A unit's registers take rst_n at the third edge after the pin samples it, so its ports idle from the fourth edge
-  // until the fourth edge after the pin samples it high. The register block is one stage shorter.
-  wire core_blocked = !core_history[3];
-  wire axil_blocked = !axil_history[2];
+  // A unit's own reset is low from the second edge after the pin samples rst_n low to the second edge after the pin
+  // samples it high, and its ports idle from then until the first transfer at the fourth edge after release. The
+  // register block is one stage shorter, and its responses end once its registers have taken the reset.
+  wire core_blocked = !core_history[2] || !core_history[3];
+  wire axil_blocked = !axil_history[1] || !axil_history[2];
+  wire axil_response_blocked = !axil_history[2];
   wire core_reset_near = !rst_n || core_history != '1;
   wire axil_reset_near = !axil_rst_n || axil_history != '1;
 
@@ -197,6 +199,7 @@ module pusch_tb;
 
   tb_scoreboard u_score (
     .clk          (clk),
+    .active       (core_checks),
     .m_sym_tvalid (m_sym_tvalid),
     .m_sym_tready (m_sym_tready),
     .m_sym_tdata  (m_sym_tdata),
@@ -282,7 +285,7 @@ module pusch_tb;
     .ready      (s_axil_bready),
     .payload    (s_axil_bresp),
     .active     (axil_checks),
-    .blocked    (axil_blocked),
+    .blocked    (axil_response_blocked),
     .reset_near (axil_reset_near)
   );
 
@@ -302,7 +305,7 @@ module pusch_tb;
     .ready      (s_axil_rready),
     .payload    ({s_axil_rresp, s_axil_rdata}),
     .active     (axil_checks),
-    .blocked    (axil_blocked),
+    .blocked    (axil_response_blocked),
     .reset_near (axil_reset_near)
   );
 
@@ -335,7 +338,7 @@ module pusch_tb;
   int symbols_counted = 0;
 
   always @(posedge clk) begin
-    if (m_sym_tvalid === 1'b1 && m_sym_tready === 1'b1) begin
+    if (core_checks && m_sym_tvalid === 1'b1 && m_sym_tready === 1'b1) begin
       symbols_counted++;
     end
   end
@@ -432,6 +435,9 @@ module pusch_tb;
 
   // queue a slot whose samples must be detected
   function automatic void queue_slot(tb_case from, int slot);
+    if (from.dropped) begin
+      fail($sformatf("case %s is a dropped slot, which gives no soft symbols", from.name));
+    end
     queue_estimates(from, slot);
     queue_samples(from, slot);
     u_score.expect_slot(from, slot);
@@ -499,13 +505,13 @@ module pusch_tb;
     symbols_counted = 0;
   endtask
 
-  task automatic check_counts(int slots, logic [2:0] errors, logic [2:0] mask = 3'b111);
+  task automatic check_counts(int slots, logic [2:0] errors);
     logic [31:0] value;
     expect_reg("SLOTS", SLOTS, slots);
     expect_reg("SYMBOLS", SYMBOLS, symbols_counted);
     reg_read(ERRORS, value);
-    if ((value & 32'(mask)) != (32'(errors) & 32'(mask)) || value[31:3] != 0) begin
-      fail($sformatf("ERRORS reads 0x%0h, expected 0x%0h (bits %b compared)", value, errors, mask));
+    if (value !== 32'(errors)) begin
+      fail($sformatf("ERRORS reads 0x%0h, expected 0x%0h", value, errors));
     end
     note($sformatf("SLOTS %0d, SYMBOLS %0d, ERRORS 0x%0h", slots, symbols_counted, value));
   endtask
@@ -546,7 +552,7 @@ module pusch_tb;
   endtask
 
   // Wait for every slot due, then for stray words, and check the sources ran dry.
-  task automatic drain(int slots, logic [2:0] errors, logic [2:0] mask = 3'b111);
+  task automatic drain(int slots, logic [2:0] errors);
     step("draining");
     wait_detected();
     cycles(400);
@@ -557,7 +563,7 @@ module pusch_tb;
       fail($sformatf("%0d estimate words and %0d sample beats never taken", u_est_source.pending(),
                      u_smp_source.pending()));
     end
-    check_counts(slots, errors, mask);
+    check_counts(slots, errors);
     wait_state(STATE_LOAD);
   endtask
 
@@ -715,7 +721,7 @@ module pusch_tb;
     check_first_beat("s_est_", u_est_source.resume_edge);
     step("reset_est: slot 2 after the reset");
     check_detecting(second, 2, first.n_smp);
-    drain(1, 3'b100, 3'b110);
+    drain(1, 3'b100);
   endtask
 
   // Core reset in the middle of a chunk: the slot in flight ends, the next slot's estimates are discarded as the
@@ -747,7 +753,7 @@ module pusch_tb;
     check_first_beat("s_smp_", u_smp_source.resume_edge);
     step("reset_smp: slot 7 after the reset");
     check_detecting(later, 7, first.n_smp + later.n_smp);
-    drain(1, 3'b100, 3'b110);
+    drain(1, 3'b100);
   endtask
 
   // Register reset alone while a slot is detected: the registers return to reset values, the slot keeps its own
@@ -823,7 +829,6 @@ module pusch_tb;
     logic [11:0] unmapped [7] = '{12'h014, 12'h018, 12'h01C, 12'h040, 12'h100, 12'h800, 12'hFFC};
     logic [1:0] resp;
     logic [31:0] data;
-    logic [31:0] status;
     int bad = brief.n_smp / 2 + 1;
     cycle_limit = 60000;
 
@@ -941,6 +946,9 @@ module pusch_tb;
     tb_case good = load_case("qam256");
     tb_case bad = load_case("bad_count");
     cycle_limit = 120000;
+    if (!bad.dropped || bad.n_out != 0) begin
+      fail("case bad_count is not a dropped slot");
+    end
     configure(good);
 
     step("slot_sequence: estimates of slot 5, samples of slot 13 (8 behind) then slot 5");

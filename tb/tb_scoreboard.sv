@@ -3,6 +3,7 @@ module tb_scoreboard
   import tb_pkg::*;
 (
   input  logic        clk,
+  input  logic        active,
   input  logic        m_sym_tvalid,
   input  logic        m_sym_tready,
   input  logic [63:0] m_sym_tdata,
@@ -20,10 +21,10 @@ module tb_scoreboard
   int     total = 0;
 
   // open chunk of each tid
-  bit       chunk_open [4];
+  bit         chunk_open [4] = '{default: 1'b0};
   logic [3:0] chunk_symbol [4];
   logic [1:0] chunk_carrier [4];
-  int       chunk_next [4];
+  int         chunk_next [4];
 
   function automatic void start_slot();
     if (slot_case.size() > 0) begin
@@ -139,7 +140,7 @@ module tb_scoreboard
   endfunction
 
   always @(posedge clk) begin
-    if (m_sym_tvalid === 1'b1 && m_sym_tready === 1'b1) begin
+    if (active && m_sym_tvalid === 1'b1 && m_sym_tready === 1'b1) begin
       total++;
       if ($isunknown({m_sym_tdata, m_sym_tid, m_sym_tlast})) begin
         fail($sformatf("m_sym_ word %h, tid %b, tlast %b has unknown bits", m_sym_tdata, m_sym_tid, m_sym_tlast));

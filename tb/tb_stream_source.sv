@@ -17,7 +17,6 @@ module tb_stream_source #(
 
   logic [BEAT_W-1:0] beats [$];
   int                sent = 0;
-  int                last_edge = -1;
   int                resume_edge = -1;
   int                gap_percent = 0;
   int                gap_longest = 1;
@@ -50,7 +49,6 @@ module tb_stream_source #(
   always @(posedge clk) begin
     if (tvalid && tready) begin
       sent++;
-      last_edge = edge_count;
       if (resuming) begin
         resume_edge = edge_count;
         resuming = 1'b0;
