@@ -1,20 +1,14 @@
 Layout runs
 ===========
 
-Each layout run that decided something has a record of its own in this
-folder. The table lists them with what each one settled.
+Each run that decided something has a record beside this file. Slacks are
+the flow's at global route for run 1, and the sign-off's after extraction for
+the others. Setup is at the slow corner and hold at the fast one.
 
-=========  ======  ===================================================================
-Run        Level   Outcome
-=========  ======  ===================================================================
-pusch-1    top     Banks clocked from their own buffers, clock gates left out of the
-                   arrival figures, LVT delay chain on axil_clk, delay cells for hold
-pusch-2    top     No buffering against crosstalk after placement; tree evened out on
-                   its routes
-pusch-3    top     Die height on the M4 track grid for the mirrored partitions; routed
-                   with no violation, axil_clk crossings 38 ps apart once extracted
-pusch-4    top     Shift chains ordered by clock leaf after the tree, hold repair of
-                   missed ends only: 32,402 cells against 37,173
-pusch-5    top     axil_clk root trimmed on extracted wires, port buffers, hold margin
-                   of 8 ps on the routes; sign-off slack and electrical pass
-=========  ======  ===================================================================
+===  ===========================  ============  ========  ====  =======  ========  ====  ======  ==========
+Run  Name                         Stage         WNS       TNS   Hold     Overflow  DRC   Area    Commit
+===  ===========================  ============  ========  ====  =======  ========  ====  ======  ==========
+1    detector-stock-reserve       global route  +25.6 ps  0     +15 ps   2 edges   --    51.8%   uncommitted
+2    detector-routed              sign-off      +39.7 ps  0     +9.9 ps  0         0     51.8%   uncommitted
+3    detector-port-buffers        sign-off      +39.7 ps  0     +9.9 ps  0         0     51.8%   0805bd7
+===  ===========================  ============  ========  ====  =======  ========  ====  ======  ==========
