@@ -34,6 +34,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the chains, which the RTL ties off"
 
+[[allow]]
+what = "unread_input"
+names = [
+  "in_data[96]", "in_data[97]", "in_data[98]", "in_data[99]", "in_data[100]", "in_data[101]",
+  "in_data[102]", "in_data[103]", "in_data[104]", "in_data[105]", "in_data[106]", "in_data[107]",
+  "in_data[108]", "in_data[109]", "in_data[110]", "in_data[111]", "in_data[112]", "in_data[113]",
+  "in_data[114]", "in_data[115]", "in_data[116]", "in_data[117]", "in_data[118]", "in_data[119]",
+  "in_data[120]", "in_data[121]", "in_data[122]", "in_data[123]", "in_data[124]", "in_data[125]",
+  "in_data[126]", "in_data[127]",
+]
+reason = "a bus beat carries the four branches of a head in in_data[95:0], and the partition never reads the upper word"
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[62]", "out_data[63]"]
+reason = "bits 63:62 of the soft symbol word are zero by the interface"
+
 [files]
 synth = "build/detector/synth/detector.v"
 def = "build/detector/final/detector.def"
