@@ -10,6 +10,15 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Rename the nets that share an instance's name, such as the lockup
+# latches' outputs. A parasitics file names both alike, and the sign-off
+# then finds those nets without parasitics.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_q
+  }
+}
+
 # Return a place just inside the die from a port
 proc port_location {name} {
   set block [ord::get_db_block]
