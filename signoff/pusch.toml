@@ -35,6 +35,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the chains, which the RTL ties off"
 
+[power]
+# bumps on the M9 straps, 50 um apart on each rail, VDD and VSS 25 um apart
+sources.VDD = [
+  ["M9", 39.66, 12.5], ["M9", 39.66, 62.5], ["M9", 39.66, 112.5], ["M9", 39.66, 162.5],
+  ["M9", 39.66, 212.5], ["M9", 39.66, 262.5], ["M9", 89.66, 12.5], ["M9", 89.66, 62.5],
+  ["M9", 89.66, 112.5], ["M9", 89.66, 162.5], ["M9", 89.66, 212.5], ["M9", 89.66, 262.5],
+  ["M9", 139.66, 12.5], ["M9", 139.66, 62.5], ["M9", 139.66, 112.5], ["M9", 139.66, 162.5],
+  ["M9", 139.66, 212.5], ["M9", 139.66, 262.5], ["M9", 189.66, 12.5], ["M9", 189.66, 62.5],
+  ["M9", 189.66, 112.5], ["M9", 189.66, 162.5], ["M9", 189.66, 212.5], ["M9", 189.66, 262.5],
+  ["M9", 239.66, 12.5], ["M9", 239.66, 62.5], ["M9", 239.66, 112.5], ["M9", 239.66, 162.5],
+  ["M9", 239.66, 212.5], ["M9", 239.66, 262.5], ["M9", 289.66, 12.5], ["M9", 289.66, 62.5],
+  ["M9", 289.66, 112.5], ["M9", 289.66, 162.5], ["M9", 289.66, 212.5], ["M9", 289.66, 262.5],
+  ["M9", 339.66, 12.5], ["M9", 339.66, 62.5], ["M9", 339.66, 112.5], ["M9", 339.66, 162.5],
+  ["M9", 339.66, 212.5], ["M9", 339.66, 262.5], ["M9", 389.66, 12.5], ["M9", 389.66, 62.5],
+  ["M9", 389.66, 112.5], ["M9", 389.66, 162.5], ["M9", 389.66, 212.5], ["M9", 389.66, 262.5],
+]
+sources.VSS = [
+  ["M9", 14.66, 37.5], ["M9", 14.66, 87.5], ["M9", 14.66, 137.5], ["M9", 14.66, 187.5],
+  ["M9", 14.66, 237.5], ["M9", 64.66, 37.5], ["M9", 64.66, 87.5], ["M9", 64.66, 137.5],
+  ["M9", 64.66, 187.5], ["M9", 64.66, 237.5], ["M9", 114.66, 37.5], ["M9", 114.66, 87.5],
+  ["M9", 114.66, 137.5], ["M9", 114.66, 187.5], ["M9", 114.66, 237.5], ["M9", 164.66, 37.5],
+  ["M9", 164.66, 87.5], ["M9", 164.66, 137.5], ["M9", 164.66, 187.5], ["M9", 164.66, 237.5],
+  ["M9", 214.66, 37.5], ["M9", 214.66, 87.5], ["M9", 214.66, 137.5], ["M9", 214.66, 187.5],
+  ["M9", 214.66, 237.5], ["M9", 264.66, 37.5], ["M9", 264.66, 87.5], ["M9", 264.66, 137.5],
+  ["M9", 264.66, 187.5], ["M9", 264.66, 237.5], ["M9", 314.66, 37.5], ["M9", 314.66, 87.5],
+  ["M9", 314.66, 137.5], ["M9", 314.66, 187.5], ["M9", 314.66, 237.5], ["M9", 364.66, 37.5],
+  ["M9", 364.66, 87.5], ["M9", 364.66, 137.5], ["M9", 364.66, 187.5], ["M9", 364.66, 237.5],
+  ["M9", 414.66, 37.5], ["M9", 414.66, 87.5], ["M9", 414.66, 137.5], ["M9", 414.66, 187.5],
+  ["M9", 414.66, 237.5],
+]
+
 [files]
 synth = "build/pusch/synth/pusch.v"
 def = "build/pusch/final/pusch.def"
