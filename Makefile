@@ -11,6 +11,7 @@ MODEL := $(sort $(wildcard model/*.py))
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # Results of the layout flow that CI and sign-off read
 DETECTOR_PLACED ?= $(DETECTOR_DIR)/2_place.def
