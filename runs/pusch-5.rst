@@ -43,3 +43,9 @@ Sign-off setup / hold                +34.7 / +10.2  +41.4 / +0.5    \-
 
 The second and third columns also have the shift chains ordered by leaf and
 the hold repair of missed ends only (run 4).
+
+A later run of the sign-off's layout checks on this layout passed placement,
+grid, electrical, slack (setup +43.0 ps, hold +4.4 ps), corners, macros,
+routing, exceptions, constrained, clocks and sdc, and failed parasitics on
+seven lockup latch outputs, whose nets bore their latch's name. The tree
+stage now renames such nets; the sign-off was not run again on that layout.
