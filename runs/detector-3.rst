@@ -19,9 +19,10 @@ came from the layout:
 The unread inputs are in_data[127:96], which the partition never reads, and
 the constant outputs are the soft symbol word's zero bits 63:62. Both are
 listed under allow in the partition's sign-off configuration. The gate-level
-failure stood in the estimator's RTL at the top, and struck the synthesized
-netlist as well as the routed one. It had gone by the second run, with no
-change to the partition. The second run was made with the record option,
+failure was an assertion in the estimator's RTL at the top, which fired from
+a random start state before reset had acted, with the synthesized netlist as
+well as the routed one. The assertion was taken out of the RTL before the
+second run, and the partition was not changed for it. The second run was made with the record option,
 which wrote the partition's row into runs/signoff.csv.
 
 ==================  ===========  ===========
