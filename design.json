@@ -83,8 +83,8 @@
       "+test=workload",
       "+test=small_offset",
       "+test=large_offset",
-      "+test=backpressure",
-      "+test=stalls",
+      "+test=backpressure +seed=1",
+      "+test=stalls +seed=2",
       "+test=reset_est",
       "+test=reset_smp",
       "+test=reset_axil",
