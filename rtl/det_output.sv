@@ -21,6 +21,7 @@ module det_output #(
   logic        load;
   logic [62:0] head;
   logic        word_clk;
+  logic        last;
 
   det_fifo #(
     .WIDTH (63),
@@ -72,8 +73,11 @@ module det_output #(
 
   always_ff @(posedge word_clk) begin
     out_data[61:0] <= head[61:0];
-    out_last <= head[62];
+    last <= head[62];
   end
+
+  // The last flag is a control output: qualify the data register, which has no reset, by the valid
+  assign out_last = last && out_valid;
 
   assign out_data[63:62] = 2'b00;
 

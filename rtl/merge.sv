@@ -29,6 +29,7 @@ module merge (
   logic        load_out;
   logic        sent;
   logic        out_clk;
+  logic        out_last;
 
   // Hold one word per partition; the ready register admits the next one
   assign take = part_valid & part_ready;
@@ -102,13 +103,15 @@ module merge (
   );
 
   always_ff @(posedge out_clk) begin
-    {m_sym_tlast, out_fields} <= held_word[grant];
+    {out_last, out_fields} <= held_word[grant];
     m_sym_tid <= grant;
   end
 
   // Leave the two reserved bits unregistered, since the partitions drive them as zero.
   assign m_sym_tdata = {2'b00, out_fields};
   assign m_sym_tvalid = out_valid && rst_n;
+  // The last flag is a control output: qualify the data register, which has no reset, by the valid
+  assign m_sym_tlast = out_last && out_valid;
   assign sent = m_sym_tvalid && m_sym_tready;
 
   // Report each transfer and each chunk's last word
