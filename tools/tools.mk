@@ -11,7 +11,7 @@ export EQUIV ?= eqcheck
 synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(THREADS) $(3) $(RTL)
 
 # Run a layout script: $(call pnr,SCRIPT)
-pnr = $(PNR) -no_init -exit -threads $(THREADS) $(1)
+pnr = $(PNR) -no_init -exit -threads $(LAYOUT_THREADS) $(1)
 
 # Prove a netlist equal to the RTL: $(call equivalence,TOP,CLOCKS,RESETS,NETLIST,SYNTH_DIR,OUT)
 equivalence = THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(6) $(RTL)
