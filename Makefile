@@ -2,8 +2,11 @@
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
+# Threads of synthesis, proofs and sign-off, and of the layout steps; pinned
+# so that every run repeats exactly
 THREADS := 4
-export THREADS
+LAYOUT_THREADS := 8
+export THREADS LAYOUT_THREADS
 
 PACKAGES := rtl/pusch_pkg.sv rtl/pusch_tables_pkg.sv
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))

@@ -1,7 +1,7 @@
 # Floorplan, power grid, placement and routing of both levels
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-NUM_CORES ?= $(or $(THREADS),4)
+NUM_CORES ?= $(or $(LAYOUT_THREADS),8)
 OPENROAD ?= openroad
 MAGICK ?= magick
 PYTHON ?= python3
@@ -14,9 +14,11 @@ PUSCH_SDC ?= constraints/pusch.sdc
 
 COMMON_TCL := flow/common/setup.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl \
   flow/common/report.tcl flow/common/clock.tcl flow/common/route.tcl
-DETECTOR_VIEWS := $(DETECTOR_DIR)/detector.lef $(DETECTOR_DIR)/detector_ss.lib $(DETECTOR_DIR)/detector_ff.lib
+DETECTOR_VIEWS := $(DETECTOR_DIR)/detector.lef $(DETECTOR_DIR)/detector_ss.lib $(DETECTOR_DIR)/detector_tt.lib \
+  $(DETECTOR_DIR)/detector_ff.lib
 DETECTOR_FINAL_DIR := $(DETECTOR_DIR)/final
-DETECTOR_SPEF := $(DETECTOR_FINAL_DIR)/detector_ss.spef $(DETECTOR_FINAL_DIR)/detector_ff.spef
+DETECTOR_SPEF := $(DETECTOR_FINAL_DIR)/detector_ss.spef $(DETECTOR_FINAL_DIR)/detector_tt.spef \
+  $(DETECTOR_FINAL_DIR)/detector_ff.spef
 KLAYOUT ?= klayout
 
 DETECTOR_ENV := DESIGN_NAME=detector RESULTS_DIR=$(DETECTOR_DIR) NETLIST=$(DETECTOR_DIR)/synth.v \
@@ -96,6 +98,7 @@ $(DETECTOR_DIR)/abstract.sdc: $(DETECTOR_SDC)
 $(DETECTOR_VIEWS) &: $(DETECTOR_FINAL_DIR)/detector.odb $(DETECTOR_SPEF) $(DETECTOR_DIR)/abstract.sdc \
     flow/detector/abstract.tcl flow/detector/settings.tcl $(COMMON_TCL)
 	$(call run_layout,flow/detector/abstract.tcl,$(DETECTOR_DIR)/logs/abstract_ss.log,$(DETECTOR_ENV) CORNER=SS)
+	$(call run_layout,flow/detector/abstract.tcl,$(DETECTOR_DIR)/logs/abstract_tt.log,$(DETECTOR_ENV) CORNER=TT)
 	$(call run_layout,flow/detector/abstract.tcl,$(DETECTOR_DIR)/logs/abstract_ff.log,$(DETECTOR_ENV) CORNER=FF)
 
 # Top floorplan, power grid and placement
