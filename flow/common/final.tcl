@@ -20,6 +20,8 @@ foreach corner $corners {
   write_spef $spef
   read_spef -corner $corner $spef
 }
+# A partition's typical view is written from the same extraction
+write_spef $final/${design}_tt.spef
 
 # Report
 report_area_figures

@@ -299,7 +299,7 @@ proc stitch_scan_chains {scan_in scan_out {strip_um 5.4}} {
       } else {
         set clock_net [[[lindex $members end] findITerm CLK] getNet]
         set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] scan_lockup_$index]
-        set latch_net [odb::dbNet_create $block scan_lockup_$index]
+        set latch_net [odb::dbNet_create $block scan_lockup_${index}_q]
         [$latch findITerm D] connect $net
         [$latch findITerm CLK] connect $clock_net
         [$latch findITerm Q] connect $latch_net

@@ -9,7 +9,7 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Size a square core from the synthesized cells and the macros
+# The core is fixed by the settings; report the synthesized share of it
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,14 +21,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_side [expr {sqrt(($cell_area * $cell_growth + $macro_area) / $target_utilization)}]
-
-# Round the core up to a whole number of row pairs
-set row_pair 0.54
-set core_side [expr {ceil($core_side / $row_pair) * $row_pair}]
 set die_side [expr {$core_side + 2 * $core_margin}]
-puts [format "Floorplan: %.1f um2 of cells, %.1f um2 of macros, core %.2f um, die %.2f um" \
-  $cell_area $macro_area $core_side $die_side]
+puts [format "Floorplan: %.1f um2 of cells, %.1f um2 of macros, core %.2f um (%.1f%% before scan and repair), die %.2f um" \
+  $cell_area $macro_area $core_side [expr {100 * ($cell_area + $macro_area) / $core_side / $core_side}] $die_side]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_side $die_side] \

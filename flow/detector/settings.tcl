@@ -1,11 +1,11 @@
 # Detector settings
 
 # Outline
-# The routed cells come out about 30% above the synthesized ones (scan 11 to
-# 13%, then clock tree, hold and timing repair), and the outline is sized for
-# them until the routed area is measured.
-set target_utilization 0.54
-set cell_growth 1.30
+# Frozen from the routed area of the last layout before the freeze: cells,
+# taps and macros took 51.8% of a 128.52 um core, which is 8,556 um2, so a
+# core of 125.82 um (233 row pairs) puts the routed layout at 54%. The
+# outline and the pins stay as they are from here on.
+set core_side 125.82
 set core_margin 1.08
 
 # Macros
