@@ -118,11 +118,12 @@ PUSCH_STAGE_ENV := $(PUSCH_ENV) CORNERS="SS FF" ADDITIONAL_LIBS= \
 PUSCH_STAGE_TCL := flow/pusch/stage.tcl flow/pusch/arrivals.tcl flow/pusch/settings.tcl $(PUSCH_SDC) \
   $(DETECTOR_VIEWS) $(COMMON_TCL)
 
-.PHONY: pusch-cts pusch-groute pusch-droute pusch-eco pusch-final pusch-gds
+.PHONY: pusch-cts pusch-groute pusch-droute pusch-eco pusch-hold pusch-final pusch-gds
 pusch-cts: $(PUSCH_DIR)/3_cts.odb
 pusch-groute: $(PUSCH_DIR)/4_groute.odb
 pusch-droute: $(PUSCH_DIR)/5_route.odb
 pusch-eco: $(PUSCH_DIR)/5_eco.odb
+pusch-hold: $(PUSCH_DIR)/5_hold.odb
 pusch-final: $(PUSCH_FINAL_DIR)/pusch.def
 pusch-gds: $(PUSCH_FINAL_DIR)/pusch.gds
 
@@ -140,9 +141,14 @@ $(PUSCH_DIR)/5_eco.odb $(PUSCH_DIR)/5_eco.def &: $(PUSCH_DIR)/5_route.odb flow/c
     flow/pusch/settings.tcl $(DETECTOR_VIEWS) $(COMMON_TCL)
 	$(call run_layout,flow/common/eco.tcl,$(PUSCH_DIR)/logs/5_eco.log,$(PUSCH_ENV) CORNERS=SS)
 
+# Top hold repair on the extracted routes, after the trims of the axil_clk root
+$(PUSCH_DIR)/5_hold.odb $(PUSCH_DIR)/5_hold.def &: $(PUSCH_DIR)/5_eco.odb $(PUSCH_DIR)/5_route_trims.txt \
+    flow/pusch/hold.tcl $(PUSCH_STAGE_TCL)
+	$(call run_layout,flow/pusch/hold.tcl,$(PUSCH_DIR)/logs/5_hold.log,$(PUSCH_STAGE_ENV))
+
 $(PUSCH_FINAL_DIR)/pusch.odb $(PUSCH_FINAL_DIR)/pusch.def $(PUSCH_FINAL_DIR)/pusch.v \
-    $(PUSCH_FINAL_DIR)/pusch_ss.spef $(PUSCH_FINAL_DIR)/pusch_ff.spef &: $(PUSCH_DIR)/5_eco.odb \
-    $(PUSCH_DIR)/5_route_trims.txt flow/pusch/final.tcl $(PUSCH_STAGE_TCL)
+    $(PUSCH_FINAL_DIR)/pusch_ss.spef $(PUSCH_FINAL_DIR)/pusch_ff.spef &: $(PUSCH_DIR)/5_hold.odb \
+    flow/pusch/final.tcl $(PUSCH_STAGE_TCL)
 	$(call run_layout,flow/pusch/final.tcl,$(PUSCH_DIR)/logs/6_final.log,$(PUSCH_STAGE_ENV))
 
 # The partition's own layout is merged where its GDS exists; until then it
@@ -154,23 +160,30 @@ $(PUSCH_FINAL_DIR)/pusch.gds: $(PUSCH_FINAL_DIR)/pusch.def flow/pusch/gds.py $(P
 	  > $(PUSCH_DIR)/logs/7_gds.log 2>&1 || { tail -20 $(PUSCH_DIR)/logs/7_gds.log; exit 1; }
 	@grep '^GDS:' $(PUSCH_DIR)/logs/7_gds.log
 
-# Pictures of the placed levels. A cell must be a pixel high to be drawn,
-# so each picture is drawn large and then shrunk to a small file.
-layout-images: doc/images/detector_placed.png doc/images/pusch_placed.png
+# Pictures of the placed and routed levels. A cell must be a pixel high to
+# be drawn, so each picture is drawn large and then shrunk to a small file.
+layout-images: doc/images/detector_placed.png doc/images/pusch_placed.png doc/images/detector_routed.png \
+  doc/images/pusch_routed.png
 
-# $(call layout_image,DEF,PNG,DRAWN_WIDTH,WIDTH,LEFS,LOG)
+# $(call layout_image,DEF,PNG,DRAWN_WIDTH,WIDTH,LEFS,LOG,ROUTES)
 define layout_image
-	DEF_FILE=$(1) IMAGE_FILE=$(dir $(1))placed_large.png IMAGE_WIDTH=$(3) ADDITIONAL_LEFS="$(5)" \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/common/image.tcl > $(6) 2>&1
-	@test -s $(dir $(1))placed_large.png || { cat $(6); exit 1; }
-	$(MAGICK) $(dir $(1))placed_large.png -resize $(4)x -colors 16 $(2)
+	DEF_FILE=$(1) IMAGE_FILE=$(dir $(1))$(notdir $(basename $(2)))_large.png IMAGE_WIDTH=$(3) ADDITIONAL_LEFS="$(5)" \
+	  SHOW_ROUTES=$(7) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/common/image.tcl > $(6) 2>&1
+	@test -s $(dir $(1))$(notdir $(basename $(2)))_large.png || { cat $(6); exit 1; }
+	$(MAGICK) $(dir $(1))$(notdir $(basename $(2)))_large.png -resize $(4)x -colors 16 $(2)
 endef
 
 doc/images/detector_placed.png: $(DETECTOR_DIR)/2_place.def flow/common/image.tcl
-	$(call layout_image,$<,$@,1200,500,,$(DETECTOR_DIR)/logs/image.log)
+	$(call layout_image,$<,$@,1200,500,,$(DETECTOR_DIR)/logs/image.log,0)
 
 doc/images/pusch_placed.png: $(PUSCH_DIR)/2_place.def $(DETECTOR_DIR)/detector.lef flow/common/image.tcl
-	$(call layout_image,$<,$@,2400,1000,$(DETECTOR_DIR)/detector.lef,$(PUSCH_DIR)/logs/image.log)
+	$(call layout_image,$<,$@,2400,1000,$(DETECTOR_DIR)/detector.lef,$(PUSCH_DIR)/logs/image.log,0)
+
+doc/images/detector_routed.png: $(DETECTOR_FINAL_DIR)/detector.def flow/common/image.tcl
+	$(call layout_image,$<,$@,1200,500,,$(DETECTOR_DIR)/logs/image_routed.log,1)
+
+doc/images/pusch_routed.png: $(PUSCH_FINAL_DIR)/pusch.def $(DETECTOR_DIR)/detector.lef flow/common/image.tcl
+	$(call layout_image,$<,$@,2400,1000,$(DETECTOR_DIR)/detector.lef,$(PUSCH_DIR)/logs/image_routed.log,1)
 
 # Floorplan and scan targets of the placed levels. CI places the partition
 # alone, and sees the check reject a bad floorplan each time.

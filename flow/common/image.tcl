@@ -19,6 +19,12 @@ read_def $::env(DEF_FILE)
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
+# Show the signal and clock wires of a routed layout
+if {[info exists ::env(SHOW_ROUTES)] && $::env(SHOW_ROUTES)} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
+
 # Save the whole die; without -area the picture stays empty offscreen
 set die [[ord::get_db_block] getDieArea]
 set to_um [expr {1.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]

@@ -73,7 +73,7 @@ proc report_corner_figures {stage corners} {
       foreach end $ends {
         set total [expr {$total + [get_property $end slack]}]
       }
-      set worst [get_property [lindex [find_timing_paths -corner $corner -path_delay $delay] 0] slack]
+      set worst [get_property [lindex [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack] 0] slack]
       puts [format "Timing: %s %s %s WNS %.1f, TNS %.1f, %d failing ends" \
         $stage $corner $check $worst $total [llength $ends]]
     }

@@ -2,16 +2,8 @@
 
 source [file dirname [file dirname [file normalize [info script]]]]/pusch/stage.tcl
 
-# Read the routed layout with its port buffers and constraints, and take
-# the trims of axil_clk's root delay
-read_stage $results/5_eco.odb
-set stream [open $results/5_route_trims.txt]
-foreach {name trimmed} [read $stream] {
-  unset_dont_touch [get_cells $name]
-  replace_cell [get_cells $name] [get_lib_cells */$trimmed]
-  set_dont_touch [get_cells $name]
-}
-close $stream
+# Read the routed layout with its hold repair and constraints
+read_stage $results/5_hold.odb
 
 # Save the database, its DEF and the netlist ahead of extraction, which
 # drops the router's patches
