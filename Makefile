@@ -25,7 +25,7 @@ PUSCH_FINAL ?= build/pusch/final/pusch.def build/pusch/final/pusch.gds
 .PHONY: all cases synth-detector synth-pusch count-lanes2 unit equiv-detector \
   signoff signoff-detector signoff-pusch ci ci-function ci-early ci-floorplan FORCE
 
-all: synth-detector synth-pusch
+all: synth-detector synth-pusch detector-abstract detector-gds pusch-gds checks layout-images
 
 # Rewrite a stage's stamp only when the sums of its inputs change, so that make goes by content.
 # $(call stamp,FILES,SETTINGS)

@@ -3,18 +3,21 @@
 
 CHECKS_DIR ?= build/checks
 
-.PHONY: check-flat-timing check-scan check-scan-detector check-scan-pusch check-fourstate check-targets \
+.PHONY: checks check-flat-timing check-scan check-scan-detector check-scan-pusch check-fourstate check-targets \
   check-targets-bad
 
-# Flat timing of both levels. Before routing the levels are timed on their
-# placed netlists with parasitics estimated from the placement; for the
-# routed levels, give the final netlists and each corner's extracted SPEF.
-FLAT_TOP_NETLIST ?= $(PUSCH_DIR)/2_place.v
-FLAT_PARTITION_NETLIST ?= $(DETECTOR_DIR)/2_place.v
-FLAT_TOP_SPEF_SS ?= $(CHECKS_DIR)/flat/pusch_estimated.spef
-FLAT_TOP_SPEF_FF ?= $(FLAT_TOP_SPEF_SS)
-FLAT_PARTITION_SPEF_SS ?= $(CHECKS_DIR)/flat/detector_estimated.spef
-FLAT_PARTITION_SPEF_FF ?= $(FLAT_PARTITION_SPEF_SS)
+checks: check-flat-timing check-scan check-fourstate check-targets
+
+# Flat timing of both levels on the routed netlists and each corner's
+# extracted SPEF. The placed levels can be timed instead, with parasitics
+# estimated from the placement, by naming the placed netlists and the
+# estimated SPEF files below.
+FLAT_TOP_NETLIST ?= $(PUSCH_FINAL_DIR)/pusch.v
+FLAT_PARTITION_NETLIST ?= $(DETECTOR_FINAL_DIR)/detector.v
+FLAT_TOP_SPEF_SS ?= $(PUSCH_FINAL_DIR)/pusch_ss.spef
+FLAT_TOP_SPEF_FF ?= $(PUSCH_FINAL_DIR)/pusch_ff.spef
+FLAT_PARTITION_SPEF_SS ?= $(DETECTOR_FINAL_DIR)/detector_ss.spef
+FLAT_PARTITION_SPEF_FF ?= $(DETECTOR_FINAL_DIR)/detector_ff.spef
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 
 $(CHECKS_DIR)/flat/detector_estimated.spef: $(DETECTOR_DIR)/2_place.def scripts/flat_timing.tcl
@@ -56,8 +59,8 @@ check-flat-timing: $(FLAT_RUNS:%=$(CHECKS_DIR)/flat/%.txt)
 	echo "check-flat-timing: setup and hold met in every mode"
 
 # Scan shift through every chain of the scan-stitched netlists
-SCAN_TOP_NETLIST ?= $(PUSCH_DIR)/2_place.v
-SCAN_PARTITION_NETLIST ?= $(DETECTOR_DIR)/2_place.v
+SCAN_TOP_NETLIST ?= $(PUSCH_FINAL_DIR)/pusch.v
+SCAN_PARTITION_NETLIST ?= $(DETECTOR_FINAL_DIR)/detector.v
 
 check-scan: check-scan-detector check-scan-pusch
 
@@ -74,8 +77,8 @@ check-fourstate:
 # Targets that sign-off does not measure. Clock arrival comes from the flat
 # runs in func, and the read latency from the crossbar's unit test, which
 # runs here; the check reads its table whatever the test's own verdict.
-TARGETS_PARTITION_DEF ?= $(DETECTOR_DIR)/2_place.def
-TARGETS_TOP_DEF ?= $(PUSCH_DIR)/2_place.def
+TARGETS_PARTITION_DEF ?= $(DETECTOR_FINAL_DIR)/detector.def
+TARGETS_TOP_DEF ?= $(PUSCH_FINAL_DIR)/pusch.def
 TARGETS_PARTITION_LEF ?= $(DETECTOR_DIR)/detector.lef
 
 check-targets: $(TARGETS_PARTITION_DEF) $(TARGETS_TOP_DEF) $(TARGETS_PARTITION_LEF) \
