@@ -151,12 +151,9 @@ $(PUSCH_FINAL_DIR)/pusch.odb $(PUSCH_FINAL_DIR)/pusch.def $(PUSCH_FINAL_DIR)/pus
     flow/pusch/final.tcl $(PUSCH_STAGE_TCL)
 	$(call run_layout,flow/pusch/final.tcl,$(PUSCH_DIR)/logs/6_final.log,$(PUSCH_STAGE_ENV))
 
-# The partition's own layout is merged where its GDS exists; until then it
-# stays the abstract of its LEF
-PUSCH_PARTITION_GDS = $(wildcard $(DETECTOR_FINAL_DIR)/detector.gds)
-$(PUSCH_FINAL_DIR)/pusch.gds: $(PUSCH_FINAL_DIR)/pusch.def flow/pusch/gds.py $(PUSCH_PARTITION_GDS)
+$(PUSCH_FINAL_DIR)/pusch.gds: $(PUSCH_FINAL_DIR)/pusch.def flow/pusch/gds.py $(DETECTOR_FINAL_DIR)/detector.gds
 	$(KLAYOUT) -zz -r flow/pusch/gds.py -rd def_file=$< -rd gds_file=$@ -rd platform_dir=$(PLATFORM_DIR) \
-	  -rd partition_lef=$(DETECTOR_DIR)/detector.lef -rd partition_gds="$(PUSCH_PARTITION_GDS)" \
+	  -rd partition_lef=$(DETECTOR_DIR)/detector.lef -rd partition_gds=$(DETECTOR_FINAL_DIR)/detector.gds \
 	  > $(PUSCH_DIR)/logs/7_gds.log 2>&1 || { tail -20 $(PUSCH_DIR)/logs/7_gds.log; exit 1; }
 	@grep '^GDS:' $(PUSCH_DIR)/logs/7_gds.log
 

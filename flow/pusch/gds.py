@@ -1,7 +1,7 @@
 # Top layout stream
 #
 # klayout -zz -r flow/pusch/gds.py -rd def_file=DEF -rd gds_file=GDS -rd platform_dir=DIR
-#   -rd partition_lef=LEF -rd partition_gds=GDS (empty while the partition has none)
+#   -rd partition_lef=LEF -rd partition_gds=GDS
 
 import pathlib
 import sys
@@ -61,7 +61,8 @@ if partition_gds:
     layout.delete_cell(index)
     print(f"GDS: {partition} merged from {partition_gds}")
 else:
-    print(f"GDS: {partition} left as its abstract, as it has no GDS yet")
+    print(f"GDS: no layout of {partition} given, so the top can't be streamed")
+    sys.exit(1)
 
 # Check that every standard cell came from the kit's GDS, not from its LEF
 library = pya.Layout()
