@@ -35,6 +35,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the chains, which the RTL ties off"
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["u_det*/scan_in*"]
+stage = "layout"
+reason = "the layout flow joins each partition's scan inputs to the top's chains through a lockup latch, where the RTL ties them low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch closes each top scan chain ahead of a partition's chain, so that shift holds across the partition's later clock"
+
+[[allow]]
+what = "constant_output"
+names = ["m_sym_tdata[62]", "m_sym_tdata[63]"]
+reason = "bits 63:62 of the soft symbol word are zero by the interface"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_smp_tuser[24]", "s_smp_tuser[25]", "s_smp_tuser[26]", "s_smp_tuser[27]",
+  "s_smp_tuser[28]", "s_smp_tuser[29]", "s_smp_tuser[30]", "s_smp_tuser[31]",
+  "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]",
+  "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]",
+  "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+  "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]",
+  "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+  "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+  "s_axil_wstrb[2]", "s_axil_wstrb[3]",
+]
+reason = "s_smp_tuser[31:24] are reserved, and no register has a writable bit in the other write-data bits or in the bytes of those strobes"
+
 [power]
 # bumps on the M9 straps, 50 um apart on each rail, VDD and VSS 25 um apart
 sources.VDD = [
