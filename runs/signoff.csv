@@ -4,15 +4,15 @@ detector,bench_lanes,1
 detector,bench_re_per_kcycle,248.2
 detector,bench_sustained_from_ns,30758
 detector,bench_sustained_to_ns,70357
-detector,cell_area_um2,5347.61
-detector,core_area_um2,16517.4
-detector,die_area_um2,17077.3
+detector,cell_area_um2,5360.07
+detector,core_area_um2,15830.7
+detector,die_area_um2,16378.9
 detector,excepted_endpoints,0
 detector,exceptions,1
-detector,hold_slack_ns,0.009909
+detector,hold_slack_ns,0.012192
 detector,period_ns,1
-detector,power_mw,25.6561
-detector,setup_slack_ns,0.039724
-detector,synth_cells,28889
+detector,power_mw,25.579
+detector,setup_slack_ns,0.040648
+detector,synth_cells,28610
 detector,timed_endpoints,33741
-detector,wire_length_um,175401
+detector,wire_length_um,174494
