@@ -101,7 +101,7 @@ ci: ci-function ci-early equiv-detector ci-floorplan
 # Mutants run at the top alone, where they are drawn over the partition's RTL too, to keep CI near 20 minutes.
 ci-function: cases
 	signoff run signoff/detector.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci/detector
-	signoff run signoff/pusch.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci/pusch
+	signoff run signoff/pusch.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci/pusch
 
 ci-early: $(DETECTOR_PLACED) synth-pusch
 	signoff run signoff/detector.toml --early $(DETECTOR_PLACED) -j $(THREADS) --out build/signoff/early/detector

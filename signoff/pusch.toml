@@ -35,12 +35,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the chains, which the RTL ties off"
 
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["u_det*/scan_in*"]
-stage = "layout"
-reason = "the layout flow joins each partition's scan inputs to the top's chains through a lockup latch, where the RTL ties them low"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
