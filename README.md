@@ -9,52 +9,67 @@ in a second pass. The top `pusch` holds the offset estimator, eight estimate
 banks behind a crossbar, dispatch, merge and the AXI4-Lite registers, and four
 hardened `detector` partitions.
 
-![placed top](doc/images/pusch_placed.png)
+![routed top](doc/images/pusch_routed.png)
 
-The picture shows the placed top (run pusch-1 of `runs/`), with the four
-partitions at the corners and the eight banks in back-to-back pairs.
+The picture shows the routed top (run pusch-6 of `runs/`), with the four
+partitions at the corners and the eight banks in back-to-back pairs between
+them. `doc/images/detector_routed.png` shows the routed partition.
 
-**Status: not signed off.** The partition's last whole sign-off run failed
-only on the lock check, the top's whole run has not been made, and the open
-items are listed in `signoff/pending`.
+**Status: not signed off.** Both levels are routed to GDS and each has had a
+whole sign-off run. The partition's run failed only on a stale pending row;
+the top's failed on equiv, rtl, power, ir, levels and record, for the reasons
+in `signoff/pending` (four of them are limits of the sign-off command at a
+top with hardened partitions).
 
 ## Targets and results
 
+Figures come from runs detector-4 and pusch-6 (commit 5505f83) unless named.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, partition | >= 0 ps | +39.7 ps (sign-off, extracted) | detector-3 |
-| hold at FF, partition | >= 0 ps | +9.9 ps | detector-3 |
-| setup at SS, top | >= 0 ps | +34.4 ps (flow, extracted); +43.0 ps in a scratch sign-off | pusch-5 |
-| hold at FF, top | >= 0 ps | +6.3 ps (flow); +4.4 ps in a scratch sign-off | pusch-5 |
-| placed WNS at SS | >= -50 ps | partition +20.9 ps, top +8.7 ps | detector-1, pusch-1 |
-| flat setup / hold across both levels | >= 0 ps | +32.0 ps SS / +6.3 ps FF | check-flat-timing |
+| setup at SS, partition | >= 0 ps | +40.6 ps (sign-off) | detector-4 |
+| hold, partition | >= 0 ps | +12.2 ps (sign-off) | detector-4 |
+| setup at SS, top | >= 0 ps | +51.8 ps (sign-off) | pusch-6 |
+| hold, top | >= 0 ps | +6.5 ps (sign-off) | pusch-6 |
+| placed WNS at SS | >= -50 ps | partition +11.1 ps, top +25.5 ps | detector-4, pusch-6 (flow) |
+| flat setup / hold across both levels | >= 0 ps | +34.8 ps SS / +8.2 ps FF, both modes | check-flat-timing, routed |
 | throughput | >= 240 REs per 1,000 cycles per lane | 248.2 with 1 lane | bench test=workload |
 | estimate read latency | 7 cycles, every pair | 7 for all 32 pairs | xbar_latency_tb |
-| partition cells | 27,000 (ceiling 54,000) | 28,892 synthesized (1 lane), 35,452 at 2 lanes | synthesis |
-| top cells | 17,000 (ceiling 34,000) | 26,107 synthesized, 32,866 routed | synthesis, pusch-5 |
-| partition utilization | 53 to 55% routed | 51.8% (miss) | detector-3 |
-| plain channel | <= 10 um | 9.96 um | check-targets |
-| SLVT | <= 28% per level | partition 0.3%, top 3.9% | check-targets |
-| clock arrival at partition ports | <= 30 ps | 29.1 ps SS | check-targets |
-| axil_clk to clk crossings | <= 30 ps | 13.6 ps SS | check-targets |
-| IR drop | partition 1.0%, top 2.0% | partition 0.43%; top not run | detector-3 |
-| DRC / router violations | 0 | 0 at both levels | detector-3, pusch-5 |
+| partition cells | 27,000 (ceiling 54,000) | 28,610 synthesized (1 lane), 33,496 routed; 35,452 at 2 lanes (earlier synthesis) | synthesis, detector-4 |
+| top cells | 17,000 (ceiling 34,000) | 26,043 synthesized, 33,681 routed | synthesis, pusch-6 |
+| partition utilization | 53 to 55% routed | 54.1% | detector-4 |
+| plain channel | <= 10 um | 9.98 um | check-targets |
+| SLVT | <= 28% per level | partition 0.4%, top 5.0% | check-targets |
+| clock arrival at partition ports | <= 30 ps | 21.3 ps SS | check-targets |
+| axil_clk to clk crossings | <= 30 ps | 22.9 ps SS | check-targets |
+| coverage | 90% lines and branches | 98.9% lines, 98.1% branches | pusch-6 |
+| mutants | 26 of 30, 14 of 20 in control | 93%, 80% | pusch-6 |
+| power | -- | partition 25.6 mW; top not measured (see pending) | detector-4 |
+| IR drop | partition 1.0%, top 2.0% | partition passes; top not measured (see pending) | detector-4 |
+| DRC / router violations | 0 | 0 at both levels | detector-4, pusch-6 |
 
 `LANES` is 1: the plan sets it to the count nearer 27,000 cells. One lane
 carries two carriers (248 M REs/s); three carriers need two lanes.
 
-The partition outline is 130.68 x 130.68 um as placed in these runs; it is
-not yet frozen from the routed area.
+## RTL freeze and outline
+
+The RTL is frozen at commit 5505f83. The partition outline is fixed at a
+125.82 um core with 1.08 um margins, a die of 127.98 x 127.98 um
+(16,379 um2), which puts the routed partition at 54.1%. The top's die is
+425.52 x 265.94 um (113,164 um2): twice the partition height plus a 9.98 um
+channel, rounded to the pin tracks, and 1.6 times as wide. The outline and
+pins stay as they are; later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Test command
 
     make ci
 
-It runs `signoff run --only lock,design,bench` (with mutants at the top) for
+It runs `signoff run --only lock,design,bench` (with coverage and mutants at the top) for
 both levels, the partition flow through global placement, the equivalence
 check of its netlist against the RTL, `signoff run --early` on both levels
-and the floorplan check. `make signoff` rebuilds both levels to GDS and runs
-the whole sign-off.
+and the floorplan check. `make` rebuilds both levels to GDS with their views, pictures
+and the project's own checks; `make signoff` runs the whole sign-off.
 
 ## Tools
 
@@ -74,6 +89,6 @@ signed off), the synthesis, layout, simulation and equivalence tools named in
 | flow/ | floorplan, grid, placement, clock tree, routing and ECO scripts |
 | signoff/ | sign-off configurations, limits, pending items |
 | scripts/ | the project's own checks |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, integration notes, design review |
 | runs/ | run table and records |
 | tools/ | tool-specific scripts and notes |
