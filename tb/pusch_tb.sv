@@ -30,6 +30,11 @@ module pusch_tb;
 
   localparam int STALL_LIMIT = 20000;
 
+  // sample stream geometry
+  localparam int CARRIER_RES = 3276;
+  localparam int CHUNK_RES = 252;
+  localparam int CHUNKS = 13;
+
   // ports
   logic         clk;
   logic         rst_n;
@@ -664,11 +669,9 @@ module pusch_tb;
   endtask
 
   // Two slots back to back, the second configured while the first is in flight
-  task automatic two_slots(string first_name, int first_slot, string second_name, int second_slot);
-    tb_case first = load_case(first_name);
-    tb_case second = load_case(second_name);
+  task automatic two_slots(tb_case first, int first_slot, tb_case second, int second_slot);
     configure(first);
-    step($sformatf("slot %0d (%s) then slot %0d (%s)", first_slot, first_name, second_slot, second_name));
+    step($sformatf("slot %0d (%s) then slot %0d (%s)", first_slot, first.name, second_slot, second.name));
     queue_slot(first, first_slot);
     queue_slot(second, second_slot);
     wait_estimates(1);
@@ -681,19 +684,38 @@ module pusch_tb;
   task automatic test_backpressure();
     cycle_limit = 200000;
     ready_random = 1'b1;
-    two_slots("large_offset", 3, "small_offset", 4);
+    two_slots(load_case("large_offset"), 3, load_case("small_offset"), 4);
   endtask
 
+  // The second slot's samples have no random gaps. They pause for 4,000 cycles before RE 217 of every chunk that has
+  // a successor in its carrier symbol, so that every partition is idle and the next chunk's partition starts its
+  // estimate reads from an empty ring. Each pause ends on a set phase of the partitions' eight-cycle schedule. At
+  // phase 1 (measured on this RTL) the paused partition reads its trailing guard PRB on the bank where the next
+  // partition reads the same PRB among its first four requests. The other phases cover drift, a group of four each.
   task automatic test_stalls();
-    cycle_limit = 150000;
+    tb_case first = load_case("qam256");
+    tb_case second = load_case("small_offset");
+    int phases [6] = '{1, 0, 2, 7, 3, 6};
+    int symbol_beats = 2 * CARRIER_RES;
+    int pauses = 0;
+    cycle_limit = 250000;
     u_est_source.set_gaps(30, 8);
-    u_smp_source.set_gaps(25, 12);
-    two_slots("qam256", 15, "small_offset", 0);
+    u_smp_source.set_gaps(25, 12, first.n_smp);
+    u_smp_source.phase_base = core_release_edge;
+    for (int symbol = 0; symbol < second.n_smp / symbol_beats; symbol++) begin
+      for (int chunk = 0; chunk < CHUNKS - 1; chunk++) begin
+        u_smp_source.add_pause(first.n_smp + symbol * symbol_beats + 2 * (CHUNK_RES * chunk + 217), 4000,
+                               phases[(pauses / 4) % 6]);
+        pauses++;
+      end
+    end
+    note($sformatf("stalls: %0d pauses in the samples of the second slot", pauses));
+    two_slots(first, 15, second, 0);
   endtask
 
   task automatic test_qam();
     cycle_limit = 100000;
-    two_slots("qam256", 9, "qpsk2", 10);
+    two_slots(load_case("qam256"), 9, load_case("qpsk2"), 10);
   endtask
 
   // Core reset in the second DMRS symbol: the rest of the slot is discarded, the next slot is detected.
@@ -913,10 +935,15 @@ module pusch_tb;
     wait_state(STATE_READY);
     expect_reg("STATUS with offsets ready", STATUS, {24'd0, 4'd13, 4'(STATE_READY)});
 
-    // one beat with a wrong RE index, dispatched as counted
-    step("registers: samples with one wrong RE index, registers rewritten during detection");
+    // One beat with a wrong RE index is dispatched as counted. Symbol and carrier count only at the first beat of a
+    // carrier symbol, so every later beat carries other values there.
+    step("registers: samples with one wrong RE index and stray symbol and carrier fields, registers rewritten");
     for (int i = 0; i < brief.n_smp; i++) begin
       logic [128:0] beat = brief.smp_beat(i, 13);
+      if (beat[96 + 6 +: 13] != '0) begin
+        beat[96 +: 4] = beat[96 +: 4] ^ 4'h1;
+        beat[96 + 4 +: 2] = (beat[96 + 4 +: 2] == 2'd2) ? 2'd0 : beat[96 + 4 +: 2] + 2'd1;
+      end
       if (i == bad) begin
         beat[96 + 6 +: 12] = beat[96 + 6 +: 12] + 12'd1;
       end

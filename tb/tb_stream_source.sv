@@ -21,6 +21,13 @@ module tb_stream_source #(
   int                gap_percent = 0;
   int                gap_longest = 1;
   int                gap_left = 0;
+  int                gap_end = -1;
+  int                presented = 0;
+  int                pause_at [$];
+  int                pause_length [$];
+  int                pause_phase [$];
+  int                phase_base = 0;
+  int                phase_wait = -1;
   bit                resuming = 1'b0;
   bit                held = 1'b1;
 
@@ -39,10 +46,19 @@ module tb_stream_source #(
     return beats.size() + int'(tvalid);
   endfunction
 
-  // Draw gaps of one to gap_longest cycles before a gap_percent share of the beats.
-  function automatic void set_gaps(int percent, int longest);
+  // Draw gaps of one to gap_longest cycles before a gap_percent share of the beats, up to beat index end if given.
+  function automatic void set_gaps(int percent, int longest, int end_index = -1);
     gap_percent = percent;
     gap_longest = longest;
+    gap_end = end_index;
+  endfunction
+
+  // Hold the stream for length cycles before beat index (counted from the first beat pushed), then until the edge
+  // count from phase_base is phase modulo 8, unless phase is negative. Indexes ascend.
+  function automatic void add_pause(int index, int length, int phase = -1);
+    pause_at.push_back(index);
+    pause_length.push_back(length);
+    pause_phase.push_back(phase);
   endfunction
 
   // Present the next beat at the rising edge after the last one is taken, unless held or in a gap.
@@ -59,13 +75,22 @@ module tb_stream_source #(
     end
     held = hold;
     if (!tvalid || tready) begin
+      if (pause_at.size() > 0 && pause_at[0] == presented && beats.size() > 0 && !hold) begin
+        gap_left = pause_length.pop_front();
+        phase_wait = pause_phase.pop_front();
+        void'(pause_at.pop_front());
+      end
       if (gap_left > 0) begin
         gap_left--;
+        tvalid <= 1'b0;
+      end else if (phase_wait >= 0 && (edge_count - phase_base) % 8 != phase_wait) begin
         tvalid <= 1'b0;
       end else if (beats.size() > 0 && !hold) begin
         {tlast, tuser, tdata} <= beats.pop_front();
         tvalid <= 1'b1;
-        if (gap_percent > 0 && tb_pkg::chance(gap_percent)) begin
+        presented++;
+        phase_wait = -1;
+        if (gap_percent > 0 && (gap_end < 0 || presented < gap_end) && tb_pkg::chance(gap_percent)) begin
           gap_left = 1 + tb_pkg::random_below(gap_longest);
         end
       end else begin
