@@ -32,8 +32,13 @@ the record was left in after the record was written:
    SIGNOFF FAIL detector (not signed off): 27 passed; failed: record
 
 The row was removed and the figures committed in runs/signoff.csv. A further
-whole run was started on the same layout to give the verdict without the row;
-its result is not in this record.
+whole run on the same layout then passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS detector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+With it, the top's levels check passes on this GDS (``--only levels``).
 
 Four mutants in the partition survive the top's bench (det_sched lines 205
 and 242, det_ici line 168, det_estimates line 99); the control bar of 14 of

@@ -15,11 +15,11 @@ The picture shows the routed top (run pusch-6 of `runs/`), with the four
 partitions at the corners and the eight banks in back-to-back pairs between
 them. `doc/images/detector_routed.png` shows the routed partition.
 
-**Status: not signed off.** Both levels are routed to GDS and each has had a
-whole sign-off run. The partition's run failed only on a stale pending row;
-the top's failed on equiv, rtl, power, ir, levels and record, for the reasons
-in `signoff/pending` (four of them are limits of the sign-off command at a
-top with hardened partitions).
+**Status: the partition is signed off (SIGNOFF PASS, run detector-4); the
+top is not.** The top's whole run failed on equiv, rtl, power, ir, levels
+and record. levels has passed since, on the partition's passing run; the
+others stay open in `signoff/pending`, four of them as limits of the sign-off
+command at a top with hardened partitions.
 
 ## Targets and results
 
