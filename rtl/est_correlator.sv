@@ -108,8 +108,10 @@ module est_correlator (
   always_ff @(posedge product_clk) begin
     product_imag <= imag_pending;
     product_head <= imag_pending ? imag_head : in_head;
-    product_i <= product_i_next;
-    product_q <= product_q_next;
+    for (int k = 0; k < 4; k++) begin
+      product_i[k] <= product_i_next[k];
+      product_q[k] <= product_q_next[k];
+    end
   end
 
   // combine the two products

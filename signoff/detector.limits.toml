@@ -27,3 +27,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 127.98 um square, 54% routed utilization
+[[goal]]
+figure = "die_area_um2"
+min = 16350
+max = 16400

@@ -10,9 +10,11 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# The decision SRAMs (fakeram7_256x32, 1 mW each) sit only inside the
+# partitions, whose own runs count them; the top takes each partition's power
+# from that run.
 [power]
 macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeram7_256x32 = 1.0
 
 # core clock
 [[timing.clock]]
@@ -88,3 +90,10 @@ load_ff = 10
 figure = "re_per_lane_kcycle"
 value = "bench_re_per_kcycle / bench_lanes"
 min = 240
+
+# outline fixed at RTL freeze: 425.52 x 265.94 um, from the partition's routed
+# utilization, two partitions and a 10 um channel high, 1.6 times as wide
+[[goal]]
+figure = "die_area_um2"
+min = 113100
+max = 113200

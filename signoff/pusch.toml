@@ -30,10 +30,10 @@ gds = "build/detector/final/detector.gds"
 lib = { slow = "build/detector/detector_ss.lib", typical = "build/detector/detector_tt.lib", fast = "build/detector/detector_ff.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_det*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps the flops for scan flops and stitches the chains, which the RTL ties off"
+reason = "the layout flow swaps the flops for scan flops and stitches the chains, which the RTL ties off; the partitions' scan inputs, tied low in the RTL, are driven by the top's chains through lockup latches"
 
 [[allow]]
 what = "latch"
