@@ -103,6 +103,23 @@ foreach {kind slack} [list setup $setup hold $hold] {
   }
 }
 
+# Find the worst path through a partition's pins, for the hand-off notes
+set boundary [get_pins -of_objects [get_cells $partitions]]
+foreach kind $held {
+  set delay [expr {$kind eq "setup" ? "max" : "min"}]
+  set paths [find_timing_paths -through $boundary -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    puts "flat timing: FAIL, no $kind path crosses a partition's pins"
+    exit 2
+  }
+  set path [lindex $paths 0]
+  set line [format "boundary_%s_ps %.2f %s to %s" $kind [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  lappend lines $line
+  puts "flat timing: $line"
+  report_checks -path_delay $delay -through $boundary -fields {fanout capacitance slew}
+}
+
 # Compare the clock arrivals at the registers on both ends of every
 # partition port path and of every crossing between the clocks, each taken
 # midway between its early and late arrival. The scan ports are left out,
