@@ -25,7 +25,7 @@ PUSCH_FINAL ?= build/pusch/final/pusch.def build/pusch/final/pusch.gds
 .PHONY: all cases synth-detector synth-pusch count-lanes2 unit equiv-detector \
   signoff signoff-detector signoff-pusch ci ci-function ci-early ci-floorplan FORCE
 
-all: synth-detector synth-pusch detector-abstract detector-gds pusch-gds checks layout-images
+all: synth-detector synth-pusch detector-abstract detector-gds pusch-gds views checks layout-images
 
 # Rewrite a stage's stamp only when the sums of its inputs change, so that make goes by content.
 # $(call stamp,FILES,SETTINGS)
@@ -107,6 +107,6 @@ ci-early: $(DETECTOR_PLACED) synth-pusch
 	signoff run signoff/detector.toml --early $(DETECTOR_PLACED) -j $(THREADS) --out build/signoff/early/detector
 	signoff run signoff/pusch.toml --early build/pusch/synth/pusch.v -j $(THREADS) --out build/signoff/early/pusch
 
-ci-floorplan: check-floorplan
+ci-floorplan: check-floorplan check-floorplan-pins
 
 FORCE:

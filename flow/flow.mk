@@ -36,8 +36,9 @@ define run_layout
 endef
 
 .PHONY: detector-floorplan detector-place detector-cts detector-groute detector-droute detector-eco detector-final \
-  detector-gds detector-abstract pusch-floorplan pusch-place \
-  layout layout-images check-floorplan check-floorplan-pusch check-floorplan-bad
+  detector-gds detector-abstract pusch-floorplan pusch-place views pusch-abstract views-sdc \
+  layout layout-images check-floorplan check-floorplan-pusch check-floorplan-bad \
+  pin-table check-floorplan-pins check-floorplan-pins-bad check-floorplan-pins-routed floorplan-image
 .DELETE_ON_ERROR:
 
 layout: detector-place pusch-place
@@ -92,8 +93,10 @@ $(DETECTOR_FINAL_DIR)/detector.gds: $(DETECTOR_FINAL_DIR)/detector.def flow/comm
 
 # Detector views for the top, one session a corner, from constraints
 # without the driving cells, which would count into every arc
+without_driving_cells = awk '/^[ \t]*set_driving_cell/ {skip = 1} !skip {print} {if (skip && $$0 !~ /\\$$/) skip = 0}' $(1) > $(2)
+
 $(DETECTOR_DIR)/abstract.sdc: $(DETECTOR_SDC)
-	awk '/^[ \t]*set_driving_cell/ {skip = 1} !skip {print} {if (skip && $$0 !~ /\\$$/) skip = 0}' $< > $@
+	$(call without_driving_cells,$<,$@)
 
 $(DETECTOR_VIEWS) &: $(DETECTOR_FINAL_DIR)/detector.odb $(DETECTOR_SPEF) $(DETECTOR_DIR)/abstract.sdc \
     flow/detector/abstract.tcl flow/detector/settings.tcl $(COMMON_TCL)
@@ -157,10 +160,70 @@ $(PUSCH_FINAL_DIR)/pusch.gds: $(PUSCH_FINAL_DIR)/pusch.def flow/pusch/gds.py $(D
 	  > $(PUSCH_DIR)/logs/7_gds.log 2>&1 || { tail -20 $(PUSCH_DIR)/logs/7_gds.log; exit 1; }
 	@grep '^GDS:' $(PUSCH_DIR)/logs/7_gds.log
 
+# Hand-off views of both levels. Every level gets a LEF, a Liberty view of
+# each corner written in a session of its own, and flat constraints of each
+# mode and corner; the GDS, netlists and parasitics come from the stages.
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+PUSCH_VIEWS_DIR := $(PUSCH_DIR)/views
+PUSCH_ABSTRACT := $(PUSCH_VIEWS_DIR)/pusch.lef $(VIEW_CORNERS:%=$(PUSCH_VIEWS_DIR)/pusch_%.lib)
+DETECTOR_SPEF_ss := $(DETECTOR_FINAL_DIR)/detector_ss.spef
+DETECTOR_SPEF_tt := $(DETECTOR_FINAL_DIR)/detector_tt.spef
+DETECTOR_SPEF_ff := $(DETECTOR_FINAL_DIR)/detector_ff.spef
+PUSCH_SPEF_ss := $(PUSCH_FINAL_DIR)/pusch_ss.spef
+PUSCH_SPEF_tt := $(PUSCH_VIEWS_DIR)/pusch_tt.spef
+PUSCH_SPEF_ff := $(PUSCH_FINAL_DIR)/pusch_ff.spef
+VIEW_SDC := $(foreach level,detector pusch,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+  build/$(level)/views/$(level)_$(mode)_$(corner).sdc)))
+
+views: detector-gds pusch-gds detector-abstract pusch-abstract views-sdc $(DETECTOR_FINAL_DIR)/detector.v \
+  $(PUSCH_FINAL_DIR)/pusch.v $(foreach corner,$(VIEW_CORNERS),$(DETECTOR_SPEF_$(corner)) $(PUSCH_SPEF_$(corner)))
+pusch-abstract: $(PUSCH_ABSTRACT)
+views-sdc: $(VIEW_SDC)
+
+# The top's final stage writes the slow and fast parasitics only. The kit
+# has one set of extraction rules, so the typical file is extracted again
+# from the final database with them.
+$(PUSCH_SPEF_tt): $(PUSCH_FINAL_DIR)/pusch.odb flow/pusch/extract.tcl flow/pusch/settings.tcl $(COMMON_TCL)
+	$(call run_layout,flow/pusch/extract.tcl,$(PUSCH_DIR)/logs/views_spef_tt.log,$(PUSCH_ENV) CORNER=TT \
+	  ADDITIONAL_LIBS=$(DETECTOR_DIR)/detector_tt.lib VIEWS_DIR=$(PUSCH_VIEWS_DIR))
+
+# Top views for the chip, one session a corner with that corner's
+# partition view, from constraints without the driving cells
+$(PUSCH_VIEWS_DIR)/abstract.sdc: $(PUSCH_SDC)
+	@mkdir -p $(@D)
+	$(call without_driving_cells,$<,$@)
+
+PUSCH_VIEW_ENV = $(PUSCH_ENV) CORNER=$(1) ADDITIONAL_LIBS=$(DETECTOR_DIR)/detector_$(2).lib \
+  SPEF_FILE=$(PUSCH_SPEF_$(2)) VIEWS_DIR=$(PUSCH_VIEWS_DIR)
+
+$(PUSCH_ABSTRACT) &: $(PUSCH_FINAL_DIR)/pusch.odb $(foreach corner,$(VIEW_CORNERS),$(PUSCH_SPEF_$(corner))) \
+    $(PUSCH_VIEWS_DIR)/abstract.sdc $(DETECTOR_VIEWS) flow/pusch/abstract.tcl flow/pusch/settings.tcl $(COMMON_TCL)
+	$(call run_layout,flow/pusch/abstract.tcl,$(PUSCH_DIR)/logs/views_abstract_ss.log,$(call PUSCH_VIEW_ENV,SS,ss) \
+	  ABSTRACT_SDC_FILE=$(PUSCH_VIEWS_DIR)/abstract.sdc)
+	$(call run_layout,flow/pusch/abstract.tcl,$(PUSCH_DIR)/logs/views_abstract_tt.log,$(call PUSCH_VIEW_ENV,TT,tt) \
+	  ABSTRACT_SDC_FILE=$(PUSCH_VIEWS_DIR)/abstract.sdc)
+	$(call run_layout,flow/pusch/abstract.tcl,$(PUSCH_DIR)/logs/views_abstract_ff.log,$(call PUSCH_VIEW_ENV,FF,ff) \
+	  ABSTRACT_SDC_FILE=$(PUSCH_VIEWS_DIR)/abstract.sdc)
+
+# Flat constraints of one level, mode and corner, read from the project's
+# constraints on the routed database: $(call view_sdc,LEVEL,MODE,CORNER)
+define view_sdc
+build/$(1)/views/$(1)_$(2)_$(3).sdc: build/$(1)/final/$(1).odb $$($(call uppercase,$(1))_SPEF_$(3)) \
+    $$($(call uppercase,$(1))_SDC) constraints/margins.sdc flow/common/view_sdc.tcl flow/$(1)/settings.tcl \
+    $$(COMMON_TCL) $(if $(filter pusch,$(1)),$$(DETECTOR_VIEWS))
+	$$(call run_layout,flow/common/view_sdc.tcl,build/$(1)/logs/views_sdc_$(2)_$(3).log,$$($(call uppercase,$(1))_ENV) \
+	  SDC_MODE=$(2) CORNER=$(call uppercase,$(3)) SPEF_FILE=$$($(call uppercase,$(1))_SPEF_$(3)) \
+	  VIEWS_DIR=build/$(1)/views $(if $(filter pusch,$(1)),ADDITIONAL_LIBS=$(DETECTOR_DIR)/detector_$(3).lib))
+endef
+uppercase = $(shell echo $(1) | tr a-z A-Z)
+$(foreach level,detector pusch,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+  $(eval $(call view_sdc,$(level),$(mode),$(corner))))))
+
 # Pictures of the placed and routed levels. A cell must be a pixel high to
 # be drawn, so each picture is drawn large and then shrunk to a small file.
 layout-images: doc/images/detector_placed.png doc/images/pusch_placed.png doc/images/detector_routed.png \
-  doc/images/pusch_routed.png
+  doc/images/pusch_routed.png doc/images/pusch_floorplan.png
 
 # $(call layout_image,DEF,PNG,DRAWN_WIDTH,WIDTH,LEFS,LOG,ROUTES)
 define layout_image
@@ -202,3 +265,60 @@ check-floorplan-bad:
 	    { echo "check-floorplan-bad: the check missed the broken $$check"; exit 1; }; \
 	done < tests/cases/floorplan/bad_detector.expected; \
 	echo "check-floorplan-bad: the check rejected the bad floorplan, as it must"
+
+# Frozen outline and pins of both levels, from their floorplans. Every
+# floorplan check holds its level to this table, so it is rewritten only
+# where the freeze is lifted.
+PIN_TABLE ?= flow/pins.tsv
+
+pin-table: $(PUSCH_DIR)/1_floorplan.def $(DETECTOR_DIR)/1_floorplan.def scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py --top $(PUSCH_DIR)/1_floorplan.def --partition $(DETECTOR_DIR)/1_floorplan.def \
+	  --out $(PIN_TABLE)
+
+# Top floorplan in a folder of its own, on an abstract of the placed
+# partition. CI places the partition alone, and the placed abstract has the
+# routed one's outline and pins, so the top's pins are checked in seconds.
+PINS_DIR ?= build/pins
+PINS_ABSTRACT := $(PINS_DIR)/detector/detector.lef
+PINS_TOP_NETLIST ?= build/pusch/synth/pusch.v
+
+$(PINS_ABSTRACT): $(DETECTOR_DIR)/2_place.odb scripts/placed_abstract.tcl
+	$(call run_layout,scripts/placed_abstract.tcl,$(PINS_DIR)/detector/abstract.log,PLACED_DB=$< ABSTRACT_LEF=$@)
+
+$(PINS_DIR)/pusch/1_floorplan.odb $(PINS_DIR)/pusch/1_floorplan.def &: $(PINS_TOP_NETLIST) $(PUSCH_SDC) \
+    $(PINS_ABSTRACT) flow/pusch/floorplan.tcl flow/pusch/pdn.tcl flow/pusch/settings.tcl flow/common/grid.tcl \
+    $(COMMON_TCL)
+	$(call run_layout,flow/pusch/floorplan.tcl,$(PINS_DIR)/pusch/logs/1_floorplan.log,DESIGN_NAME=pusch \
+	  RESULTS_DIR=$(PINS_DIR)/pusch NETLIST=$(PINS_TOP_NETLIST) SDC_FILE=$(PUSCH_SDC) ADDITIONAL_LEFS=$(PINS_ABSTRACT))
+
+check-floorplan-pins: check-floorplan-pins-bad $(PINS_DIR)/pusch/1_floorplan.def
+	$(PYTHON) scripts/check_floorplan.py pusch $(PINS_DIR)/pusch/1_floorplan.def --frozen-only
+
+# The routed levels against the same table
+check-floorplan-pins-routed: $(DETECTOR_FINAL_DIR)/detector.def $(PUSCH_FINAL_DIR)/pusch.def
+	$(PYTHON) scripts/check_floorplan.py detector $(DETECTOR_FINAL_DIR)/detector.def --frozen-only
+	$(PYTHON) scripts/check_floorplan.py pusch $(PUSCH_FINAL_DIR)/pusch.def --frozen-only
+
+# The case under tests/cases/floorplan moves one south pin and swaps a
+# south pair of the top: the check must end with a failure and give exactly
+# the expected FAIL lines
+check-floorplan-pins-bad:
+	@mkdir -p build
+	@case=tests/cases/floorplan/bad_pusch_pins; log=build/check_floorplan_pins_bad.log; status=0; \
+	$(PYTHON) scripts/check_floorplan.py pusch $$case.def --frozen-only > $$log || status=$$?; cat $$log; \
+	test $$status -eq 1 || { echo "check-floorplan-pins-bad: the check ended with $$status, not 1"; exit 1; }; \
+	while read -r line; do \
+	  grep -qF "$$line" $$log || { echo "check-floorplan-pins-bad: the check did not say: $$line"; exit 1; }; \
+	done < $$case.expected; \
+	test "$$(grep -c '^FAIL' $$log)" -eq "$$(grep -c . $$case.expected)" || \
+	  { echo "check-floorplan-pins-bad: the check failed on more than the broken pins"; exit 1; }; \
+	echo "check-floorplan-pins-bad: the check named the moved and swapped pins, as it must"
+
+# Labelled floorplan of the top: partitions, banks, channels and pin groups
+floorplan-image: doc/images/pusch_floorplan.png
+
+doc/images/pusch_floorplan.png: $(PUSCH_DIR)/1_floorplan.def $(DETECTOR_DIR)/1_floorplan.def \
+    scripts/floorplan_image.py scripts/pin_table.py
+	$(PYTHON) scripts/floorplan_image.py --top $(PUSCH_DIR)/1_floorplan.def --partition $(DETECTOR_DIR)/1_floorplan.def \
+	  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef --magick $(MAGICK) \
+	  --out $@

@@ -8,6 +8,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import pin_table
+
 ROOT = Path(__file__).resolve().parent.parent
 
 # Utilization (cells, taps and macros over the core) of the partition in
@@ -163,6 +165,17 @@ class Report:
         print(f"{'PASS' if passed else 'FAIL'} {check}: {text}")
         if not passed:
             self.failed.append(check)
+
+    def differences(self, check, problems, text, shown=20):
+        """Give each problem a FAIL line of its own, or one PASS line."""
+        if not problems:
+            self.result(check, True, text)
+            return
+        for problem in problems[:shown]:
+            print(f"FAIL {check}: {problem}")
+        if len(problems) > shown:
+            print(f"FAIL {check}: {len(problems) - shown} more differences")
+        self.failed.append(check)
 
 
 def overlaps(a, b):
@@ -456,12 +469,22 @@ def check_pusch(design, report, settings, routed):
     check_layers(design, report, settings, "M9")
 
 
+def check_frozen(level, floorplan, frozen, report, table):
+    """Hold the outline and every pin to the frozen table."""
+    outline, pins = pin_table.compare(level, floorplan, frozen)
+    report.differences("outline", outline, f"die and rows as frozen in {table}")
+    report.differences("pins", pins, f"{pin_table.summary(level, frozen)} as frozen in {table}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=["detector", "pusch"])
     parser.add_argument("def_file")
     parser.add_argument("--routed", action="store_true", help="hold the routed targets")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
+    parser.add_argument("--pin-table", default=str(pin_table.TABLE), help="the frozen outline and pins")
+    parser.add_argument("--frozen-only", action="store_true",
+                        help="hold only the outline and pins to the table, as on a floorplan or a cut-down DEF")
     args = parser.parse_args()
 
     platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
@@ -469,22 +492,34 @@ def main():
     lefs = [platform / "lef" / name for name in (
         "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef", "fakeram7_256x32.lef")]
-    if args.level == "pusch" and not args.lef:
+    if args.level == "pusch" and not args.lef and not args.frozen_only:
         args.lef = [str(Path(args.def_file).parent.parent / "detector" / "detector.lef")]
     lefs += [Path(p) for p in args.lef]
 
     print(f"Checking the {args.level} floorplan in {args.def_file}")
     try:
-        settings = read_settings(args.level)
-        design = Design(args.def_file, lefs)
+        frozen = pin_table.read_table(args.pin_table)
+        floorplan = pin_table.read_floorplan(args.def_file)
+        if floorplan["design"] != args.level:
+            raise ValueError(f"{args.def_file} holds {floorplan['design']}, not {args.level}")
+        if not args.frozen_only:
+            settings = read_settings(args.level)
+            design = Design(args.def_file, lefs)
     except (OSError, ValueError, KeyError, IndexError, AttributeError, subprocess.CalledProcessError) as error:
         print(f"Floorplan check could not read its inputs: {error!r}")
         return 2
     report = Report()
-    if args.level == "detector":
+    if args.frozen_only:
+        print("     outline and pins only")
+    elif args.level == "detector":
         check_detector(design, report, settings, args.routed)
     else:
         check_pusch(design, report, settings, args.routed)
+    try:
+        check_frozen(args.level, floorplan, frozen, report, os.path.relpath(args.pin_table, ROOT))
+    except ValueError as error:
+        print(f"Floorplan check could not compare the pins: {error!r}")
+        return 2
     if report.failed:
         print(f"Floorplan check failed: {', '.join(report.failed)}")
         return 1

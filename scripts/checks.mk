@@ -1,12 +1,13 @@
 # Checks that sign-off leaves to the project: flat timing, scan shift,
-# four-state control outputs and the targets it does not measure
+# four-state control outputs, the estimate read latency of the routed
+# netlists and the targets it does not measure
 
 CHECKS_DIR ?= build/checks
 
 .PHONY: checks check-flat-timing check-scan check-scan-detector check-scan-pusch check-fourstate check-targets \
-  check-targets-bad
+  check-targets-bad check-views check-views-bad check-latency-gates check-latency-gates-bad
 
-checks: check-flat-timing check-scan check-fourstate check-targets
+checks: check-flat-timing check-scan check-fourstate check-latency-gates check-targets check-views
 
 # Flat timing of both levels on the routed netlists and each corner's
 # extracted SPEF. The placed levels can be timed instead, with parasitics
@@ -70,6 +71,32 @@ check-scan-detector: $(SCAN_PARTITION_NETLIST)
 check-scan-pusch: $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)
 	$(PYTHON) scripts/scan_shift.py pusch $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST) --out $(CHECKS_DIR)/scan/pusch
 
+# Estimate read latency of every bank and partition pair in the routed
+# netlists, from each request register to its partition's input register
+LATENCY_TOP_NETLIST ?= $(PUSCH_FINAL_DIR)/pusch.v
+LATENCY_PARTITION_NETLIST ?= $(DETECTOR_FINAL_DIR)/detector.v
+LATENCY_CYCLES ?= 7
+
+check-latency-gates: $(LATENCY_TOP_NETLIST) $(LATENCY_PARTITION_NETLIST)
+	$(PYTHON) scripts/read_latency.py $(LATENCY_TOP_NETLIST) $(LATENCY_PARTITION_NETLIST) --expected $(LATENCY_CYCLES) \
+	  --out $(CHECKS_DIR)/latency
+
+# Hold one pair's response back a cycle, then ask six cycles of every pair:
+# each run must end with a failure (not a crash) that names exactly the wrong pairs
+check-latency-gates-bad: $(LATENCY_TOP_NETLIST) $(LATENCY_PARTITION_NETLIST)
+	@status=0; log=$(CHECKS_DIR)/latency_late.log; mkdir -p $(CHECKS_DIR); \
+	$(PYTHON) scripts/read_latency.py $(LATENCY_TOP_NETLIST) $(LATENCY_PARTITION_NETLIST) --extra-delay 2,5 \
+	  --out $(CHECKS_DIR)/latency_late > $$log 2>&1 || status=$$?; cat $$log; \
+	test $$status -eq 1 || { echo "check-latency-gates-bad: the late pair ended with $$status, not 1"; exit 1; }; \
+	test "$$(grep -c '^FAIL u_det' $$log)" -eq 1 && grep -q '^FAIL u_det2 bank 5: valid after 8 cycles' $$log \
+	  || { echo "check-latency-gates-bad: the check did not name u_det2 and bank 5 alone"; exit 1; }
+	@status=0; log=$(CHECKS_DIR)/latency_six.log; \
+	$(PYTHON) scripts/read_latency.py $(LATENCY_TOP_NETLIST) $(LATENCY_PARTITION_NETLIST) --expected 6 \
+	  --out $(CHECKS_DIR)/latency_six > $$log 2>&1 || status=$$?; grep -E '^(FAIL|read latency: FAIL)' $$log; \
+	test $$status -eq 1 || { echo "check-latency-gates-bad: six cycles ended with $$status, not 1"; exit 1; }; \
+	test "$$(grep -c '^FAIL u_det' $$log)" -eq 32 || { echo "check-latency-gates-bad: six cycles did not fail every pair"; exit 1; }
+	@echo "check-latency-gates-bad: the check rejected the late pair and the wrong figure, as it must"
+
 # No control output of the top RTL unknown after reset, in four states
 check-fourstate:
 	FOURSTATE_DIR=$(CHECKS_DIR)/fourstate tools/fourstate.sh $(RTL)
@@ -101,3 +128,90 @@ check-targets-bad:
 	  grep -q "^FAIL $$check:" $$log || { echo "check-targets-bad: the check missed the broken $$check"; exit 1; }; \
 	done < $$cases/bad.expected; \
 	echo "check-targets-bad: the check rejected every broken target, as it must"
+
+# Hand-off views read back: each level's LEF and Liberty views by the timer,
+# its GDS by the layout viewer, and every flat SDC by timing the routed
+# netlist and parasitics with it beside the project's constraints, each in a
+# mode of its own in one session. A run keeps its figures and its exit
+# status, and fails here only when it cannot run to its end.
+VIEW_CHECKS_DIR ?= $(CHECKS_DIR)/views
+VIEW_SDC_TOLERANCE_PS ?= 1
+VIEW_SDC_RUNS := $(foreach level,detector pusch,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+  $(level)_$(mode)_$(corner))))
+VIEW_CHECK_REPORTS := $(foreach level,detector pusch,$(VIEW_CHECKS_DIR)/$(level)_abstract.txt \
+  $(VIEW_CHECKS_DIR)/$(level)_gds.txt) $(VIEW_SDC_RUNS:%=$(VIEW_CHECKS_DIR)/sdc_%.txt)
+DETECTOR_VIEW_LEF := $(DETECTOR_DIR)/detector.lef
+DETECTOR_VIEW_LIBS := $(VIEW_CORNERS:%=$(DETECTOR_DIR)/detector_%.lib)
+PUSCH_VIEW_LEF := $(PUSCH_VIEWS_DIR)/pusch.lef
+PUSCH_VIEW_LIBS := $(VIEW_CORNERS:%=$(PUSCH_VIEWS_DIR)/pusch_%.lib)
+
+# $(call view_check,LOG,COMMAND)
+define view_check
+	@mkdir -p $(@D)
+	@rm -f $@ $@.new
+	@echo "Reading back $(notdir $(basename $@)), log in $(1)"
+	@status=0; $(2) > $(1) 2>&1 || status=$$?; \
+	grep -E '^(views|gds|view sdc):' $(1) || true; \
+	test -s $@.new || { tail -20 $(1); echo "$(notdir $@): the check did not run to its end"; exit 1; }; \
+	echo "status $$status" >> $@.new; mv $@.new $@
+endef
+
+# $(call view_abstract_check,LEVEL)
+define view_abstract_check
+$(VIEW_CHECKS_DIR)/$(1)_abstract.txt: $$($(call uppercase,$(1))_VIEW_LEF) $$($(call uppercase,$(1))_VIEW_LIBS) \
+    build/$(1)/final/$(1).def scripts/check_views.tcl flow/pusch/arrivals.tcl
+	$$(call view_check,$(VIEW_CHECKS_DIR)/$(1)_abstract.log,DESIGN_NAME=$(1) LEF_FILE=$$($(call uppercase,$(1))_VIEW_LEF) \
+	  LIB_FILES="$$($(call uppercase,$(1))_VIEW_LIBS)" DEF_FILE=build/$(1)/final/$(1).def REPORT=$$@.new \
+	  $$(call pnr,scripts/check_views.tcl))
+
+$(VIEW_CHECKS_DIR)/$(1)_gds.txt: build/$(1)/final/$(1).gds build/$(1)/final/$(1).def scripts/check_gds.py
+	$$(call view_check,$(VIEW_CHECKS_DIR)/$(1)_gds.log,$$(KLAYOUT) -zz -r scripts/check_gds.py \
+	  -rd gds_file=build/$(1)/final/$(1).gds -rd def_file=build/$(1)/final/$(1).def -rd design=$(1) -rd report=$$@.new)
+endef
+$(foreach level,detector pusch,$(eval $(call view_abstract_check,$(level))))
+
+# $(call view_sdc_check,LEVEL,MODE,CORNER)
+define view_sdc_check
+$(VIEW_CHECKS_DIR)/sdc_$(1)_$(2)_$(3).txt: build/$(1)/views/$(1)_$(2)_$(3).sdc build/$(1)/final/$(1).v \
+    $$($(call uppercase,$(1))_SPEF_$(3)) $$($(call uppercase,$(1))_SDC) constraints/margins.sdc scripts/check_view_sdc.tcl \
+    $(if $(filter pusch,$(1)),$(DETECTOR_DIR)/detector.lef $(DETECTOR_DIR)/detector_$(3).lib)
+	$$(call view_check,$(VIEW_CHECKS_DIR)/sdc_$(1)_$(2)_$(3).log,DESIGN_NAME=$(1) SDC_MODE=$(2) \
+	  CORNER=$(call uppercase,$(3)) NETLIST=build/$(1)/final/$(1).v SPEF_FILE=$$($(call uppercase,$(1))_SPEF_$(3)) \
+	  SDC_FILE=$$($(call uppercase,$(1))_SDC) VIEW_SDC=build/$(1)/views/$(1)_$(2)_$(3).sdc \
+	  $(if $(filter pusch,$(1)),ADDITIONAL_LEFS=$(DETECTOR_DIR)/detector.lef ADDITIONAL_LIBS=$(DETECTOR_DIR)/detector_$(3).lib) \
+	  TOLERANCE_PS=$$(VIEW_SDC_TOLERANCE_PS) REPORT=$$@.new $$(call pnr,scripts/check_view_sdc.tcl))
+endef
+$(foreach level,detector pusch,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc_check,$(level),$(mode),$(corner))))))
+
+check-views: $(VIEW_CHECK_REPORTS)
+	@failed=0; for report in $^; do \
+	  name=$$(basename $$report .txt); \
+	  case $$name in \
+	    sdc_*) echo "$$name: $$(awk '$$1 == "setup" || $$1 == "hold" {printf "%s project %s view %s, ", $$1, $$2, $$3} \
+	      $$1 == "ports" {printf "%s port paths within %s ps", $$2, $$4}' $$report)";; \
+	    *) echo "$$name: $$(grep -v '^status' $$report | tr '\n' ';' | cut -c1-160)";; \
+	  esac; \
+	  grep -qx 'status 0' $$report || { echo "$$name: FAIL, see $(VIEW_CHECKS_DIR)/$$name.log"; failed=1; }; \
+	done; \
+	test $$failed -eq 0 || { echo "check-views: a view failed its read-back"; exit 1; }; \
+	echo "check-views: every view read back, and every flat SDC timed as the project's within $(VIEW_SDC_TOLERANCE_PS) ps"
+
+# A flat SDC with one number moved by 5 ps: the comparison must end with a
+# failure (not a crash) and name the ports whose delay moved
+VIEW_BAD_RUN := detector_func_ss
+
+check-views-bad: build/detector/views/$(VIEW_BAD_RUN).sdc build/detector/final/detector.v $(DETECTOR_SPEF_ss)
+	@mkdir -p $(VIEW_CHECKS_DIR)/bad
+	@bad=$(VIEW_CHECKS_DIR)/bad/$(VIEW_BAD_RUN).sdc; log=$(VIEW_CHECKS_DIR)/bad/$(VIEW_BAD_RUN).log; status=0; \
+	awk '!moved && $$1 == "set_output_delay" && $$5 == "-max" {$$6 = sprintf("%.4f", $$6 + 5); moved = 1; \
+	  print > "/dev/stderr"} {print}' build/detector/views/$(VIEW_BAD_RUN).sdc > $$bad 2> $$bad.moved; \
+	test -s $$bad.moved || { echo "check-views-bad: no output delay to move"; exit 1; }; \
+	echo "check-views-bad: moved $$(cut -c1-100 $$bad.moved) ..."; \
+	DESIGN_NAME=detector SDC_MODE=func CORNER=SS NETLIST=build/detector/final/detector.v SPEF_FILE=$(DETECTOR_SPEF_ss) \
+	  SDC_FILE=$(DETECTOR_SDC) VIEW_SDC=$$bad TOLERANCE_PS=$(VIEW_SDC_TOLERANCE_PS) REPORT=$$bad.txt \
+	  $(call pnr,scripts/check_view_sdc.tcl) > $$log 2>&1 || status=$$?; grep '^view sdc:' $$log; \
+	test $$status -eq 1 || { echo "check-views-bad: the comparison ended with $$status, not 1"; exit 1; }; \
+	port=$$(sed -E 's/.*get_ports \{([^ }]+).*/\1/' $$bad.moved); \
+	grep -qF "view sdc: FAIL, port $$port max" $$log || { echo "check-views-bad: the moved port $$port was not named"; exit 1; }; \
+	echo "check-views-bad: the comparison rejected the moved delay, as it must"
+

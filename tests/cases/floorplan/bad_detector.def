@@ -2,6 +2,7 @@
 # floorplan check can be seen to reject it. The sample macro u_smp_a faces
 # west, a scan flop sits in its halo, a plain flop is left, est_req_valid
 # stands on the north edge, chain 1 is open and the core is nearly empty.
+# Its die (132.3 um) and its few pins differ from the frozen outline and pins.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
