@@ -87,6 +87,22 @@ bits            field
 127:120         branch 3 inverse variance
 ==============  =========================================================
 
+While a slot loads, ``s_est_tready`` is low in the cycle after every
+transfer, so the block takes at most one word every two cycles. It takes the
+first DMRS symbol at that rate. For each word of the second symbol the block
+reads the stored word and writes it back, and these two bank requests halve
+the rate again. With ``s_est_tvalid`` held high, the unit test
+``est_load_tb`` (RTL at commit 51f3873) measures for three carriers:
+
+======================================  ==========================
+span                                    cycles
+======================================  ==========================
+first DMRS symbol, first to last word   3,274 (2.00 a word)
+second DMRS symbol, first to last word  6,545 (4.00 a word)
+last word to offsets ready              69
+first word offered to offsets ready     9,891
+======================================  ==========================
+
 Soft symbol stream
 ~~~~~~~~~~~~~~~~~~
 
@@ -194,10 +210,44 @@ Estimate reads
 A partition may have at most four requests outstanding, which its own credit
 counter ensures. Responses come back in request order, one per cycle at the
 most, seven cycles after the request register is loaded when the bank is free.
-A request that follows its requester's previous one in the next cycle waits one
-cycle in the request FIFO if it goes to another bank (eight cycles), because
-the FIFO pops one cycle after the grant. Requests to one bank run at one per
-cycle in seven.
+
+A request that waits in the crossbar's request FIFO behind another request of
+its requester, and goes to another bank, is granted two cycles after that
+request at the earliest, since the FIFO releases a granted request one cycle
+after its grant. A request that follows its predecessor in the next cycle
+then waits one cycle more than its predecessor. The wait therefore adds up
+along a run of back-to-back requests that each change bank: request ``n`` of
+the run (from 0) waits ``n`` cycles, and the crossbar serves such a run at one
+request every two cycles. Requests to one bank are served at one a cycle.
+The credits bound a partition's run to four requests, the last of which takes
+ten cycles.
+
+A credit comes back at the edge after the partition's input register takes the
+response, and the next request is loaded at the edge after that, so a
+credit serves one request every nine cycles while its reads are not delayed.
+A partition therefore sustains four
+requests in nine cycles whichever banks they go to, and after its first burst
+of four the bank changes no longer delay it. The estimator has no credits. It
+is held only when its request FIFO is full, and its writes enter the banks
+from the head of the FIFO, one every two cycles at the most.
+
+The unit test ``xbar_bank_change_tb`` (RTL at commit 51f3873) measures these
+figures with a partition's credit counter modelled as in ``detector``, counting
+latency from the partition's request register (edge 0) to its input register
+(edge 7):
+
+==============================================  ====================  ========================
+requests                                        first four latencies  sustained
+==============================================  ====================  ========================
+partition, all to one bank                      7, 7, 7, 7            4 in 9 cycles
+partition, two words a bank (its own order)     7, 7, 8, 8            4 in 9 cycles
+partition, another bank every request           7, 8, 9, 10           4 in 9 cycles
+partition, on a bank that the estimator writes  7, 8, 9, 10           4 in 9 cycles
+estimator, writes beside those reads            \-                    32 in 72 cycles
+estimator, reads to one bank                    \-                    1 a cycle
+estimator, reads to another bank every request  \-                    1 in 2 cycles
+estimator, writes to one bank or in pairs       \-                    1 in 2 cycles
+==============================================  ====================  ========================
 
 Registers
 ---------
@@ -276,7 +326,7 @@ Where requests meet
 case                                                  outcome
 ====================================================  ==================================================
 two or more requesters on one bank in one cycle       round-robin per bank over the five requesters; the others wait in their request FIFOs
-estimator write-back against a partition read         cannot happen: partitions read only in detect and drain, the estimator accesses the banks only in load
+estimator write-back against a partition read         cannot happen: partitions read only in detect and drain, the estimator accesses the banks only in load. The crossbar itself would take the write as the estimator's turn in the bank's round-robin, each access holding the bank for one cycle, and the read would return the word as left by every access granted before it
 estimator read and write-back of one word             the read returns the first symbol's word; the write-back follows its own read in the estimator's request order
 next slot's estimates against the current detection   held at ``s_est_`` until the slot is released (state 4 ends)
 next slot's configuration                             snapshot only at the next slot's first word, after release

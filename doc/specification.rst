@@ -19,16 +19,26 @@ the structure, the arithmetic and the derived sizes.
 Levels
 ------
 
-=========  ============  =============================  ====================  ==============================================
-level      module        instances                      own cells (plan)      macros
-=========  ============  =============================  ====================  ==============================================
-top        ``pusch``     1                              17,000                8 ``fakeram_256x128`` (estimate banks)
-partition  ``detector``  4 (``u_det0`` to ``u_det3``)   27,000 at LANES = 2   2 ``fakeram_256x128``, 1 ``fakeram7_256x32``
-=========  ============  =============================  ====================  ==============================================
+=========  ============  =============================  ==============================================
+level      module        instances                      macros
+=========  ============  =============================  ==============================================
+top        ``pusch``     1                              8 ``fakeram_256x128`` (estimate banks)
+partition  ``detector``  4 (``u_det0`` to ``u_det3``)   2 ``fakeram_256x128``, 1 ``fakeram7_256x32``
+=========  ============  =============================  ==============================================
 
-That gives about 125,000 placed cells and 20 macros. ``LANES`` (1 or 2) is a
-parameter of ``detector`` and sets its size. The sign-off cell ceilings are
-twice the planned counts (34,000 and 54,000).
+The block holds 20 macros. ``LANES`` (1 or 2) is a parameter of ``detector``
+and sets its size. The plan counts two lanes, and the build uses one
+(``DET_LANES`` in ``pusch_pkg``). The sign-off cell ceilings are twice the
+planned counts (34,000 and 54,000). Each level's own cells, without the
+partitions inside the top, are:
+
+=========  ====================  ======================================
+level      own cells, plan       build at commit 51f3873, make all
+=========  ====================  ======================================
+top        17,000                26,043 synthesized, 33,681 routed
+partition  27,000 at LANES = 2   28,610 synthesized, 33,496 routed
+block      about 125,000         140,483 synthesized, 167,665 routed
+=========  ====================  ======================================
 
 Every SRAM sits behind a wrapper (``sram_256x128``, ``sram_256x32``), every
 clock gate behind ``clock_gate`` and every reset pipeline register behind
@@ -84,6 +94,21 @@ At ``s_est_tlast`` with the right count (``2 * carriers * 546``), the
 estimator turns each head's correlation into an angle, a phase step per OFDM
 symbol and four ICI taps (Numerics). Words past the expected count are not
 written. A wrong count sets ERRORS[0] and drops the slot.
+
+The estimator holds each stream word in an input register until it has
+placed the word's bank request, and ``s_est_tready`` is a register that is low
+while the input register is full or about to be filled. A word is therefore
+taken at most every other cycle, and the first DMRS symbol is written at one
+word every two cycles. The crossbar takes estimator writes only from the head
+of the estimator's request FIFO, which on its own also allows one write every
+two cycles at most. For the second symbol the estimator reads the stored words
+up to five words ahead of the stream, in the stream's order, so it places two
+requests for every word, a read and a write-back. In steady state the two are
+on different banks, and the crossbar serves a requester whose requests change
+bank at one request every two cycles, so the second symbol runs at one word
+every four cycles. The banks are loaded only after the previous slot is
+released, so the load adds to the time of every slot (Derived sizes). The
+measured rates are in the interface page (Estimate stream).
 
 Dispatcher
 ~~~~~~~~~~
@@ -288,6 +313,12 @@ That is seven cycles without contention for every bank and partition pair.
 With contention a request waits in its FIFO. The macro's read data is valid
 only in the cycle after the access, so edge 4 captures it unconditionally.
 
+A granted request leaves its FIFO one cycle after the grant, because the
+grant comes back from the bank's command register. In that cycle the
+requester's next request competes only for the same bank, and estimator
+writes compete only from the head of the FIFO. The waits and rates that
+follow are given in the interface page (Estimate reads).
+
 Memories
 --------
 
@@ -316,48 +347,99 @@ throughput (LANES = 1)                         248 REs per 1,000 cycles
 required for three carriers                    275 M REs/s, 275 per 1,000 cycles
 bus beats per chunk                            2 header + 504 sample = 506
 estimate read latency                          7 cycles, equal for every bank
+bank load per slot (three carriers)            1,638 * 2 + 1,638 * 4 = 9,828 cycles, 2% of a 0.5 ms slot
 =============================================  =====================================
 
 Floorplan
 ---------
 
-The partition holds its three macros along its outer edge with their pins
-facing its logic, and its own pins on the edge that faces the top's middle
-column. The estimate pins lie at the end of that edge toward the die's
-mid-height, next to the banks; the stream pins take the rest. Partitions route
-on M1 to M6, the top on M1 to M7, and M8 and M9 carry supply only.
+The partition holds its three macros in upright columns from its west edge,
+flush with the core's south-west corner and mirrored, so that their pins face
+east into its logic. Its own pins lie on the east edge, which faces the top's
+middle column: the estimate pins at the north end, then clock, reset, scan and
+configuration, then the stream ports. In every orientation of the partition
+the north end of that edge lies toward the die's mid-height, next to the
+banks. Partitions route signals on M2 to M6, and the top on M2 to M7. M1
+holds the cells' pins and the supply rails and carries no signal wire, since
+the router reaches the pins through vias only. M8 and M9 carry supply only.
 
-==================================================  ==========================================
-figure                                              derivation
-==================================================  ==========================================
-partition cells after synthesis (plan)              about 3,600 um2
-after scan (+11 to 13%) and repair (+8 to 24%)      about 4,700 um2
-partition macros                                    2 * 16.72 * 84 + 8.36 * 42 = 3,160 um2
-partition core at 54%                               (4,700 + 3,160) / 0.54 = 14,560 um2, about 121 x 121 um
-die height                                          2 * 121 + 10 = 252 um
-die width                                           1.6 * 252 = 403 um
-middle column                                       403 - 2 * 121 = 161 um
-estimate banks                                      8 * 16.72 * 84 = 11,240 um2
-bank pair with its channel                          16.72 + 10 + 16.72 = 43.4 um wide, 84 um tall
-==================================================  ==========================================
+The plan sized the partition from an estimate of its cells, and the outline
+was frozen at RTL freeze from the routed area of the last layout before it.
+Cells, taps and macros took 8,556 um2 there, so a core of 125.82 um (233 row
+pairs of 0.54 um) puts the routed partition at 54%. A margin of 1.08 um on
+each side gives the partition die, of side ``h`` = 127.98 um.
 
-These figures are the plan's estimates. The outline is set at RTL freeze from
-the routed partition area of the first full pass, so that the routed partition
-lands at 53 to 55%, and it stays fixed from then on.
+The top's die follows from ``h``. Its height is two partitions and the
+channel, with the channel rounded down to whole rows (9.99 um), and it is then
+lowered onto the M4 tracks (offset 0.012 um, pitch 0.048 um), because the
+mirrored northern partitions have their M4 pins on the tracks only at such a
+height. The width is 1.6 times the height, in whole sites of 0.054 um. The
+banks stand in the column between the partitions, inside a halo of 2.0 um
+along each partition. Each row holds two pairs, evenly spaced between the
+halos, and the two rows lie about the die's mid-height.
 
-The four partitions stand at the die's corners, flush with its north and south
-edges: ``u_det0`` south-west in R0, ``u_det1`` north-west in MX, ``u_det2``
-south-east in MY and ``u_det3`` north-east in R180. The two on each side are
-stacked with a 10 um plain channel. The banks stand upright in the middle
-column in two rows of two back-to-back pairs (``u_bank0`` to ``u_bank3`` in the
-south row, ``u_bank4`` to ``u_bank7`` in the north row). Each pair has its pins
-facing a shared channel of about 10 um, which holds the bank command and read
-registers and the hold buffers of the bank inputs. The estimator and the
-return select registers lie between the rows, the register block and the reset
-root north of them, and dispatch, merge and the stream ports south of them.
-The sample bus to the northern partitions runs between the pairs, so a return
-never passes through a plain channel between partitions. Top signals may cross
-the partitions on M7.
+==================================  =============================================  ================================================
+figure                              plan                                           build at commit 51f3873, make all
+==================================  =============================================  ================================================
+partition cells after synthesis     about 3,600 um2                                4,409.6 um2
+after scan                          +11 to 13%                                     4,889.2 um2 (+10.9%)
+after the tree and repair, routed   +8 to 24%, about 4,700 um2                     5,360.1 um2 (+9.6%)
+partition macros                    2 * 16.72 * 84 + 8.36 * 42 = 3,160 um2         3,160.1 um2
+partition core                      (4,700 + 3,160) / 0.54 = 14,560 um2            125.82 x 125.82 um, 15,830.7 um2
+partition die                       about 121 x 121 um                             127.98 x 127.98 um
+routed partition utilization        54%                                            54.1%
+channel between stacked partitions  10 um                                          ``H - 2h`` = 9.984 um
+die height ``H``                    2 * 121 + 10 = 252 um                          2 * 127.98 + 9.99 = 265.95, on tracks 265.944 um
+die width ``W``                     1.6 * 252 = 403 um                             1.6 * 265.944 in sites = 425.52 um
+middle column                       403 - 2 * 121 = 161 um                         ``W - 2h`` = 169.56 um
+estimate banks                      8 * 16.72 * 84 = 11,240 um2                    11,235.8 um2
+bank pair with its channel          16.72 + 10 + 16.72 = 43.4 um wide, 84 um tall  43.44 um wide, 84 um tall
+space beside and between pairs      \-                                             26.23 um
+space between the bank rows         \-                                             30.0 um
+top cells after synthesis           about 3,000 um2                                4,011.3 um2
+top cells after scan                \-                                             4,560.8 um2
+top cells routed                    \-                                             5,321.1 um2
+==================================  =============================================  ================================================
+
+The build's figures come from the ``Floorplan:`` and ``Area:`` lines of the
+floorplan and final logs of both levels (``build/detector/logs``,
+``build/pusch/logs``) and from the routed DEF files.
+The top's cell area after synthesis is the floorplan's instance area less the
+partitions and banks (80,762.7 - 76,751.4 um2). The partition utilization
+counts cells, taps (49.5 um2) and macros over the core.
+
+The four partitions stand at the die's corners, flush with its edges, and the
+two on each side are stacked with a plain channel between them. The banks
+stand upright in the middle column in two rows of two back-to-back pairs
+(``u_bank0`` to ``u_bank3`` in the south row, ``u_bank4`` to ``u_bank7`` in
+the north row, each ``u_xbar.u_bankN.u_sram.u_macro``). The western bank of
+a pair is mirrored (MY), so the two face each other with their pins across a
+shared channel of 10 um, which holds the bank command and read registers and
+the hold buffers of the bank inputs. The origin is the lower-left corner of
+the placed instance, as in the floorplan log and the routed DEF.
+
+===========  ==============================================  ===========  =============================
+instance     origin (um), build at commit 51f3873, make all  orientation  place
+===========  ==============================================  ===========  =============================
+``u_det0``   0.000, 0.000                                    R0           south-west
+``u_det1``   0.000, 137.964                                  MX           north-west
+``u_det2``   297.540, 0.000                                  MY           south-east
+``u_det3``   297.540, 137.964                                R180         north-east
+``u_bank0``  156.207, 33.984                                 MY           south row, western pair, west
+``u_bank1``  182.927, 33.984                                 R0           south row, western pair, east
+``u_bank2``  225.873, 33.984                                 MY           south row, eastern pair, west
+``u_bank3``  252.593, 33.984                                 R0           south row, eastern pair, east
+``u_bank4``  156.207, 147.984                                MY           north row, western pair, west
+``u_bank5``  182.927, 147.984                                R0           north row, western pair, east
+``u_bank6``  225.873, 147.984                                MY           north row, eastern pair, west
+``u_bank7``  252.593, 147.984                                R0           north row, eastern pair, east
+===========  ==============================================  ===========  =============================
+
+The estimator and the return select registers lie between the rows, the
+register block and the reset root north of them, and dispatch, merge and the
+stream ports south of them. The sample bus to the northern partitions runs
+between the pairs, so a return never passes through a plain channel between
+partitions. Top signals may cross the partitions on M7.
 
 Clock structure
 ---------------

@@ -8,7 +8,7 @@ macros=${MACRO_DIR:-$root/macros}
 build=${BUILD_DIR:-$root/build/unit}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(sram_model_tb xbar_tb xbar_latency_tb)
+  tests=(sram_model_tb xbar_tb xbar_latency_tb xbar_bank_change_tb est_load_tb)
 fi
 
 # sources of each test
@@ -16,9 +16,12 @@ sources() {
   case $1 in
     sram_model_tb)
       echo "$macros/fakeram_256x128.sv $macros/fakeram7_256x32.sv" ;;
-    xbar_tb | xbar_latency_tb)
+    xbar_tb | xbar_latency_tb | xbar_bank_change_tb)
       echo "$rtl/pusch_pkg.sv $rtl/fifo_sync.sv $rtl/clock_gate.sv $rtl/reset_stage.sv $rtl/sram_256x128.sv" \
            "$rtl/xbar*.sv $macros/fakeram_256x128.sv $root/tb/cells/ICGx1_ASAP7_75t_R.sv" ;;
+    est_load_tb)
+      echo "$rtl/pusch_pkg.sv $rtl/pusch_tables_pkg.sv $rtl/clock_gate.sv $rtl/sram_256x128.sv $rtl/xbar*.sv" \
+           "$rtl/estimator.sv $rtl/est_*.sv $macros/fakeram_256x128.sv $root/tb/cells/ICGx1_ASAP7_75t_R.sv" ;;
     *)
       return 1 ;;
   esac
