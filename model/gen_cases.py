@@ -47,6 +47,8 @@ CASES = [
          sym1=3, sym2=10, noise=150.0),
     Case("bad_count", carriers=1, symbols=(4,), qam=1, scale=1, offset=0.3, seed=106,
          missing_words=1),
+    Case("adjacent_dmrs", carriers=1, symbols=(4, 8, 12), qam=2, scale=1, offset=0.05, seed=107,
+         sym1=2, sym2=3, noise_free=True),
 ]
 
 

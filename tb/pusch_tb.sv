@@ -316,15 +316,26 @@ module pusch_tb;
 
   // Soft symbol sink
   //
-  // The backpressure run draws a new share of ready cycles every 1,024 cycles, with stalls of up to 300 cycles.
+  // The backpressure run draws a new share of ready cycles every 1,024 cycles, with stalls of up to 300 cycles. It
+  // also stops the output for END_STALL cycles once RE END_STALL_RE (chunk 9) has left. That partition then holds
+  // pass 2 in the last PRB of the chunk while pass 1 runs on into its next chunk, which starts the next carrier
+  // symbol and so has no leading guards.
+  localparam int END_STALL_RE = 9 * CHUNK_RES + 240;
+  localparam int END_STALL = 500;
+
   bit ready_random = 1'b0;
   bit ready_pause = 1'b0;
+  bit end_stalls = 1'b0;
   int ready_percent = 100;
   int stall_left = 0;
 
   always @(posedge clk) begin
     if (ready_random && edge_count % 1024 == 0) begin
       ready_percent = 10 + 10 * random_below(10);
+    end
+    if (end_stalls && m_sym_tvalid === 1'b1 && m_sym_tready === 1'b1
+        && int'(m_sym_tdata[61:50]) == END_STALL_RE) begin
+      stall_left = END_STALL;
     end
     if (ready_random && stall_left == 0 && chance(1) && chance(20)) begin
       stall_left = 1 + random_below(300);
@@ -684,32 +695,82 @@ module pusch_tb;
   task automatic test_backpressure();
     cycle_limit = 200000;
     ready_random = 1'b1;
+    end_stalls = 1'b1;
     two_slots(load_case("large_offset"), 3, load_case("small_offset"), 4);
   endtask
 
-  // The second slot's samples have no random gaps. They pause for 4,000 cycles before RE 217 of every chunk that has
-  // a successor in its carrier symbol, so that every partition is idle and the next chunk's partition starts its
-  // estimate reads from an empty ring. Each pause ends on a set phase of the partitions' eight-cycle schedule. At
-  // phase 1 (measured on this RTL) the paused partition reads its trailing guard PRB on the bank where the next
-  // partition reads the same PRB among its first four requests. The other phases cover drift, a group of four each.
+  // The second slot's samples have no random gaps. They pause before RE 217 of every chunk that has a successor in
+  // its carrier symbol, until the partition that takes the next chunk has sent the whole chunk before it and the
+  // paused chunk has sent nothing for STALL_QUIET cycles. The next chunk's partition then starts its estimate reads
+  // from an empty ring, while the paused partition reads its trailing guard PRB, which is also among the first PRBs
+  // of the next chunk. Each pause ends on a set phase of the eight-cycle schedule, counted from the release of
+  // rst_n. Groups of four pauses share a phase, so that every partition takes the next chunk once at every phase.
+  localparam int STALL_PAUSES = 32;
+  localparam int STALL_RE = 217;
+  localparam int STALL_QUIET = 100;
+  localparam int STALL_SETTLE = 32;
+
+  // Check whether chunk index (counted over the carrier symbols of the oldest slot due) has left whole.
+  function automatic bit chunk_sent(int chunk);
+    int latest;
+    if (chunk < 0) begin
+      return u_score.due() == 1;
+    end
+    return u_score.due() == 1 && u_score.seen_in(CHUNK_RES * chunk, CHUNK_RES, latest) == CHUNK_RES;
+  endfunction
+
+  // Check whether a chunk has sent words and then none for STALL_QUIET cycles.
+  function automatic bit chunk_quiet(int chunk);
+    int latest;
+    if (u_score.due() != 1 || u_score.seen_in(CHUNK_RES * chunk, CHUNK_RES, latest) == 0) begin
+      return 1'b0;
+    end
+    return u_score.cycle - latest >= STALL_QUIET;
+  endfunction
+
+  task automatic resume_pauses(int count);
+    int started;
+    for (int k = 0; k < count; k++) begin
+      int chunk = CHUNKS * (k / (CHUNKS - 1)) + k % (CHUNKS - 1);
+      while (!u_smp_source.waiting) begin
+        @(negedge clk);
+      end
+      started = edge_count;
+      while (!chunk_sent(chunk - 3) || !chunk_quiet(chunk)) begin
+        cycles(16);
+      end
+      cycles(STALL_SETTLE);
+      note($sformatf("stalls: pause %0d before RE %0d of chunk %0d held for %0d cycles", k, STALL_RE,
+                     chunk % CHUNKS, edge_count - started));
+      u_smp_source.resume();
+      @(negedge clk);
+    end
+  endtask
+
   task automatic test_stalls();
     tb_case first = load_case("qam256");
-    tb_case second = load_case("small_offset");
-    int phases [6] = '{1, 0, 2, 7, 3, 6};
+    tb_case second = load_case("adjacent_dmrs");
     int symbol_beats = 2 * CARRIER_RES;
-    int pauses = 0;
+    int phase_offset = 0;
+    void'($value$plusargs("stall_phase=%d", phase_offset));
     cycle_limit = 250000;
+    if (second.n_smp / symbol_beats * (CHUNKS - 1) < STALL_PAUSES) begin
+      fail($sformatf("case %s has too few chunks for %0d pauses", second.name, STALL_PAUSES));
+    end
     u_est_source.set_gaps(30, 8);
     u_smp_source.set_gaps(25, 12, first.n_smp);
     u_smp_source.phase_base = core_release_edge;
-    for (int symbol = 0; symbol < second.n_smp / symbol_beats; symbol++) begin
-      for (int chunk = 0; chunk < CHUNKS - 1; chunk++) begin
-        u_smp_source.add_pause(first.n_smp + symbol * symbol_beats + 2 * (CHUNK_RES * chunk + 217), 4000,
-                               phases[(pauses / 4) % 6]);
-        pauses++;
-      end
+    for (int k = 0; k < STALL_PAUSES; k++) begin
+      int symbol = k / (CHUNKS - 1);
+      int chunk = k % (CHUNKS - 1);
+      u_smp_source.add_pause(first.n_smp + symbol * symbol_beats + 2 * (CHUNK_RES * chunk + STALL_RE), -1,
+                             (k / 4 + phase_offset % 8 + 8) % 8);
     end
-    note($sformatf("stalls: %0d pauses in the samples of the second slot", pauses));
+    note($sformatf("stalls: %0d pauses in the samples of the second slot, phase offset %0d", STALL_PAUSES,
+                   phase_offset));
+    fork
+      resume_pauses(STALL_PAUSES);
+    join_none
     two_slots(first, 15, second, 0);
   endtask
 

@@ -17,8 +17,10 @@ module tb_scoreboard
   tb_case slot_case [$];
   int     slot_number [$];
   bit     seen [];
+  int     arrival [];
   int     seen_count = 0;
   int     total = 0;
+  int     cycle = 0;
 
   // open chunk of each tid
   bit         chunk_open [4] = '{default: 1'b0};
@@ -29,6 +31,7 @@ module tb_scoreboard
   function automatic void start_slot();
     if (slot_case.size() > 0) begin
       seen = new[slot_case[0].n_out];
+      arrival = new[slot_case[0].n_out];
       seen_count = 0;
     end
   endfunction
@@ -57,6 +60,19 @@ module tb_scoreboard
     foreach (chunk_open[t]) begin
       chunk_open[t] = 1'b0;
     end
+  endfunction
+
+  // Count the words of the oldest slot seen at indexes first to first + count - 1, and give the cycle of the latest.
+  function automatic int seen_in(int first, int count, output int latest);
+    int found = 0;
+    latest = -1;
+    for (int i = first; i < first + count && i < seen.size(); i++) begin
+      if (seen[i]) begin
+        found++;
+        latest = (arrival[i] > latest) ? arrival[i] : latest;
+      end
+    end
+    return found;
   endfunction
 
   // Name the words still missing when a run ends.
@@ -126,6 +142,7 @@ module tb_scoreboard
                      tb_case::describe(word), expected.out[index]));
     end
     seen[index] = 1'b1;
+    arrival[index] = cycle;
     seen_count++;
     if (seen_count == expected.n_out) begin
       note($sformatf("scoreboard: slot %0d (%s) complete, %0d soft symbols bit-exact", slot_number[0], expected.name,
@@ -140,6 +157,7 @@ module tb_scoreboard
   endfunction
 
   always @(posedge clk) begin
+    cycle++;
     if (active && m_sym_tvalid === 1'b1 && m_sym_tready === 1'b1) begin
       total++;
       if ($isunknown({m_sym_tdata, m_sym_tid, m_sym_tlast})) begin

@@ -28,6 +28,7 @@ module tb_stream_source #(
   int                pause_phase [$];
   int                phase_base = 0;
   int                phase_wait = -1;
+  bit                waiting = 1'b0;
   bit                resuming = 1'b0;
   bit                held = 1'b1;
 
@@ -53,12 +54,17 @@ module tb_stream_source #(
     gap_end = end_index;
   endfunction
 
-  // Hold the stream for length cycles before beat index (counted from the first beat pushed), then until the edge
-  // count from phase_base is phase modulo 8, unless phase is negative. Indexes ascend.
+  // Hold the stream for length cycles before beat index (counted from the first beat pushed), or until resume() if
+  // length is negative, then until the edge count from phase_base is phase modulo 8, unless phase is negative.
+  // Indexes ascend.
   function automatic void add_pause(int index, int length, int phase = -1);
     pause_at.push_back(index);
     pause_length.push_back(length);
     pause_phase.push_back(phase);
+  endfunction
+
+  function automatic void resume();
+    waiting = 1'b0;
   endfunction
 
   // Present the next beat at the rising edge after the last one is taken, unless held or in a gap.
@@ -79,9 +85,15 @@ module tb_stream_source #(
         gap_left = pause_length.pop_front();
         phase_wait = pause_phase.pop_front();
         void'(pause_at.pop_front());
+        if (gap_left < 0) begin
+          gap_left = 0;
+          waiting = 1'b1;
+        end
       end
       if (gap_left > 0) begin
         gap_left--;
+        tvalid <= 1'b0;
+      end else if (waiting) begin
         tvalid <= 1'b0;
       end else if (phase_wait >= 0 && (edge_count - phase_base) % 8 != phase_wait) begin
         tvalid <= 1'b0;
