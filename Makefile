@@ -86,14 +86,17 @@ build/detector/equiv/passed: build/detector/equiv/inputs.sha256 build/detector/s
 	$(call equivalence,detector,clk,rst_n,$(DETECTOR_PLACED_NETLIST),build/detector/synth,$(@D))
 	touch $@
 
-# sign-off, partition first since the top's run reads its report
+# sign-off, partition first since the top's run reads its report; a
+# recorded release run is make signoff SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS ?=
+
 signoff: signoff-detector signoff-pusch
 
 signoff-detector: cases synth-detector $(DETECTOR_FINAL)
-	signoff run signoff/detector.toml -j $(THREADS) --out build/signoff/detector
+	signoff run signoff/detector.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/detector
 
 signoff-pusch: cases synth-pusch $(PUSCH_FINAL) signoff-detector
-	signoff run signoff/pusch.toml -j $(THREADS) --out build/signoff/pusch
+	signoff run signoff/pusch.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pusch
 
 # continuous integration
 ci: ci-function ci-early equiv-detector ci-floorplan
