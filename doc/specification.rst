@@ -458,13 +458,18 @@ Power
 The partition grid has M1 and M2 rails and M5 and M6 straps, and its pins are
 the M6 straps. The top adds M7 straps over the whole die, which reach the
 partitions' M6 pins, and M8 and M9 straps. The chip feeds the block's M9
-straps at bumps 50 um apart for each rail, VDD and VSS offset by 25 um.
+straps at bumps 50 um apart for each rail, VDD and VSS offset by 25 um. The
+top's M8 and M9 straps of each rail stand 10 um apart, so that every bump
+lies on a crossing of an M8 and an M9 strap of its own rail, and its M7
+straps stand 5.4 um apart. Run pusch-7 gives the drop of each grid that was
+tried on the way.
 
 Static IR drop is shared between the levels, since their drops add: 2.0% for
 the top and 1.0% for a partition, 3% in total. The macros count 3 mW for each
 ``fakeram_256x128`` and 1 mW for each ``fakeram7_256x32``, which are
 estimates. A partition then carries at least 7 mW of macro power, and the top
-24 mW in its banks plus four partitions.
+24 mW in its banks plus four partitions, each with the power of its own
+sign-off run.
 
 Budgets
 -------

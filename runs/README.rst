@@ -14,4 +14,13 @@ Run   Name                         Stage         WNS       TNS   Hold      Overf
 3     detector-port-buffers        sign-off      +39.7 ps  0     +9.9 ps   0         0     51.8%   0805bd7
 4     detector-frozen              sign-off      +40.6 ps  0     +12.2 ps  0         0     54.1%   5505f83
 5     pusch-frozen                 sign-off      +51.8 ps  0     +6.5 ps   0         0     --      5505f83
+6     pusch-ir-frozen-grid         final, ir     +36.1 ps  0     +8.2 ps   0         0     --      4842f3c
+7     pusch-grid-a                 final, ir     +48.0 ps  0     +8.2 ps   0         0     --      uncommitted
+8     pusch-grid-b                 final, ir     +55.6 ps  0     +8.1 ps   0         0     --      uncommitted
+9     pusch-grid-c                 final, ir     +50.3 ps  0     +8.5 ps   0         0     --      uncommitted
+10    pusch-grid-d                 final, ir     +51.9 ps  0     +8.5 ps   0         0     --      uncommitted
 ====  ===========================  ============  ========  ====  ========  ========  ====  ======  ===========
+
+Rows 6 to 10 are recorded in pusch-7.rst. Their slacks are the layout
+flow's final report, and their IR drops (top limit 2.0%) were 9.60%, 3.21%,
+2.68%, 1.49% and 2.00% on VDD. Grid C went into the flow.
