@@ -11,45 +11,235 @@ ports and their protocols are given in Interface, Top ports.
 Views
 -----
 
-The layout flow writes every view under ``build/``. The top's targets build
-the partition's views first.
+``make views`` builds every hand-off view of both levels under ``build/``,
+and ``make all`` builds them too. The GDS, netlists and most SPEF files come
+from the layout stages. The top's LEF and Liberty views, the top's typical
+SPEF and the flat SDC files are written by the views stage into
+``build/pusch/views/`` and ``build/detector/views/``. Each Liberty view is
+written from the routed level in a session of its own, under its
+constraints without the driving cells, with the SPEF of its corner and, at
+the top, the partition's view of the same corner. ``make check-views``
+reads every view back, and ``make check-views-bad`` shows that its SDC
+comparison rejects a wrong number.
 
-===========================  =================================================  =====================
-view                         file                                               make target
-===========================  =================================================  =====================
-top GDS                      ``build/pusch/final/pusch.gds``                    ``pusch-gds``
-top DEF                      ``build/pusch/final/pusch.def``                    ``pusch-final``
-top netlist                  ``build/pusch/final/pusch.v``                      ``pusch-final``
-top SPEF, SS and FF          ``build/pusch/final/pusch_{ss,ff}.spef``           ``pusch-final``
-partition GDS                ``build/detector/final/detector.gds``              ``detector-gds``
-partition LEF                ``build/detector/detector.lef``                    ``detector-abstract``
-partition Liberty, SS TT FF  ``build/detector/detector_{ss,tt,ff}.lib``         ``detector-abstract``
-partition netlist and DEF    ``build/detector/final/detector.{v,def}``          ``detector-final``
-partition SPEF, SS TT FF     ``build/detector/final/detector_{ss,tt,ff}.spef``  ``detector-final``
-SDC, top                     ``constraints/pusch.sdc``                          none
-SDC, partition               ``constraints/detector.sdc``                       none
-===========================  =================================================  =====================
+===================================  =============================================================  =====================
+view                                 file                                                           make target
+===================================  =============================================================  =====================
+top GDS                              ``build/pusch/final/pusch.gds``                                ``pusch-gds``
+top LEF                              ``build/pusch/views/pusch.lef``                                ``pusch-abstract``
+top Liberty, SS TT FF                ``build/pusch/views/pusch_{ss,tt,ff}.lib``                     ``pusch-abstract``
+top netlist with scan                ``build/pusch/final/pusch.v``                                  ``pusch-final``
+top SPEF, SS and FF                  ``build/pusch/final/pusch_{ss,ff}.spef``                       ``pusch-final``
+top SPEF, TT                         ``build/pusch/views/pusch_tt.spef``                            ``views``
+top SDC, each mode and corner        ``build/pusch/views/pusch_{func,shift}_{ss,tt,ff}.sdc``        ``views-sdc``
+partition GDS                        ``build/detector/final/detector.gds``                          ``detector-gds``
+partition LEF                        ``build/detector/detector.lef``                                ``detector-abstract``
+partition Liberty, SS TT FF          ``build/detector/detector_{ss,tt,ff}.lib``                     ``detector-abstract``
+partition netlist with scan          ``build/detector/final/detector.v``                            ``detector-final``
+partition SPEF, SS TT FF             ``build/detector/final/detector_{ss,tt,ff}.spef``              ``detector-final``
+partition SDC, each mode and corner  ``build/detector/views/detector_{func,shift}_{ss,tt,ff}.sdc``  ``views-sdc``
+===================================  =============================================================  =====================
 
-The top's GDS is built after the partition's, and its stream merges the
-partition's layout into each instance. The stream stops with an error if the
-partition's GDS is missing. The SRAM macros (``fakeram_256x128``,
-``fakeram7_256x32``) are empty cells in both GDS files, because the kit has no
-layout for them.
+Flat SDC files
+~~~~~~~~~~~~~~
 
-The kit has one set of extraction rules, so each level is extracted once and
-the SPEF files of its corners hold the same parasitics. Each partition
-Liberty view is written from the routed partition with the SPEF of its
-corner, under its constraints without the driving cells. No LEF or Liberty
-view of the top is written. The top's outline and pin shapes are those of
-its DEF, and the top is timed from its netlist and SPEF with the partition
-views.
+The project's SDC (``constraints/pusch.sdc``, ``constraints/detector.sdc``)
+sets each port delay against ``at_mean_arrival``, which needs the sign-off's
+helper and a timer session on the layout. The flat files need neither. Each
+is written by ``flow/common/view_sdc.tcl``, which reads the routed database
+and the SPEF of one corner, reads the project's SDC in one mode, and writes
+what the timer then holds (``write_sdc``), with the driving cells, loads,
+uncertainties, derates of ``constraints/margins.sdc`` and, in ``shift``,
+the case analysis on ``scan_en``. Each reference pin is replaced by a
+number: the early or late clock arrival at the reference register at that
+corner, less the clock pessimism that the timer would remove between that
+register and the port's own registers. The header of each file names the
+reference register of every clock with its early and late arrival and the
+registers' mean arrival.
 
-The SDC holds both modes in one file per level, and the environment variable
-``SDC_MODE`` picks ``func`` (the default) or ``shift``. Read it from the
-repository's root, because it sources ``constraints/margins.sdc`` by a
-relative path. It also sources the sign-off's SDC helper
-(``/opt/signoff/sdc.tcl``), which defines ``at_mean_arrival`` (see Port
-budgets). Times are in ps and loads in fF, as in the kit's Liberty files.
+You need the file of the corner that you time, because the arrivals differ
+between corners. For the partition in ``func``, the input delay of 600 ps
+becomes 817.8 ps at SS and 722.6 ps at FF, and the top's reference
+registers see ``clk`` at 353 to 405 ps at SS and 204 to 233 ps at FF. The
+files keep ps and fF, as the kit's Liberty files do.
+
+Read-back results
+~~~~~~~~~~~~~~~~~
+
+``make check-views`` runs the following. Every check passed on the build
+whose figures are given here.
+
+==================  ====================================================================================
+view                what was run and what it gave
+==================  ====================================================================================
+GDS, both levels    Read by KLayout: the top cell is the level's alone and lies inside the DEF's die
+                    (425.52 x 265.944 um and 127.98 x 127.98 um). The top holds ``detector`` four times
+                    with its routed layout (195 subcells), and both SRAM cells have no shapes.
+LEF, both levels    Read by the timer with the kit's technology LEF (``read_lef``, no error): class
+                    BLOCK, size equal to the DEF's die, 464 signal pins at the top and 355 at the
+                    partition, supply pins VDD and VSS on M9 (top) and M6 (partition), obstructions on
+                    M1 to M9 (top) and M1 to M6 (partition).
+Liberty, both       Read by the timer (``read_liberty``, no error). Every corner's pins equal the LEF's
+levels              signal pins. The top has 309 setup and 309 hold arcs and 236 clock-to-output arcs,
+                    the partition 241, 241 and 158. The ``clk`` insertion at 20 ps slew falls from SS to
+                    TT to FF (top 365.2, 271.2 and 218.4 ps; partition 182.8, 137.3 and 110.9 ps), as it
+                    must when each corner has its own session.
+netlists and SPEF   Linked and read in every SDC run below, at each corner. The top netlist has 7,538
+                    scan flops of its own and each partition 6,578. ``make check-scan`` flushes the
+                    chains.
+SDC, 12 files       Each timed on the routed netlist, that corner's SPEF and Liberty files, in one
+                    session with the project's SDC of the same mode: the two are read into two modes,
+                    each with its own scene. The worst setup and hold slack, and the worst slack of
+                    every port on each side, must agree within 1 ps.
+==================  ====================================================================================
+
+===========  ======  ===================  ==================  ====================
+level, mode  corner  setup, project/flat  hold, project/flat  port paths compared
+===========  ======  ===================  ==================  ====================
+partition,   SS      34.76 / 34.76 ps     39.74 / 39.74 ps    640, all within 0.01 ps
+func         TT      148.27 / 148.27 ps   23.18 / 23.18 ps    640, all within 0.01 ps
+             FF      195.50 / 195.50 ps   13.19 / 13.19 ps    640, all within 0.01 ps
+partition,   SS      9034.76 / 9034.76    39.74 / 39.74 ps    638, all within 0.01 ps
+shift        TT      9205.40 / 9205.40    23.18 / 23.18 ps    638, all within 0.01 ps
+             FF      9255.67 / 9255.67    13.19 / 13.19 ps    638, all within 0.01 ps
+top, func    SS      36.14 / 36.14 ps     13.09 / 13.09 ps    852, all within 0.01 ps
+             TT      221.15 / 221.15 ps   10.09 / 10.09 ps    852, all within 0.01 ps
+             FF      286.27 / 286.27 ps   8.18 / 8.18 ps      852, all within 0.01 ps
+top, shift   SS      4652.74 / 4652.74    13.09 / 13.09 ps    850, all within 0.01 ps
+             TT      4758.07 / 4758.07    10.09 / 10.09 ps    850, all within 0.01 ps
+             FF      4811.58 / 4811.58    8.18 / 8.18 ps      850, all within 0.01 ps
+===========  ======  ===================  ==================  ====================
+
+``make check-views-bad`` moves the first ``set_output_delay -max`` of the
+partition's ``func`` SS file by 5 ps (403.6964 to 408.6964 ps, 63 ports).
+The comparison ends with exit status 1, names ten of the ports
+(``out_data[0] max project 189.16 ps view 184.16 ps``) and counts the
+other 53, and the target checks that the first moved port is named. The
+worst setup and hold slack of the block stay at 34.76 and 39.74 ps with the
+wrong file, because no output path is the worst one, so only the
+comparison port by port finds it.
+
+The typical SPEF of the top is extracted again from the final database
+with the kit's only rules. Its total capacitance equals that of the SS file
+on each of the 36,217 nets, and only the numbering of a few internal nodes
+differs. This was compared once by hand and is not part of
+``check-views``.
+
+Limits of the views
+~~~~~~~~~~~~~~~~~~~
+
+The SRAM macros have no drawn layout in the kit. In both GDS files,
+``fakeram_256x128`` and ``fakeram7_256x32`` are cells of those names with no
+shapes at all, placed where the macros stand (eight banks in the top, two
+``fakeram_256x128`` and one ``fakeram7_256x32`` in every partition). The
+stream step empties them on purpose, since the kit's GDS files hold
+standard cells only. Before tape-out you must merge the real memory
+layouts by cell name, with the same footprint (16.72 x 84.0 um and
+8.36 x 42.0 um) and the same pins.
+
+The macros' LEF and Liberty views are the kit's own (``lef/`` and
+``lib/NLDM/`` of the ASAP7 platform, read by ``flow/common/platform.tcl``).
+The LEF views are generated abstracts: signal pins on M4 along the left
+edge, VDD and VSS stripes on M4, and an obstruction over the whole macro on
+M1 to M4. The partition and top LEF views carry no memory pins, and the
+macros lie under their obstructions like any other cell. Each macro has one
+typical Liberty view (``tt_1.0_25.0``, 0.7 V, 25 C), which every corner
+reads, so the SS and FF Liberty views of both levels hold typical SRAM
+timing, derated by 10% as the SDC sets. Every figure that contains an SRAM
+path is therefore an estimate. The simulation models are the project's own
+(``macros/``).
+
+The kit has one set of extraction rules, so the SS, TT and FF SPEF files of
+a level hold the same parasitics, and no file is extracted on maximum or
+minimum RC.
+
+The flat SDC files follow the layout tool's timer, which captures an output
+at the reference register's early arrival for setup and gives back the
+shared clock pessimism. OpenROAD's timer, which sign-off runs, reads the
+project's SDC otherwise: it captures an output at the late arrival, and its
+branch of the helper picks its own reference register. It was run once by
+hand, in ``func`` at SS on the netlist and SPEF, with each file in turn:
+
+=========  =====================  ===================  =====================  ====================
+level      worst setup and hold   input setup, hold    output setup           output hold
+=========  =====================  ===================  =====================  ====================
+partition  34.85, 39.75 ps, both  56.33 / 57.11 ps,    150.08 / 123.36 ps     99.24 / 77.01 ps
+                                  51.61 / 52.33 ps
+top        42.11, 13.11 ps, both  91.35 / 91.40 ps,    177.33 / 148.82 ps     115.54 / 101.33 ps
+                                  35.41 / 35.37 ps
+=========  =====================  ===================  =====================  ====================
+
+Each pair gives the project's SDC first and the flat file second. The
+flat files are therefore up to about 29 ps more pessimistic on the output
+ports than sign-off's own figures, and within 0.8 ps on the inputs. This
+run is not part of ``check-views``. Note also that the two timers differ
+by 6 ps in the top's worst setup slack (36.14 and 42.11 ps) with the same
+files.
+
+Partition abstract and budgets
+------------------------------
+
+The partition is a square of 127.98 um (``build/detector/detector.lef``).
+All 355 signal pins lie on its east edge on M4, at a pitch of 0.096 um, in
+three groups from south to north. The pin placer orders the pins inside a
+group, and ``flow/pins.tsv`` freezes that order.
+
+==========================================  =================  =====  ====
+group                                       y (um)             layer  pins
+==========================================  =================  =====  ====
+stream: ``in_*``, ``out_*``                 2.03 to 63.95      M4     199
+control: ``clk``, ``rst_n``, ``cfg_*``,     64.04 to 76.72     M4     15
+``scan_en``, ``scan_in``, ``scan_out``
+estimates: ``est_req_*``, ``est_rsp_*``     76.81 to 125.87    M4     141
+==========================================  =================  =====  ====
+
+In every orientation of the partition the estimate group lies toward the
+die's mid-height, next to the banks. The supply pins are the partition's
+M6 straps (VDD and VSS, 24 shapes each), and the top reaches them from its
+M7 straps. The partition's grid has M1 and M2 rails and M5 and M6 straps.
+Its share of the static IR drop is 1.0% of the supply, measured from the
+M6 pins.
+
+Every partition port is registered on both sides. A port path gets 400 ps
+inside the partition and 600 ps in the top, in both modes. The partition's
+SDC (``constraints/detector.sdc``) states the 600 ps of the top as a
+maximum input and output delay against the mean clock arrival of the
+partition's own registers, with a minimum of 0, so the partition meets its
+400 ps on its own. The top's SDC sets nothing on the partition pins: the
+top times them through the partition's Liberty view, whose arcs hold the
+partition's side.
+
+The partition's clock insertion delay at its ``clk`` pin comes from its
+Liberty views, at an input slew of 20 ps:
+
+======  ========================
+corner  insertion delay at clk
+======  ========================
+SS      182.8 ps
+TT      137.3 ps
+FF      110.9 ps
+======  ========================
+
+The top's tree reaches each partition's ``clk`` pin earlier by that delay,
+so that the registers on the two sides of every port see the same arrival.
+Flat timing measures the result: over the 1,480 register-to-register port
+paths the arrivals differ by at most 21.3 ps at SS and 8.9 ps at FF, within
+the specification's 30 ps.
+
+The partition passed its whole sign-off in run detector-5
+(``runs/detector-5.rst``):
+
+=======================  ==========================
+figure                   value
+=======================  ==========================
+setup slack, SS          +40.6 ps
+hold slack               +12.2 ps
+power (workload, TT)     25.6 mW
+static IR drop           within 1.0% (passed)
+routed cells             33,496
+utilization, routed      54.1%
+die area                 16,379 um2
+=======================  ==========================
 
 Outline
 -------
@@ -94,28 +284,154 @@ The top routes signals on M2 to M7 and the partitions on M2 to M6, so the
 top's M7 wires and straps pass over the partitions. M8 and M9 carry supply
 only, and the block uses every layer up to M9 inside its outline.
 
-Pins
-----
+Top floorplan
+-------------
 
-Every signal pin is on M5, within the column between the partitions (from
-``h + 2.0`` um to ``W - h - 2.0`` um). The west and east edges have no pins.
-The south pins follow the fabric's order from west to east, each bus bit 0
-first. Pins keep a minimum distance in whole M5 tracks, the number that
-spreads the 335 south pins over the column.
+.. figure:: images/pusch_floorplan.png
+   :width: 100%
 
-=======  =========================================================================  ====
-edge     ports, in order                                                            pins
-=======  =========================================================================  ====
-south    ``s_smp_tvalid``, ``s_smp_tready``, ``s_smp_tdata``, ``s_smp_tuser``,      131
-         ``s_smp_tlast``
-south    ``s_est_tvalid``, ``s_est_tready``, ``s_est_tdata``, ``s_est_tuser``,      135
-         ``s_est_tlast``
-south    ``m_sym_tvalid``, ``m_sym_tready``, ``m_sym_tdata``, ``m_sym_tid``,        69
-         ``m_sym_tlast``
-north    ``clk``, ``rst_n``, ``axil_clk``, ``axil_rst_n``, ``s_axil_*``,            \-
-         ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]`` (order left to the
-         pin placer)
-=======  =========================================================================  ====
+   The top after its floorplan step, drawn by ``make floorplan-image``.
+
+The four partitions stand at the corners of the 425.52 x 265.944 um die,
+each named with its orientation. Their three macros lie along the outer
+edge, and the dark blue band marks the partition's pin edge, which faces
+the column. The banks B0 to B7 stand upright in two rows of facing pairs,
+with a 10 um channel ("ch") between the banks of a pair. The channel between
+the stacked partitions is 9.984 um high. Every signal pin of the top is
+drawn on the south or north edge in the colour of its group.
+
+``make floorplan-image`` runs ``scripts/floorplan_image.py`` on
+``build/pusch/1_floorplan.def`` and ``build/detector/1_floorplan.def`` and
+writes ``doc/images/pusch_floorplan.png``. The committed picture comes from
+a full build (``make all``) of commit 51f3873. The script draws with
+ImageMagick, which the layout pictures use too, in the DejaVu Sans font.
+
+South edge
+~~~~~~~~~~
+
+The 335 south pins follow the fabric's order from west to east, each bus
+bit 0 first. Every pin is an M5 shape of 0.024 x 0.084 um, and the pins
+stand 0.48 um apart (10 M5 tracks). The positions are the centres of the
+pins, measured from the die's south-west corner.
+
+================  ====  ==========  ============  ===========
+port              pins  order       first x (um)  last x (um)
+================  ====  ==========  ============  ===========
+``s_smp_tvalid``  1     1           130.332
+``s_smp_tready``  1     2           130.812
+``s_smp_tdata``   96    3 to 98     131.292       176.892
+``s_smp_tuser``   32    99 to 130   177.372       192.252
+``s_smp_tlast``   1     131         192.732
+``s_est_tvalid``  1     132         193.212
+``s_est_tready``  1     133         193.692
+``s_est_tdata``   128   134 to 261  194.172       255.132
+``s_est_tuser``   4     262 to 265  255.612       257.052
+``s_est_tlast``   1     266         257.532
+``m_sym_tvalid``  1     267         258.012
+``m_sym_tready``  1     268         258.492
+``m_sym_tdata``   64    269 to 332  258.972       289.212
+``m_sym_tid``     2     333 to 334  289.692       290.172
+``m_sym_tlast``   1     335         290.652
+================  ====  ==========  ============  ===========
+
+The pin table (below) lists every bit with its position, layer and width.
+
+North edge
+~~~~~~~~~~
+
+The 129 north pins are M5 shapes of the same size. The pin placer orders
+them, between x 130.332 and 295.452 um, so the groups interleave. Their
+places are frozen all the same, and the table guards them as it guards
+the south pins.
+
+=================  ====  =========================================
+pins               pins  x (um)
+=================  ====  =========================================
+``clk``            1     201.852
+``rst_n``          1     165.852
+``axil_clk``       1     150.972
+``axil_rst_n``     1     134.172
+``s_axil_*``       106   134.652 to 291.132
+``scan_en``        1     195.612
+``scan_in[8:0]``   9     130.332 to 131.772 (bits 0 to 3), 271.932 (bit 8), 294.012 to 295.452 (bits 4 to 7)
+``scan_out[8:0]``  9     132.252 to 133.692 (bits 0 to 3), 200.892 (bit 8), 292.092 to 293.532 (bits 4 to 7)
+=================  ====  =========================================
+
+Frozen pin table
+~~~~~~~~~~~~~~~~
+
+``flow/pins.tsv`` holds the frozen outline and pins of both levels. It is
+generated by ``make pin-table``, which runs ``scripts/pin_table.py`` on the
+two floorplan DEFs and says so in its header. Rerun it only where the
+freeze is lifted, because every floorplan check holds its level to it.
+
+========  ===========================================================================
+item      content
+========  ===========================================================================
+die       the die's lower-left corner, width and height
+rows      the extent of the placement rows, since a DEF holds no core area
+pin       each signal pin: edge, order along the edge, direction, layer, centre, size
+supply    each shape of the supply pins: layer, centre, size
+========  ===========================================================================
+
+Pins are numbered west to east on the south and north edges, and south to
+north on the partition's east edge. The partition has 355 signal pins on
+M4 at its east edge and 48 M6 supply shapes. The top has 335 south pins,
+129 north pins and 17 M9 supply shapes.
+
+Checking the pins
+~~~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.py`` compares every DEF that it checks with the
+table, to the database unit. With ``--frozen-only`` it checks only the
+outline and pins, as on a floorplan or a cut-down DEF. It prints one line
+for each difference and exits with 1:
+
+- ``FAIL outline: ...`` for a die or row extent that differs,
+- ``FAIL pins: NAME removed``, ``added``, ``moved`` or ``changed`` (layer,
+  direction or size) for a signal pin, and ``now follows`` for two pins
+  out of the frozen order,
+- ``FAIL pins: VDD lost ...`` or ``gained ...`` for a supply shape.
+
+================================  =========  =============================================================
+target                            in CI      what it checks
+================================  =========  =============================================================
+``check-floorplan``               yes        the placed partition (``build/detector/2_place.def``), with
+                                             the other floorplan targets
+``check-floorplan-pins``          yes        the top's floorplan, run in ``build/pins`` on an abstract of
+                                             the placed partition
+``check-floorplan-pins-bad``      yes        ``tests/cases/floorplan/bad_pusch_pins.def`` must fail with
+                                             exactly its expected lines
+``check-floorplan-bad``           yes        ``bad_detector.def`` must also fail ``outline`` and ``pins``
+``check-floorplan-pusch``         no         the placed top, with the other floorplan targets
+``check-floorplan-pins-routed``   no         both routed levels (``final/*.def``)
+================================  =========  =============================================================
+
+CI builds the partition through placement only. ``check-floorplan-pins``
+therefore writes an abstract of the placed partition
+(``scripts/placed_abstract.tcl``) and runs the top's own floorplan script
+with it, in ``build/pins`` so that the main build is left alone. The
+outline and pins of the placed abstract equal those of the routed
+partition, and the top's floorplan then places the same pins as the main
+build. The target took 4.6 s here, so CI grows by about 5 s.
+
+The bad case moves ``m_sym_tdata[5]`` 0.24 um east and swaps
+``s_est_tdata[7]`` and ``s_est_tdata[8]``. The check gives:
+
+.. code-block:: text
+
+   PASS outline: die and rows as frozen in flow/pins.tsv
+   FAIL pins: s_est_tdata[7] moved on the south edge from (197.532, 0.042) um to (198.012, 0.042) um
+   FAIL pins: s_est_tdata[8] moved on the south edge from (198.012, 0.042) um to (197.532, 0.042) um
+   FAIL pins: m_sym_tdata[5] moved on the south edge from (261.372, 0.042) um to (261.612, 0.042) um
+   FAIL pins: s_est_tdata[7] now follows s_est_tdata[8] west to east on the south edge, frozen 141st and 142nd
+
+Note that the table guards the extent of the rows, not the core that the
+floorplan script sets. In the partition the two are the same. In the top
+the rows show the core margin on the south and north edges only, since the
+partitions and their halos cut the rows on the west and east. The places
+and orientations of the partitions and banks are held by the placed top's
+check (``check-floorplan-pusch``), which runs outside CI.
 
 Power
 -----
@@ -130,16 +446,18 @@ layer    use                                             width     pitch
 M1, M2   rails on the rows                               0.018 um  0.54 um
 M5       straps                                          0.12 um   5.4 um
 M6       straps, the partitions' grid pins               0.288 um  5.4 um
-M7       straps over the whole die                       0.544 um  10.8 um
-M8       straps                                          1.6 um    50 um
-M9       straps, the block's supply pins                 1.6 um    50 um
+M7       straps over the whole die                       0.544 um  5.4 um
+M8       straps                                          1.6 um    10 um
+M9       straps, the block's supply pins                 1.6 um    10 um
 =======  ==============================================  ========  ========
 
-The vertical M9 straps of VSS lie at ``x = 14.66 + 50i`` um and those of VDD
-25 um further east. The chip feeds them at bump points 50 um apart on each
-rail, with VDD and VSS offset by 25 um in both directions. The top's
-sign-off configuration lists these points as the sources of its IR-drop
-analysis (coordinates from the die's lower-left corner in R0):
+The vertical M9 straps of VSS lie at ``x = 4.66 + 10i`` um and those of VDD
+5 um further east. The horizontal M8 straps of VSS lie at ``y = 7.5 + 10j``
+um and those of VDD 5 um further north. The chip feeds the M9 straps at bump
+points 50 um apart on each rail, with VDD and VSS offset by 25 um in both
+directions, so every bump lies on a crossing of an M8 and an M9 strap of its
+rail. The top's sign-off configuration lists these points as the sources of
+its IR-drop analysis (coordinates from the die's lower-left corner in R0):
 
 =====  =========================  ========================  ======
 rail   x                          y                         points
@@ -248,12 +566,191 @@ and the chip must allow for it (see Interface, Resets):
   ``awready``, ``wready`` and ``arready`` stay low until the second
   ``axil_clk`` edge after ``axil_rst_n`` is sampled high.
 
+Flat timing
+-----------
+
+The sign-off of the top times the partitions by their Liberty views, so
+``make check-flat-timing`` also times both levels flat: the routed top
+netlist with the routed partition netlist in all four instances, each
+level's extracted SPEF of the corner (``read_spef -path`` for each
+instance), and the top's SDC of the mode, in OpenROAD's timer. It reports
+the worst setup slack at SS, the worst hold slack at SS and FF, and the
+worst path through any partition pin. Each run writes
+``build/checks/flat/MODE_CORNER.txt`` and its log.
+
+=====  ======  ===========  ==========  ====================================================================
+mode   corner  setup        hold        worst path through a partition pin (slack)
+=====  ======  ===========  ==========  ====================================================================
+func   SS      +34.76 ps    +13.09 ps   setup: ``scan_en`` to an ICG of ``u_det0`` (+100.67 ps);
+                                        hold: ``u_det2/u_output.out_data[15]`` to
+                                        ``u_merge.g_part[2].word[15]`` (+41.56 ps)
+func   FF      \-           +8.17 ps    hold: the same path (+14.84 ps)
+shift  SS      +4654.39 ps  +13.09 ps   setup: ``scan_lockup_6`` to the first flop of a ``u_det3`` chain
+                                        (+4654.39 ps); hold: as in func (+41.56 ps)
+shift  FF      \-           +8.17 ps    hold: as in func (+14.84 ps)
+=====  ======  ===========  ==========  ====================================================================
+
+In ``func`` the worst setup path through a partition pin is the scan
+enable's, which has the port budget of an input, so every register path
+through a partition pin has at least 100 ps of setup slack at SS. The
+worst hold path of the block does not cross a partition pin.
+
+The figures come from the build at commit d27a5b5 (the same layout as the
+sign-off runs detector-5 and pusch-7, whose netlists and parasitics have the
+same checksums), made with
+
+.. code-block:: text
+
+   make check-flat-timing
+
+Read latency
+------------
+
+Every estimate read passes the same seven registers, from the partition's
+request register (edge 0) through the crossbar request, bank command, SRAM
+access, bank read, return select and return repeat registers to the
+partition's input register (edge 7). Without contention it must take exactly
+seven cycles for every bank and partition pair. ``make check-latency-gates``
+measures it on the routed netlists and fails unless each of the 32 pairs
+takes seven cycles. The figure is a cycle count of a zero-delay simulation,
+so setup and hold on these paths are left to the flat timing check.
+
+Method
+~~~~~~
+
+The check simulates ``build/pusch/final/pusch.v`` with the four instances of
+``build/detector/final/detector.v`` in the simulator, in four states and
+from unknown register contents. The cells are modelled from the kit's
+Liberty functions, and the SRAM macros and clock gates by the project's own
+models, as in the scan shift check. ``scan_en`` is held at 0, both resets are
+held for 16 cycles, and every other input of the top stays at 0.
+
+The registers are found by their names in the netlists:
+
+==================  ========  ======================================================
+register            level     instances
+==================  ========  ======================================================
+request             detector  ``u_estimates.est_req_valid``, ``est_req_addr[10:0]``
+crossbar request    top       ``u_xbar.u_portN.valid[0]``
+bank command        top       ``u_xbar.u_bankK.command_valid``
+SRAM access tag     top       ``u_xbar.u_bankK.access_tag[N]``
+bank read tag       top       ``u_xbar.u_bankK.read_tag[N]``
+return select       top       ``u_xbar.u_selectN.select_valid``
+return repeat       top       ``u_xbar.u_portN.repeat_valid``
+input               detector  ``u_estimates.rsp_valid``, ``rsp_data[127:0]``
+==================  ========  ======================================================
+
+After the reset the testbench writes one word for each pair (bank ``K``,
+word 200 plus the partition number) at the bank macro's pins, with a value
+that differs from pair to pair. It then launches one read at a time. The D
+pins of the partition's request register (the valid bit and the 11 address
+bits) are forced for one cycle, so that the register itself captures the
+request at edge 0 and reloads its idle value at the next edge. The outputs
+of the registers are sampled at every falling clock edge. The latency is the
+number of rising edges from the request register's capture to the edge at
+which the input register first holds the valid bit. The input register's
+data must hold the pair's word from that same edge. The edge of each
+intermediate register is printed too, and every pair showed edges 1 to 6 in
+the order of the pipeline table.
+
+Contention is kept out as follows. No chunk is dispatched and no estimate
+arrives, so the partitions' prefetch logic and the estimator stay idle. At
+the sample before each launch and at each of the 24 samples from edge 0 on,
+the testbench requires that the other partitions' request registers are
+low, that the crossbar request FIFO of every other requester (the
+estimator's included) is empty, and that no other bank's command register
+is set. It also requires exactly one cycle of request, one bank access and
+one response, and no response at any other partition. A pair that breaks
+any of these is reported with the reason and fails. All 32 pairs were clean.
+
+Results
+~~~~~~~
+
+The table gives the cycles from the request register to the input register
+for each pair, beside the figure of the crossbar's RTL unit test
+(``xbar_latency_tb``), which times the same reads on the ``xbar`` module
+alone.
+
+==========  ====  ===============  ======================
+partition   bank  routed netlists  RTL crossbar unit test
+==========  ====  ===============  ======================
+``u_det0``     0                7                       7
+``u_det0``     1                7                       7
+``u_det0``     2                7                       7
+``u_det0``     3                7                       7
+``u_det0``     4                7                       7
+``u_det0``     5                7                       7
+``u_det0``     6                7                       7
+``u_det0``     7                7                       7
+``u_det1``     0                7                       7
+``u_det1``     1                7                       7
+``u_det1``     2                7                       7
+``u_det1``     3                7                       7
+``u_det1``     4                7                       7
+``u_det1``     5                7                       7
+``u_det1``     6                7                       7
+``u_det1``     7                7                       7
+``u_det2``     0                7                       7
+``u_det2``     1                7                       7
+``u_det2``     2                7                       7
+``u_det2``     3                7                       7
+``u_det2``     4                7                       7
+``u_det2``     5                7                       7
+``u_det2``     6                7                       7
+``u_det2``     7                7                       7
+``u_det3``     0                7                       7
+``u_det3``     1                7                       7
+``u_det3``     2                7                       7
+``u_det3``     3                7                       7
+``u_det3``     4                7                       7
+``u_det3``     5                7                       7
+``u_det3``     6                7                       7
+``u_det3``     7                7                       7
+==========  ====  ===============  ======================
+
+The routed netlists came from a full build (``make all``) on 2026-12-22 of
+the working tree at commit ``51f3873``, and had these checksums:
+
+======================================  ====================
+netlist                                 SHA-256, first 16
+======================================  ====================
+``build/pusch/final/pusch.v``           ``183b2df3ec4fc614``
+``build/detector/final/detector.v``     ``43c52e75b3172014``
+======================================  ====================
+
+The table was made with the following command, which takes about 30 s on
+four threads. The ``-o`` options keep make from rebuilding the layouts, and
+``CHECKS_DIR`` puts the results elsewhere than ``build/checks/latency``.
+
+.. code-block:: text
+
+   make check-latency-gates CHECKS_DIR=build/h_latency \
+     -o build/pusch/final/pusch.v -o build/detector/final/detector.v
+
+The unit test's table came from ``scripts/run_unit.sh xbar_latency_tb``.
+
+``make check-latency-gates-bad`` shows that the check fails when it must,
+in two runs of about 25 s each. In the first, the return repeat register of
+``u_det2`` is held back by one cycle during its read of bank 5, and the check
+fails that pair alone (8 cycles for the valid bit, 7 for the data). In the
+second, the expected figure is 6, and all 32 pairs fail. A run that cannot
+build, that ends early, or that does not find one of the registers fails as
+well. ``make check-latency-gates LATENCY_CYCLES=6`` gives the same result as
+the second run.
+
+Limits of the check
+~~~~~~~~~~~~~~~~~~~
+
+* The simulation has no delays, so it counts cycles and says nothing of
+  timing. The clock tree and the hold buffers at the bank inputs are
+  simulated as wires.
+* Requests are forced into the request register, so the partition's own
+  prefetch logic ahead of edge 0 is not exercised, and the bank words are
+  written at the macro pins rather than by the estimator.
+* Each pair reads one word, from one start state (four states, seed 1).
+* Reads with contention are not timed here.
+
 Status
 ------
 
-The block is not signed off. ``signoff/pending`` lists each open item with
-its reason, and the README (Targets and results) gives the measured figures
-with their runs. Those runs were made before the partition outline was
-frozen, with a larger partition, so the top outline that they used is not the
-one derived above. Treat every view as preliminary until ``make signoff``
-passes at both levels.
+STATUS_PLACEHOLDER

@@ -38,9 +38,15 @@ mutants (93% and 80%), and failed six:
 
 The entry for the partitions' scan inputs was taken out again. Without it,
 an earlier run of the same layout failed equiv only on those eight macro
-inputs, which the layout joins to the top's chains and the RTL ties low. The
-power and ir checks refuse the locked macro power of the decision SRAM, which
-sits only inside the partition. levels waits for a passing partition run on
+inputs, which the layout joins to the top's chains and the RTL ties low.
+The entry named the pins as ports; held at 0 as instance pins under
+``hold``, they pass (run pusch-8). The
+power and ir checks refuse the macro power that the specification's limits
+then gave the decision SRAM, which sits only inside the partition. The
+fault was in those limits, not in the sign-off command: the limits have
+since dropped the entry, and the top takes each partition's power from the
+partition's own run (run pusch-8). The pending rows that blamed the command
+were wrong. levels waits for a passing partition run on
 the same GDS, and record for a whole run with ``--record``. Each is listed in
 signoff/pending.
 
