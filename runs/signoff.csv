@@ -16,3 +16,21 @@ detector,setup_slack_ns,0.040648
 detector,synth_cells,28610
 detector,timed_endpoints,33741
 detector,wire_length_um,174494
+pusch,bench_cycles,92301
+pusch,bench_lanes,1
+pusch,bench_re_per_kcycle,248.2
+pusch,bench_sustained_from_ns,30758
+pusch,bench_sustained_to_ns,70357
+pusch,cell_area_um2,5317.01
+pusch,core_area_um2,43243.6
+pusch,die_area_um2,113164
+pusch,excepted_endpoints,0
+pusch,exceptions,1
+pusch,hold_slack_ns,0.0075
+pusch,period_ns,1
+pusch,power_mw,155.113
+pusch,re_per_lane_kcycle,248.2
+pusch,setup_slack_ns,0.06035
+pusch,synth_cells,26043
+pusch,timed_endpoints,42189
+pusch,wire_length_um,526580
