@@ -29,13 +29,13 @@ first pass found no end below the margin:
 By default the repair also pads ends that meet the margin. Both repairs now
 pad only the ends that miss it (10 ps after the tree, 4 ps on the routes).
 
-=========================  ========  ===============  ================
-Figure                     Run 3     Chains by leaf   Missed ends only
-=========================  ========  ===============  ================
-Cells after the tree       33,851    32,440           32,362
-Hold cells at global route 2,974     2,153            23
-Cells after global route   37,173    34,647           32,402
-=========================  ========  ===============  ================
+==========================  ========  ===============  ================
+Figure                      Run 3     Chains by leaf   Missed ends only
+==========================  ========  ===============  ================
+Cells after the tree        33,851    32,440           32,362
+Hold cells at global route  2,974     2,153            23
+Cells after global route    37,173    34,647           32,402
+==========================  ========  ===============  ================
 
 The chains now run in another order than the placement's check saw. The
 sign-off does not trace them, so a shift test of the final netlist is still
