@@ -66,8 +66,9 @@ files keep ps and fF, as the kit's Liberty files do.
 Read-back results
 ~~~~~~~~~~~~~~~~~
 
-``make check-views`` runs the following. Every check passed on the build
-whose figures are given here.
+``make check-views`` runs the following. Every check passed in the release
+build (commit 68f28ae, ``make all`` from an empty build folder), whose
+figures are given here.
 
 ==================  ====================================================================================
 view                what was run and what it gave
@@ -82,7 +83,7 @@ LEF, both levels    Read by the timer with the kit's technology LEF (``read_lef`
 Liberty, both       Read by the timer (``read_liberty``, no error). Every corner's pins equal the LEF's
 levels              signal pins. The top has 309 setup and 309 hold arcs and 236 clock-to-output arcs,
                     the partition 241, 241 and 158. The ``clk`` insertion at 20 ps slew falls from SS to
-                    TT to FF (top 365.2, 271.2 and 218.4 ps; partition 182.8, 137.3 and 110.9 ps), as it
+                    TT to FF (top 367.4, 275.4 and 221.7 ps; partition 182.8, 137.3 and 110.9 ps), as it
                     must when each corner has its own session.
 netlists and SPEF   Linked and read in every SDC run below, at each corner. The top netlist has 7,538
                     scan flops of its own and each partition 6,578. ``make check-scan`` flushes the
@@ -102,12 +103,12 @@ func         TT      148.27 / 148.27 ps   23.18 / 23.18 ps    640, all within 0.
 partition,   SS      9034.76 / 9034.76    39.74 / 39.74 ps    638, all within 0.01 ps
 shift        TT      9205.40 / 9205.40    23.18 / 23.18 ps    638, all within 0.01 ps
              FF      9255.67 / 9255.67    13.19 / 13.19 ps    638, all within 0.01 ps
-top, func    SS      36.14 / 36.14 ps     13.09 / 13.09 ps    852, all within 0.01 ps
-             TT      221.15 / 221.15 ps   10.09 / 10.09 ps    852, all within 0.01 ps
-             FF      286.27 / 286.27 ps   8.18 / 8.18 ps      852, all within 0.01 ps
-top, shift   SS      4652.74 / 4652.74    13.09 / 13.09 ps    850, all within 0.01 ps
-             TT      4758.07 / 4758.07    10.09 / 10.09 ps    850, all within 0.01 ps
-             FF      4811.58 / 4811.58    8.18 / 8.18 ps      850, all within 0.01 ps
+top, func    SS      50.27 / 50.27 ps     25.70 / 25.70 ps    852, all within 0.01 ps
+             TT      217.07 / 217.07 ps   16.10 / 16.10 ps    852, all within 0.01 ps
+             FF      285.15 / 285.15 ps   8.49 / 8.49 ps      852, all within 0.01 ps
+top, shift   SS      4647.33 / 4647.33    25.70 / 25.70 ps    850, all within 0.01 ps
+             TT      4755.41 / 4755.41    16.10 / 16.10 ps    850, all within 0.01 ps
+             FF      4812.45 / 4812.45    8.49 / 8.49 ps      850, all within 0.01 ps
 ===========  ======  ===================  ==================  ====================
 
 ``make check-views-bad`` moves the first ``set_output_delay -max`` of the
@@ -122,8 +123,8 @@ comparison port by port finds it.
 The typical SPEF of the top is extracted again from the final database
 with the kit's only rules. Its total capacitance equals that of the SS file
 on each of the 36,217 nets, and only the numbering of a few internal nodes
-differs. This was compared once by hand and is not part of
-``check-views``.
+differs. This was compared once by hand, on the build of commit 51f3873,
+and is not part of ``check-views``.
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -158,7 +159,8 @@ at the reference register's early arrival for setup and gives back the
 shared clock pessimism. OpenROAD's timer, which sign-off runs, reads the
 project's SDC otherwise: it captures an output at the late arrival, and its
 branch of the helper picks its own reference register. It was run once by
-hand, in ``func`` at SS on the netlist and SPEF, with each file in turn:
+hand, in ``func`` at SS on the netlist and SPEF, with each file in turn, on
+the build of commit 51f3873, whose top still had the grid of run pusch-6:
 
 =========  =====================  ===================  =====================  ====================
 level      worst setup and hold   input setup, hold    output setup           output hold
@@ -303,7 +305,7 @@ drawn on the south or north edge in the colour of its group.
 ``make floorplan-image`` runs ``scripts/floorplan_image.py`` on
 ``build/pusch/1_floorplan.def`` and ``build/detector/1_floorplan.def`` and
 writes ``doc/images/pusch_floorplan.png``. The committed picture comes from
-a full build (``make all``) of commit 51f3873. The script draws with
+the release build (commit 68f28ae, ``make all``). The script draws with
 ImageMagick, which the layout pictures use too, in the DejaVu Sans font.
 
 South edge
@@ -581,23 +583,24 @@ worst path through any partition pin. Each run writes
 =====  ======  ===========  ==========  ====================================================================
 mode   corner  setup        hold        worst path through a partition pin (slack)
 =====  ======  ===========  ==========  ====================================================================
-func   SS      +34.76 ps    +13.09 ps   setup: ``scan_en`` to an ICG of ``u_det0`` (+100.67 ps);
+func   SS      +34.76 ps    +25.70 ps   setup: ``scan_en`` to an ICG of ``u_det0`` (+93.99 ps);
                                         hold: ``u_det2/u_output.out_data[15]`` to
-                                        ``u_merge.g_part[2].word[15]`` (+41.56 ps)
-func   FF      \-           +8.17 ps    hold: the same path (+14.84 ps)
-shift  SS      +4654.39 ps  +13.09 ps   setup: ``scan_lockup_6`` to the first flop of a ``u_det3`` chain
-                                        (+4654.39 ps); hold: as in func (+41.56 ps)
-shift  FF      \-           +8.17 ps    hold: as in func (+14.84 ps)
+                                        ``u_merge.g_part[2].word[15]`` (+39.51 ps)
+func   FF      \-           +8.49 ps    hold: the same path (+13.61 ps)
+shift  SS      +4649.22 ps  +25.70 ps   setup: ``scan_lockup_2`` to the first flop of a ``u_det1`` chain
+                                        (+4649.22 ps); hold: as in func (+39.51 ps)
+shift  FF      \-           +8.49 ps    hold: as in func (+13.61 ps)
 =====  ======  ===========  ==========  ====================================================================
 
 In ``func`` the worst setup path through a partition pin is the scan
 enable's, which has the port budget of an input, so every register path
-through a partition pin has at least 100 ps of setup slack at SS. The
-worst hold path of the block does not cross a partition pin.
+through a partition pin has at least 94 ps of setup slack at SS. The worst
+hold path of the block does not cross a partition pin. The worst setup path
+(+34.76 ps) lies inside the partitions (``u_estimates.e1_sq_q[21]``), with
+the slack that the partition's own layout timing gives it.
 
-The figures come from the build at commit d27a5b5 (the same layout as the
-sign-off runs detector-5 and pusch-7, whose netlists and parasitics have the
-same checksums), made with
+The figures come from the release build (commit 68f28ae, ``make all`` from
+an empty build folder), made by its step
 
 .. code-block:: text
 
@@ -708,24 +711,11 @@ partition   bank  routed netlists  RTL crossbar unit test
 ``u_det3``     7                7                       7
 ==========  ====  ===============  ======================
 
-The routed netlists came from a full build (``make all``) on 2026-12-22 of
-the working tree at commit ``51f3873``, and had these checksums:
-
-======================================  ====================
-netlist                                 SHA-256, first 16
-======================================  ====================
-``build/pusch/final/pusch.v``           ``183b2df3ec4fc614``
-``build/detector/final/detector.v``     ``43c52e75b3172014``
-======================================  ====================
-
-The table was made with the following command, which takes about 30 s on
-four threads. The ``-o`` options keep make from rebuilding the layouts, and
-``CHECKS_DIR`` puts the results elsewhere than ``build/checks/latency``.
-
-.. code-block:: text
-
-   make check-latency-gates CHECKS_DIR=build/h_latency \
-     -o build/pusch/final/pusch.v -o build/detector/final/detector.v
+The table comes from the release build (commit 68f28ae, ``make all`` from
+an empty build folder), whose ``checks`` step runs ``make
+check-latency-gates`` on ``build/pusch/final/pusch.v`` and
+``build/detector/final/detector.v``. The check takes about 30 s on four
+threads and writes ``build/checks/latency/latency.txt``.
 
 The unit test's table came from ``scripts/run_unit.sh xbar_latency_tb``.
 
@@ -753,4 +743,9 @@ Limits of the check
 Status
 ------
 
-STATUS_PLACEHOLDER
+Both levels of release 1.0 are signed off: the recorded sign-off runs of the
+release build (commit 68f28ae, runs detector-5 and pusch-8) gave SIGNOFF
+PASS, and so did the release runs of the same build (``doc/release.rst``).
+The views above come from that build. Every figure that contains an SRAM
+path, and the power and IR figures, rest on the kit's typical-only SRAM
+views and are estimates.

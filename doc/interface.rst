@@ -92,7 +92,7 @@ transfer, so the block takes at most one word every two cycles. It takes the
 first DMRS symbol at that rate. For each word of the second symbol the block
 reads the stored word and writes it back, and these two bank requests halve
 the rate again. With ``s_est_tvalid`` held high, the unit test
-``est_load_tb`` (RTL at commit 51f3873) measures for three carriers:
+``est_load_tb`` (RTL of commit 68f28ae) measures for three carriers:
 
 ======================================  ==========================
 span                                    cycles
@@ -231,7 +231,7 @@ of four the bank changes no longer delay it. The estimator has no credits. It
 is held only when its request FIFO is full, and its writes enter the banks
 from the head of the FIFO, one every two cycles at the most.
 
-The unit test ``xbar_bank_change_tb`` (RTL at commit 51f3873) measures these
+The unit test ``xbar_bank_change_tb`` (RTL of commit 68f28ae) measures these
 figures with a partition's credit counter modelled as in ``detector``, counting
 latency from the partition's request register (edge 0) to its input register
 (edge 7):

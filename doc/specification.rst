@@ -33,11 +33,11 @@ planned counts (34,000 and 54,000). Each level's own cells, without the
 partitions inside the top, are:
 
 =========  ====================  ======================================
-level      own cells, plan       build at commit 51f3873, make all
+level      own cells, plan       release build, commit 68f28ae
 =========  ====================  ======================================
-top        17,000                26,043 synthesized, 33,681 routed
+top        17,000                26,043 synthesized, 33,633 routed
 partition  27,000 at LANES = 2   28,610 synthesized, 33,496 routed
-block      about 125,000         140,483 synthesized, 167,665 routed
+block      about 125,000         140,483 synthesized, 167,617 routed
 =========  ====================  ======================================
 
 Every SRAM sits behind a wrapper (``sram_256x128``, ``sram_256x32``), every
@@ -379,7 +379,7 @@ along each partition. Each row holds two pairs, evenly spaced between the
 halos, and the two rows lie about the die's mid-height.
 
 ==================================  =============================================  ================================================
-figure                              plan                                           build at commit 51f3873, make all
+figure                              plan                                           release build, commit 68f28ae
 ==================================  =============================================  ================================================
 partition cells after synthesis     about 3,600 um2                                4,409.6 um2
 after scan                          +11 to 13%                                     4,889.2 um2 (+10.9%)
@@ -398,7 +398,7 @@ space beside and between pairs      \-                                          
 space between the bank rows         \-                                             30.0 um
 top cells after synthesis           about 3,000 um2                                4,011.3 um2
 top cells after scan                \-                                             4,560.8 um2
-top cells routed                    \-                                             5,321.1 um2
+top cells routed                    \-                                             5,317.0 um2
 ==================================  =============================================  ================================================
 
 The build's figures come from the ``Floorplan:`` and ``Area:`` lines of the
@@ -419,7 +419,7 @@ the hold buffers of the bank inputs. The origin is the lower-left corner of
 the placed instance, as in the floorplan log and the routed DEF.
 
 ===========  ==============================================  ===========  =============================
-instance     origin (um), build at commit 51f3873, make all  orientation  place
+instance     origin (um), release build, commit 68f28ae      orientation  place
 ===========  ==============================================  ===========  =============================
 ``u_det0``   0.000, 0.000                                    R0           south-west
 ``u_det1``   0.000, 137.964                                  MX           north-west

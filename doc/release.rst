@@ -1,0 +1,94 @@
+Release 1.0
+===========
+
+Release 1.0 of Semporna-PUSCH is the design at commit 68f28ae. It holds the
+RTL of the top ``pusch`` and the ``detector`` partition, the testbench with
+its unit tests and cases, the constraints of both modes, the layout flow of
+both levels with the frozen pin table, the sign-off configurations and the
+documents. The RTL is the one frozen at commit 5505f83, with the
+correlator's product registers written element by element since commit
+4842f3c, which leaves the synthesized netlist as it was. Commit 9f390d0
+adds only the top's recorded sign-off figures.
+
+Sign-off
+--------
+
+Both levels were rebuilt from a clean checkout of commit 68f28ae with an
+empty build folder, and signed off first with their figures recorded and
+then with the release bars:
+
+.. code-block:: text
+
+   make all
+   make signoff SIGNOFF_FLAGS=--record
+   signoff run signoff/detector.toml --release
+   signoff run signoff/pusch.toml --release
+
+The recorded runs write ``runs/signoff.csv``, and a release run compares its
+figures with that record, so the two cannot be one run. ``make signoff``
+stops after the partition when its run fails, because the top's run reads
+the partition's report.
+
+=========  ============================  =========================  ========
+level      run                           verdict                    commit
+=========  ============================  =========================  ========
+partition  recorded (run detector-5)     SIGNOFF PASS, 27 passed    68f28ae
+top        recorded (run pusch-8)        SIGNOFF PASS, 29 passed    68f28ae
+partition  release                       SIGNOFF PASS, 29 passed    68f28ae
+top        release                       SIGNOFF PASS, 30 passed    9f390d0
+=========  ============================  =========================  ========
+
+The partition's recorded run found no locked limits beside the clean
+checkout and left the lock check out (not applicable); the other three
+compared the project's limits with the locked ones and passed.
+
+============================  ================  ===================
+figure                        partition         top
+============================  ================  ===================
+setup slack, SS               +40.6 ps          +60.4 ps
+hold slack, FF                +12.2 ps          +7.5 ps
+power, workload at TT         25.6 mW           155.1 mW
+static IR drop (limit)        0.33% (1.0%)      1.49% (2.0%)
+cells, synthesized / routed   28,610 / 33,496   26,043 / 33,633
+die area                      16,379 um2        113,164 um2
+coverage, lines / branches    \-                98.9% / 98.1%
+mutants, all / control        \-                29 of 30 / 17 of 20
+============================  ================  ===================
+
+The top's power counts each partition with the power of its own run. The
+same build passed the project's own checks under ``make all``: flat timing
+of both levels (+34.8 ps setup at SS, +8.5 ps hold at FF, both modes), the
+scan shift of every chain, the four-state check, the targets, the
+read-back of every hand-off view and the gate-level read latency (seven
+cycles for all 32 pairs). CI (``make ci``) passed on commit 68f28ae.
+
+Contents
+--------
+
+The hand-off views are built by ``make views`` and listed, with what was
+run on each, in the integration notes (Views). They are not committed: the
+GDS, LEF, Liberty, netlist, SPEF and SDC files of both levels are rebuilt
+from the release commit.
+
+Open items
+----------
+
+Nothing is listed in ``signoff/pending``. The following limits stay and
+are described in the README (Closed and open) and the integration notes:
+
+* The SRAM macros are empty cells in both GDS files and have typical-only
+  timing views, so every SRAM path and the power and IR figures are
+  estimates. The memory layouts must be merged by cell name before
+  tape-out.
+* The SPEF files of the three corners hold the same parasitics, since the
+  kit has one set of extraction rules.
+* Four mutants survive, for reasons worked by hand in ``tb/README.rst``.
+* The top's cell count is over the plan, within its ceiling.
+
+Rebuilding it
+-------------
+
+Check out commit 68f28ae, point ``build/`` at an empty folder, and run the
+four commands above. On this machine ``make all`` took about 25 minutes
+with eight layout threads, the partition's sign-off about 40 minutes and
+the top's about an hour, of which the DRC deck is most.

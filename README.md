@@ -11,71 +11,129 @@ hardened `detector` partitions.
 
 ![routed top](doc/images/pusch_routed.png)
 
-The picture shows the routed top (run pusch-6 of `runs/`), with the four
+The picture shows the routed top of the release build, with the four
 partitions at the corners and the eight banks in back-to-back pairs between
-them. `doc/images/detector_routed.png` shows the routed partition.
+them. `doc/images/detector_routed.png` shows the routed partition, and
+`doc/images/pusch_floorplan.png` the labelled floorplan.
 
-**Status: the partition is signed off (SIGNOFF PASS, run detector-4); the
-top is not.** The top's whole run failed on equiv, rtl, power, ir, levels
-and record. levels has passed since, on the partition's passing run; the
-others stay open in `signoff/pending`, four of them as limits of the sign-off
-command at a top with hardened partitions.
+## Status
+
+**Release 1.0 is signed off at both levels.** Both levels were rebuilt at
+commit 68f28ae from a clean checkout with an empty build folder (`make all`),
+and their whole sign-off runs, recorded with `--record`, gave SIGNOFF PASS:
+the partition in run detector-5 and the top in run pusch-8 (`runs/`). The
+release runs (`--release`) of the same build gave SIGNOFF PASS for the
+partition at commit 68f28ae and SIGNOFF PASS for the top at commit 9f390d0,
+which adds only the top's recorded figures. The project's own checks (flat
+timing, scan shift, four-state, targets, view read-back, gate-level read
+latency) passed in the same build. `signoff/pending` is empty.
+`doc/release.rst` describes the release.
 
 ## Targets and results
 
-Figures come from runs detector-4 and pusch-6 (commit 5505f83) unless named.
+Figures come from the release build at commit 68f28ae: runs detector-5
+and pusch-8 for sign-off, and its `make all` for the project's own checks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, partition | >= 0 ps | +40.6 ps (sign-off) | detector-4 |
-| hold, partition | >= 0 ps | +12.2 ps (sign-off) | detector-4 |
-| setup at SS, top | >= 0 ps | +51.8 ps (sign-off) | pusch-6 |
-| hold, top | >= 0 ps | +6.5 ps (sign-off) | pusch-6 |
-| placed WNS at SS | >= -50 ps | partition +11.1 ps, top +25.5 ps | detector-4, pusch-6 (flow) |
-| flat setup / hold across both levels | >= 0 ps | +34.8 ps SS / +8.2 ps FF, both modes | check-flat-timing, routed |
-| throughput | >= 240 REs per 1,000 cycles per lane | 248.2 with 1 lane | bench test=workload |
-| estimate read latency | 7 cycles, every pair | 7 for all 32 pairs | xbar_latency_tb |
-| partition cells | 27,000 (ceiling 54,000) | 28,610 synthesized (1 lane), 33,496 routed; 35,452 at 2 lanes (earlier synthesis) | synthesis, detector-4 |
-| top cells | 17,000 (ceiling 34,000) | 26,043 synthesized, 33,681 routed | synthesis, pusch-6 |
-| partition utilization | 53 to 55% routed | 54.1% | detector-4 |
+| setup at SS, partition | >= 0 ps | +40.6 ps | detector-5 |
+| hold, partition | >= 0 ps | +12.2 ps (FF) | detector-5 |
+| setup at SS, top | >= 0 ps | +60.4 ps | pusch-8 |
+| hold, top | >= 0 ps | +7.5 ps (FF) | pusch-8 |
+| flat setup / hold across both levels | >= 0 ps | +34.8 ps SS / +8.5 ps FF, both modes | check-flat-timing |
+| throughput | >= 240 REs per 1,000 cycles per lane | 248.2 with 1 lane | detector-5, pusch-8 (bench test=workload) |
+| estimate read latency | 7 cycles, every pair | 7 for all 32 pairs, RTL and routed netlists | xbar_latency_tb, check-latency-gates |
+| partition cells | 27,000 (ceiling 54,000) | 28,610 synthesized (1 lane), 33,496 routed | detector-5 |
+| top cells | 17,000 (ceiling 34,000) | 26,043 synthesized, 33,633 routed | pusch-8 |
+| partition utilization | 53 to 55% routed | 54.1% | check-targets |
+| die area | partition 16,350 to 16,400 um2, top 113,100 to 113,200 um2 | 16,379 and 113,164 um2 | detector-5, pusch-8 |
 | plain channel | <= 10 um | 9.98 um | check-targets |
-| SLVT | <= 28% per level | partition 0.4%, top 5.0% | check-targets |
-| clock arrival at partition ports | <= 30 ps | 21.3 ps SS | check-targets |
-| axil_clk to clk crossings | <= 30 ps | 22.9 ps SS | check-targets |
-| coverage | 90% lines and branches | 98.9% lines, 98.1% branches | pusch-6 |
-| mutants | 26 of 30, 14 of 20 in control | 93%, 80% | pusch-6 |
-| power | -- | partition 25.6 mW; top not measured (see pending) | detector-4 |
-| IR drop | partition 1.0%, top 2.0% | partition passes; top not measured (see pending) | detector-4 |
-| DRC / router violations | 0 | 0 at both levels | detector-4, pusch-6 |
+| SLVT | <= 28% per level | partition 0.4%, top 5.4% | check-targets |
+| clock arrival at partition ports | <= 30 ps | 25.4 ps SS, 11.5 ps FF | check-targets |
+| axil_clk to clk crossings | <= 30 ps | 19.5 ps SS | check-targets |
+| power (workload, TT) | -- | partition 25.6 mW, top 155.1 mW with the partitions | detector-5, pusch-8 |
+| static IR drop | partition 1.0%, top 2.0% | partition 0.33%, top 1.49% (VDD) | detector-5, pusch-8 |
+| coverage | 90% lines and branches | 98.9% lines, 98.1% branches | pusch-8 |
+| mutants | 85% all, 70% control | 29 of 30 (97%), 17 of 20 (85%) | pusch-8 |
+| DRC / router violations | 0 | 0 at both levels | detector-5, pusch-8 |
 
 `LANES` is 1: the plan sets it to the count nearer 27,000 cells. One lane
-carries two carriers (248 M REs/s); three carriers need two lanes.
+carries two carriers (248 M REs/s); three carriers need two lanes. Power and
+IR figures and every path through an SRAM rest on the kit's typical-only
+SRAM views and are estimates.
+
+## Closed and open
+
+Closed in this release: equivalence and the RTL comparison at the top (the
+partitions' scan inputs held at their tied value), the top's power and IR
+drop (grid fix of run pusch-7), the recorded runs of both levels, the frozen
+pin table and its CI check, the hand-off views (`make views`, read back by
+`make check-views`), the gate-level read latency, the specification's
+floorplan figures, and the surviving mutants (one more killed, four with
+written reasons in `tb/README.rst`).
+
+Open, with their reasons:
+
+- The SRAM macros are empty cells in both GDS files, since the kit has no
+  drawn memory layout, and their timing views are typical only.
+- The kit has one set of extraction rules, so the SS, TT and FF parasitics
+  of each level are the same; none is extracted on maximum or minimum RC.
+- The flat SDC views are written per mode and corner, since the mean-arrival
+  references differ between corners. They match the layout tool's timer to
+  0.01 ps; OpenROAD's timer reads the output budgets up to 29 ps more
+  pessimistically with them (integration notes, Views).
+- Four mutants survive for reasons worked by hand, not proved.
+- The top's cells (26,043 synthesized, 33,633 routed) are well over the
+  plan's 17,000, within the 34,000 ceiling.
+- The top's hold slack at sign-off is +7.5 ps, on a scan hop between two
+  gated clock branches.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 5505f83. The partition outline is fixed at a
-125.82 um core with 1.08 um margins, a die of 127.98 x 127.98 um
-(16,379 um2), which puts the routed partition at 54.1%. The top's die is
-425.52 x 265.94 um (113,164 um2): twice the partition height plus a 9.98 um
-channel, rounded to the pin tracks, and 1.6 times as wide. The outline and
-pins stay as they are; later RTL changes need a reason from a report, a
-review or a failing test.
+The RTL is frozen at commit 5505f83. One change followed, with a reason from
+a sign-off report: the top's RTL comparison found 192 unmatched registers
+because the correlator's product registers were assigned as whole arrays,
+which the sign-off's RTL reader keeps as one flat vector. They are now
+written element by element (commit 4842f3c). Synthesis writes the same
+netlist as before.
+
+The partition outline is fixed at a 125.82 um core with 1.08 um margins, a
+die of 127.98 x 127.98 um (16,379 um2), which puts the routed partition at
+54.1%. The top's die is 425.52 x 265.94 um (113,164 um2): twice the
+partition height plus a 9.98 um channel, rounded to the pin tracks, and 1.6
+times as wide. `flow/pins.tsv` holds both outlines and every pin, and the
+floorplan check in CI fails on any pin that moves, appears, disappears or
+changes order. The top's supply pins, its M9 straps, changed with the grid
+fix of run pusch-7; no signal pin moved.
 
 ## Test command
 
     make ci
 
-It runs `signoff run --only lock,design,bench` (with coverage and mutants at the top) for
-both levels, the partition flow through global placement, the equivalence
-check of its netlist against the RTL, `signoff run --early` on both levels
-and the floorplan check. `make` rebuilds both levels to GDS with their views, pictures
-and the project's own checks; `make signoff` runs the whole sign-off.
+It runs `signoff run --only lock,design,bench` (with coverage and mutants at
+the top) for both levels, the partition flow through global placement, the
+equivalence check of its netlist against the RTL, `signoff run --early` on
+both levels, and the floorplan checks of both levels against the frozen pin
+table.
+
+## Building
+
+| command | what it does |
+|---|---|
+| `make` | both levels from synthesis to GDS, the hand-off views, the project's own checks and the pictures |
+| `make views` | LEF, Liberty (SS, TT, FF), SPEF and flat SDC of both levels |
+| `make checks` | flat timing, scan shift, four-state, targets, view read-back, gate-level read latency |
+| `make signoff` | the whole sign-off of the partition, then of the top (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make ci` | the test command above |
+
+`doc/release.rst` gives the steps that rebuilt release 1.0.
 
 ## Tools
 
-The project needs the `signoff` command (its sign-off; only SIGNOFF PASS is
-signed off), the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD, Verilator, KLayout and Python 3 with NumPy.
+The project needs the `signoff` command, which is its sign-off: only SIGNOFF
+PASS is signed off. It also needs the synthesis, layout, simulation and
+equivalence tools named in `tools/README.rst`, OpenROAD, Verilator, KLayout,
+ImageMagick and Python 3 with NumPy.
 
 ## Layout
 
@@ -86,9 +144,9 @@ signed off), the synthesis, layout, simulation and equivalence tools named in
 | model/ | bit-exact reference model and case generator |
 | tb/, tests/ | testbench, unit tests, cases |
 | constraints/ | SDC by mode for both levels |
-| flow/ | floorplan, grid, placement, clock tree, routing and ECO scripts |
+| flow/ | floorplan, grid, placement, clock tree, routing, views, and the frozen pin table |
 | signoff/ | sign-off configurations, limits, pending items |
 | scripts/ | the project's own checks |
-| doc/ | specification, interface, integration notes, design review |
+| doc/ | specification, interface, integration notes, design review, release notes |
 | runs/ | run table and records |
 | tools/ | tool-specific scripts and notes |
