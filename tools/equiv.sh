@@ -3,7 +3,8 @@
 set -euo pipefail
 
 # Take the top, its clocks and its active-low resets (both comma-separated), the netlist,
-# the level's synthesis folder, the output folder and then the RTL files.
+# the level's synthesis folder, the output folder and then the RTL files; DEFINES holds
+# the RTL's defines (NAME=VALUE, space-separated).
 top=$1
 clocks=$2
 resets=$3
@@ -24,6 +25,9 @@ echo "equivalence: $top, $netlist against the RTL"
 lib_flags=()
 for library in "${libraries[@]}"; do
   lib_flags+=(--lib "$library")
+done
+for define in ${DEFINES:-}; do
+  lib_flags+=(-D "$define")
 done
 "${SYNTH:-gatesyn}" ref --top "$top" "${lib_flags[@]}" --remove-port scan_out \
   -o "$work/in/reference.v" --findings "$work/in/reference.found" "$@"

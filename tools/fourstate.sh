@@ -31,7 +31,13 @@ done > "$out/files.f"
 
 # Run in four states: registers, memories and the SRAM models' reads start unknown
 echo "fourstate: $sim sim of fourstate_tb with $(wc -l < "$out/files.f") files, seed $seed, log in $out/run.log"
-"$sim" sim -f "$out/files.f" --timescale 1ns/1ps --top fourstate_tb --seed "$seed" > "$out/run.log" 2>&1
+# with the RTL's defines (DEFINES: NAME=VALUE, space-separated)
+define_flags=()
+for define in ${DEFINES:-}; do
+  define_flags+=("+define+$define")
+done
+"$sim" sim -f "$out/files.f" "${define_flags[@]}" --timescale 1ns/1ps --top fourstate_tb --seed "$seed" \
+  > "$out/run.log" 2>&1
 status=$?
 grep -E '^(fourstate|PASS|FAIL|ERROR)' "$out/run.log" | head -40
 if [ $status -ne 0 ] || ! grep -q '^PASS fourstate' "$out/run.log"; then

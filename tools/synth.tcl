@@ -1,11 +1,15 @@
 # Synthesis of one level
 
-# Take the top, the output folder and the thread count, then parameters (NAME=VALUE) and sources.
+# Take the top, the output folder and the thread count, then defines (define:NAME=VALUE),
+# parameters (NAME=VALUE) and sources.
 lassign $argv top out threads
+set defines {}
 set parameters {}
 set sources {}
 foreach word [lrange $argv 3 end] {
-  if {[string match *=* $word]} {
+  if {[string match define:* $word]} {
+    lappend defines [string range $word 7 end]
+  } elseif {[string match *=* $word]} {
     lappend parameters $word
   } else {
     lappend sources $word
@@ -13,7 +17,7 @@ foreach word [lrange $argv 3 end] {
 }
 file mkdir $out
 set_thread_count $threads
-puts "synthesis: $top into $out, $threads threads, parameters {$parameters}"
+puts "synthesis: $top into $out, $threads threads, defines {$defines}, parameters {$parameters}"
 
 # Read the SS libraries of three thresholds, macros last since the first library sets the units.
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -52,6 +56,9 @@ set_layout_estimate -figures {leak_price 0.3}
 set options {}
 if {$top eq "pusch"} {
   lappend options -blackbox detector
+}
+foreach define $defines {
+  lappend options -define $define
 }
 foreach parameter $parameters {
   lappend options -parameter $parameter

@@ -7,14 +7,15 @@ export PNR ?= laypnr
 export SIM ?= poppy
 export EQUIV ?= eqcheck
 
-# Synthesize one level: $(call synthesize,TOP,OUT,PARAMETERS)
-synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(THREADS) $(3) $(RTL)
+# Synthesize one level: $(call synthesize,TOP,OUT,DEFINES)
+synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(THREADS) $(addprefix define:,$(3)) $(RTL)
 
 # Run a layout script: $(call pnr,SCRIPT)
 pnr = $(PNR) -no_init -exit -threads $(LAYOUT_THREADS) $(1)
 
-# Prove a netlist equal to the RTL: $(call equivalence,TOP,CLOCKS,RESETS,NETLIST,SYNTH_DIR,OUT)
-equivalence = THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(6) $(RTL)
+# Prove a netlist equal to the RTL: $(call equivalence,TOP,CLOCKS,RESETS,NETLIST,SYNTH_DIR,OUT,DEFINES,FLAGS),
+# where FLAGS go to the reference's reader (--blackbox MODULE for a hardened partition)
+equivalence = THREADS=$(THREADS) DEFINES="$(7)" tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(6) $(RTL) $(8)
 
 # Versions that a stage's result depends on
 synth_version := $(shell $(SYNTH) --version 2>&1)
