@@ -26,6 +26,10 @@ DETECTOR_ENV := DESIGN_NAME=detector RESULTS_DIR=$(DETECTOR_DIR) NETLIST=$(DETEC
 PUSCH_ENV := DESIGN_NAME=pusch RESULTS_DIR=$(PUSCH_DIR) NETLIST=$(PUSCH_DIR)/synth.v SDC_FILE=$(PUSCH_SDC) \
   ADDITIONAL_LEFS=$(DETECTOR_DIR)/detector.lef ADDITIONAL_LIBS=$(DETECTOR_DIR)/detector_ss.lib
 
+uppercase = $(shell echo $(1) | tr a-z A-Z)
+# The build folder of a level: $(call level_dir,LEVEL)
+level_dir = $($(call uppercase,$(1))_DIR)
+
 # Run a layout script with its log: $(call run_layout,SCRIPT,LOG[,VARIABLES])
 define run_layout
 	@test -n "$(pnr)" || { echo "pnr is not set: tools/tools.mk defines it"; exit 1; }
@@ -174,7 +178,7 @@ PUSCH_SPEF_ss := $(PUSCH_FINAL_DIR)/pusch_ss.spef
 PUSCH_SPEF_tt := $(PUSCH_VIEWS_DIR)/pusch_tt.spef
 PUSCH_SPEF_ff := $(PUSCH_FINAL_DIR)/pusch_ff.spef
 VIEW_SDC := $(foreach level,detector pusch,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-  build/$(level)/views/$(level)_$(mode)_$(corner).sdc)))
+  $(call level_dir,$(level))/views/$(level)_$(mode)_$(corner).sdc)))
 
 views: detector-gds pusch-gds detector-abstract pusch-abstract views-sdc $(DETECTOR_FINAL_DIR)/detector.v \
   $(PUSCH_FINAL_DIR)/pusch.v $(foreach corner,$(VIEW_CORNERS),$(DETECTOR_SPEF_$(corner)) $(PUSCH_SPEF_$(corner)))
@@ -209,21 +213,20 @@ $(PUSCH_ABSTRACT) &: $(PUSCH_FINAL_DIR)/pusch.odb $(foreach corner,$(VIEW_CORNER
 # Flat constraints of one level, mode and corner, read from the project's
 # constraints on the routed database: $(call view_sdc,LEVEL,MODE,CORNER)
 define view_sdc
-build/$(1)/views/$(1)_$(2)_$(3).sdc: build/$(1)/final/$(1).odb $$($(call uppercase,$(1))_SPEF_$(3)) \
+$(call level_dir,$(1))/views/$(1)_$(2)_$(3).sdc: $(call level_dir,$(1))/final/$(1).odb $$($(call uppercase,$(1))_SPEF_$(3)) \
     $$($(call uppercase,$(1))_SDC) constraints/margins.sdc flow/common/view_sdc.tcl flow/$(1)/settings.tcl \
     $$(COMMON_TCL) $(if $(filter pusch,$(1)),$$(DETECTOR_VIEWS))
-	$$(call run_layout,flow/common/view_sdc.tcl,build/$(1)/logs/views_sdc_$(2)_$(3).log,$$($(call uppercase,$(1))_ENV) \
+	$$(call run_layout,flow/common/view_sdc.tcl,$(call level_dir,$(1))/logs/views_sdc_$(2)_$(3).log,$$($(call uppercase,$(1))_ENV) \
 	  SDC_MODE=$(2) CORNER=$(call uppercase,$(3)) SPEF_FILE=$$($(call uppercase,$(1))_SPEF_$(3)) \
-	  VIEWS_DIR=build/$(1)/views $(if $(filter pusch,$(1)),ADDITIONAL_LIBS=$(DETECTOR_DIR)/detector_$(3).lib))
+	  VIEWS_DIR=$(call level_dir,$(1))/views $(if $(filter pusch,$(1)),ADDITIONAL_LIBS=$(DETECTOR_DIR)/detector_$(3).lib))
 endef
-uppercase = $(shell echo $(1) | tr a-z A-Z)
 $(foreach level,detector pusch,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
   $(eval $(call view_sdc,$(level),$(mode),$(corner))))))
 
 # Pictures of the placed and routed levels. A cell must be a pixel high to
 # be drawn, so each picture is drawn large and then shrunk to a small file.
-layout-images: doc/images/detector_placed.png doc/images/pusch_placed.png doc/images/detector_routed.png \
-  doc/images/pusch_routed.png doc/images/pusch_floorplan.png
+layout-images: $(IMAGES)/detector$(VARIANT)_placed.png $(IMAGES)/pusch$(VARIANT)_placed.png $(IMAGES)/detector$(VARIANT)_routed.png \
+  $(IMAGES)/pusch$(VARIANT)_routed.png $(IMAGES)/pusch$(VARIANT)_floorplan.png
 
 # $(call layout_image,DEF,PNG,DRAWN_WIDTH,WIDTH,LEFS,LOG,ROUTES)
 define layout_image
@@ -233,25 +236,25 @@ define layout_image
 	$(MAGICK) $(dir $(1))$(notdir $(basename $(2)))_large.png -resize $(4)x -colors 16 $(2)
 endef
 
-doc/images/detector_placed.png: $(DETECTOR_DIR)/2_place.def flow/common/image.tcl
+$(IMAGES)/detector$(VARIANT)_placed.png: $(DETECTOR_DIR)/2_place.def flow/common/image.tcl
 	$(call layout_image,$<,$@,1200,500,,$(DETECTOR_DIR)/logs/image.log,0)
 
-doc/images/pusch_placed.png: $(PUSCH_DIR)/2_place.def $(DETECTOR_DIR)/detector.lef flow/common/image.tcl
+$(IMAGES)/pusch$(VARIANT)_placed.png: $(PUSCH_DIR)/2_place.def $(DETECTOR_DIR)/detector.lef flow/common/image.tcl
 	$(call layout_image,$<,$@,2400,1000,$(DETECTOR_DIR)/detector.lef,$(PUSCH_DIR)/logs/image.log,0)
 
-doc/images/detector_routed.png: $(DETECTOR_FINAL_DIR)/detector.def flow/common/image.tcl
+$(IMAGES)/detector$(VARIANT)_routed.png: $(DETECTOR_FINAL_DIR)/detector.def flow/common/image.tcl
 	$(call layout_image,$<,$@,1200,500,,$(DETECTOR_DIR)/logs/image_routed.log,1)
 
-doc/images/pusch_routed.png: $(PUSCH_FINAL_DIR)/pusch.def $(DETECTOR_DIR)/detector.lef flow/common/image.tcl
+$(IMAGES)/pusch$(VARIANT)_routed.png: $(PUSCH_FINAL_DIR)/pusch.def $(DETECTOR_DIR)/detector.lef flow/common/image.tcl
 	$(call layout_image,$<,$@,2400,1000,$(DETECTOR_DIR)/detector.lef,$(PUSCH_DIR)/logs/image_routed.log,1)
 
 # Floorplan and scan targets of the placed levels. CI places the partition
 # alone, and sees the check reject a bad floorplan each time.
 check-floorplan: check-floorplan-bad $(DETECTOR_DIR)/2_place.def
-	$(PYTHON) scripts/check_floorplan.py detector $(DETECTOR_DIR)/2_place.def
+	$(PYTHON) scripts/check_floorplan.py detector $(DETECTOR_DIR)/2_place.def --pin-table $(PIN_TABLE)
 
 check-floorplan-pusch: $(PUSCH_DIR)/2_place.def $(DETECTOR_DIR)/detector.lef
-	$(PYTHON) scripts/check_floorplan.py pusch $(PUSCH_DIR)/2_place.def --lef $(DETECTOR_DIR)/detector.lef
+	$(PYTHON) scripts/check_floorplan.py pusch $(PUSCH_DIR)/2_place.def --pin-table $(PIN_TABLE) --lef $(DETECTOR_DIR)/detector.lef
 
 # The case under tests/cases/floorplan breaks the targets on purpose: the
 # check must end with a failure (not a crash) and name every broken target
@@ -280,7 +283,7 @@ pin-table: $(PUSCH_DIR)/1_floorplan.def $(DETECTOR_DIR)/1_floorplan.def scripts/
 # routed one's outline and pins, so the top's pins are checked in seconds.
 PINS_DIR ?= build/pins
 PINS_ABSTRACT := $(PINS_DIR)/detector/detector.lef
-PINS_TOP_NETLIST ?= build/pusch/synth/pusch.v
+PINS_TOP_NETLIST ?= $(PUSCH_DIR)/synth/pusch.v
 
 $(PINS_ABSTRACT): $(DETECTOR_DIR)/2_place.odb scripts/placed_abstract.tcl
 	$(call run_layout,scripts/placed_abstract.tcl,$(PINS_DIR)/detector/abstract.log,PLACED_DB=$< ABSTRACT_LEF=$@)
@@ -292,12 +295,12 @@ $(PINS_DIR)/pusch/1_floorplan.odb $(PINS_DIR)/pusch/1_floorplan.def &: $(PINS_TO
 	  RESULTS_DIR=$(PINS_DIR)/pusch NETLIST=$(PINS_TOP_NETLIST) SDC_FILE=$(PUSCH_SDC) ADDITIONAL_LEFS=$(PINS_ABSTRACT))
 
 check-floorplan-pins: check-floorplan-pins-bad $(PINS_DIR)/pusch/1_floorplan.def
-	$(PYTHON) scripts/check_floorplan.py pusch $(PINS_DIR)/pusch/1_floorplan.def --frozen-only
+	$(PYTHON) scripts/check_floorplan.py pusch $(PINS_DIR)/pusch/1_floorplan.def --pin-table $(PIN_TABLE) --frozen-only
 
 # The routed levels against the same table
 check-floorplan-pins-routed: $(DETECTOR_FINAL_DIR)/detector.def $(PUSCH_FINAL_DIR)/pusch.def
-	$(PYTHON) scripts/check_floorplan.py detector $(DETECTOR_FINAL_DIR)/detector.def --frozen-only
-	$(PYTHON) scripts/check_floorplan.py pusch $(PUSCH_FINAL_DIR)/pusch.def --frozen-only
+	$(PYTHON) scripts/check_floorplan.py detector $(DETECTOR_FINAL_DIR)/detector.def --pin-table $(PIN_TABLE) --frozen-only
+	$(PYTHON) scripts/check_floorplan.py pusch $(PUSCH_FINAL_DIR)/pusch.def --pin-table $(PIN_TABLE) --frozen-only
 
 # The case under tests/cases/floorplan moves one south pin and swaps a
 # south pair of the top: the check must end with a failure and give exactly
@@ -315,9 +318,9 @@ check-floorplan-pins-bad:
 	echo "check-floorplan-pins-bad: the check named the moved and swapped pins, as it must"
 
 # Labelled floorplan of the top: partitions, banks, channels and pin groups
-floorplan-image: doc/images/pusch_floorplan.png
+floorplan-image: $(IMAGES)/pusch$(VARIANT)_floorplan.png
 
-doc/images/pusch_floorplan.png: $(PUSCH_DIR)/1_floorplan.def $(DETECTOR_DIR)/1_floorplan.def \
+$(IMAGES)/pusch$(VARIANT)_floorplan.png: $(PUSCH_DIR)/1_floorplan.def $(DETECTOR_DIR)/1_floorplan.def \
     scripts/floorplan_image.py scripts/pin_table.py
 	$(PYTHON) scripts/floorplan_image.py --top $(PUSCH_DIR)/1_floorplan.def --partition $(DETECTOR_DIR)/1_floorplan.def \
 	  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef --magick $(MAGICK) \

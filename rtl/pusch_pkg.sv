@@ -12,8 +12,14 @@ package pusch_pkg;
   localparam int CHUNK_SLOTS = 256;
   localparam int WORDS_PER_CARRIER = 546;
 
-  // branch lanes per partition, set to the count nearest the planned 27,000 cells
+  // Branch lanes per partition: one in the release, set to the count nearest
+  // the planned 27,000 cells, and two in the derivative for three carriers,
+  // whose design descriptions define PUSCH_LANES as 2.
+`ifdef PUSCH_LANES
+  localparam int DET_LANES = `PUSCH_LANES;
+`else
   localparam int DET_LANES = 1;
+`endif
 
   // scan chains
   localparam int DET_SCAN_CHAINS = 2;

@@ -99,7 +99,7 @@ check-latency-gates-bad: $(LATENCY_TOP_NETLIST) $(LATENCY_PARTITION_NETLIST)
 
 # No control output of the top RTL unknown after reset, in four states
 check-fourstate:
-	FOURSTATE_DIR=$(CHECKS_DIR)/fourstate tools/fourstate.sh $(RTL)
+	FOURSTATE_DIR=$(CHECKS_DIR)/fourstate DEFINES="$(LANE_DEFINES)" tools/fourstate.sh $(RTL)
 
 # Targets that sign-off does not measure. Clock arrival comes from the flat
 # runs in func, and the read latency from the crossbar's unit test, which
@@ -159,25 +159,25 @@ endef
 # $(call view_abstract_check,LEVEL)
 define view_abstract_check
 $(VIEW_CHECKS_DIR)/$(1)_abstract.txt: $$($(call uppercase,$(1))_VIEW_LEF) $$($(call uppercase,$(1))_VIEW_LIBS) \
-    build/$(1)/final/$(1).def scripts/check_views.tcl flow/pusch/arrivals.tcl
+    $(call level_dir,$(1))/final/$(1).def scripts/check_views.tcl flow/pusch/arrivals.tcl
 	$$(call view_check,$(VIEW_CHECKS_DIR)/$(1)_abstract.log,DESIGN_NAME=$(1) LEF_FILE=$$($(call uppercase,$(1))_VIEW_LEF) \
-	  LIB_FILES="$$($(call uppercase,$(1))_VIEW_LIBS)" DEF_FILE=build/$(1)/final/$(1).def REPORT=$$@.new \
+	  LIB_FILES="$$($(call uppercase,$(1))_VIEW_LIBS)" DEF_FILE=$(call level_dir,$(1))/final/$(1).def REPORT=$$@.new \
 	  $$(call pnr,scripts/check_views.tcl))
 
-$(VIEW_CHECKS_DIR)/$(1)_gds.txt: build/$(1)/final/$(1).gds build/$(1)/final/$(1).def scripts/check_gds.py
+$(VIEW_CHECKS_DIR)/$(1)_gds.txt: $(call level_dir,$(1))/final/$(1).gds $(call level_dir,$(1))/final/$(1).def scripts/check_gds.py
 	$$(call view_check,$(VIEW_CHECKS_DIR)/$(1)_gds.log,$$(KLAYOUT) -zz -r scripts/check_gds.py \
-	  -rd gds_file=build/$(1)/final/$(1).gds -rd def_file=build/$(1)/final/$(1).def -rd design=$(1) -rd report=$$@.new)
+	  -rd gds_file=$(call level_dir,$(1))/final/$(1).gds -rd def_file=$(call level_dir,$(1))/final/$(1).def -rd design=$(1) -rd report=$$@.new)
 endef
 $(foreach level,detector pusch,$(eval $(call view_abstract_check,$(level))))
 
 # $(call view_sdc_check,LEVEL,MODE,CORNER)
 define view_sdc_check
-$(VIEW_CHECKS_DIR)/sdc_$(1)_$(2)_$(3).txt: build/$(1)/views/$(1)_$(2)_$(3).sdc build/$(1)/final/$(1).v \
+$(VIEW_CHECKS_DIR)/sdc_$(1)_$(2)_$(3).txt: $(call level_dir,$(1))/views/$(1)_$(2)_$(3).sdc $(call level_dir,$(1))/final/$(1).v \
     $$($(call uppercase,$(1))_SPEF_$(3)) $$($(call uppercase,$(1))_SDC) constraints/margins.sdc scripts/check_view_sdc.tcl \
     $(if $(filter pusch,$(1)),$(DETECTOR_DIR)/detector.lef $(DETECTOR_DIR)/detector_$(3).lib)
 	$$(call view_check,$(VIEW_CHECKS_DIR)/sdc_$(1)_$(2)_$(3).log,DESIGN_NAME=$(1) SDC_MODE=$(2) \
-	  CORNER=$(call uppercase,$(3)) NETLIST=build/$(1)/final/$(1).v SPEF_FILE=$$($(call uppercase,$(1))_SPEF_$(3)) \
-	  SDC_FILE=$$($(call uppercase,$(1))_SDC) VIEW_SDC=build/$(1)/views/$(1)_$(2)_$(3).sdc \
+	  CORNER=$(call uppercase,$(3)) NETLIST=$(call level_dir,$(1))/final/$(1).v SPEF_FILE=$$($(call uppercase,$(1))_SPEF_$(3)) \
+	  SDC_FILE=$$($(call uppercase,$(1))_SDC) VIEW_SDC=$(call level_dir,$(1))/views/$(1)_$(2)_$(3).sdc \
 	  $(if $(filter pusch,$(1)),ADDITIONAL_LEFS=$(DETECTOR_DIR)/detector.lef ADDITIONAL_LIBS=$(DETECTOR_DIR)/detector_$(3).lib) \
 	  TOLERANCE_PS=$$(VIEW_SDC_TOLERANCE_PS) REPORT=$$@.new $$(call pnr,scripts/check_view_sdc.tcl))
 endef

@@ -58,3 +58,8 @@ set extraction_rules rcx_patterns.rules
 
 # Routed changes
 set port_buffer BUFx2_ASAP7_75t_R
+
+# The two-lane derivative's settings follow, where the build names it
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] settings$::env(VARIANT).tcl]
+}

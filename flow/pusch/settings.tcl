@@ -15,6 +15,19 @@ set partition_pin_tracks {0.012 0.048}
 set bank_channel 10.0
 set bank_row_gap 30.0
 
+# Power grid above the partitions' M6
+# M8 and M9 straps of each rail lie every 10 um, and the M8 offset puts an
+# M8 strap of its rail under every bump (see the power grid script).
+set m7_strap_width 0.544
+set m7_strap_spacing 0.5
+set m7_strap_pitch 5.4
+set m7_strap_offset 2.0
+set upper_strap_width 1.6
+set upper_strap_spacing 3.4
+set upper_strap_pitch 10.0
+set m8_strap_offset 5.34
+set m9_strap_offset 2.5
+
 # Pins
 set pin_layer M5
 set south_ports {s_smp_tvalid s_smp_tready s_smp_tdata s_smp_tuser s_smp_tlast
@@ -69,3 +82,8 @@ set port_buffer BUFx2_ASAP7_75t_R
 
 # Extraction
 set extraction_rules rcx_patterns.rules
+
+# The two-lane derivative's settings follow, where the build names it
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] settings$::env(VARIANT).tcl]
+}

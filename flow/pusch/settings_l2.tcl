@@ -1,0 +1,1 @@
+# Top settings of the two-lane derivative, over the release's
