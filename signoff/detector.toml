@@ -55,3 +55,24 @@ reason = "bits 63:62 of the soft symbol word are zero by the interface"
 synth = "build/detector/synth/detector.v"
 def = "build/detector/final/detector.def"
 gds = "build/detector/final/detector.gds"
+
+# Hand-off check faults
+[[fault]]
+name = "partition_pins_swapped"
+build = "python3 tests/faults/plant.py swap-pins build/detector/final/detector.def 'est_req_addr[0]' 'est_req_addr[1]'"
+command = "python3 scripts/check_floorplan.py detector build/detector/final/detector.def --frozen-only --pin-table flow/pins.tsv"
+says = "FAIL pins: est_req_addr[0] moved"
+needs = ["build/detector/final/detector.def"]
+
+# check-views reads back both levels, so this needs the top's views as well
+[[fault]]
+name = "partition_view_delay_moved"
+build = "python3 tests/faults/plant.py move-delay build/detector/views/detector_func_ss.sdc set_output_delay max 5"
+command = "tests/faults/read_back_views.sh LAYOUT_THREADS=4"
+says = "sdc_detector_func_ss: FAIL"
+needs = [
+  "build/detector/detector_*.lib", "build/detector/final/detector.def", "build/detector/final/detector.gds",
+  "build/detector/final/detector.v", "build/detector/final/detector_*.spef", "build/detector/views/*",
+  "build/pusch/final/pusch.def", "build/pusch/final/pusch.gds", "build/pusch/final/pusch.v",
+  "build/pusch/final/pusch_*.spef", "build/pusch/views/*",
+]

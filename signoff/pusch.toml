@@ -95,3 +95,23 @@ sources.VSS = [
 synth = "build/pusch/synth/pusch.v"
 def = "build/pusch/final/pusch.def"
 gds = "build/pusch/final/pusch.gds"
+
+# Hand-off check faults
+[[fault]]
+name = "south_pins_swapped"
+build = "python3 tests/faults/plant.py swap-pins build/pusch/final/pusch.def 's_smp_tdata[0]' 's_smp_tdata[1]'"
+command = "python3 scripts/check_floorplan.py pusch build/pusch/final/pusch.def --frozen-only --pin-table flow/pins.tsv"
+says = "FAIL pins: s_smp_tdata[0] now follows s_smp_tdata[1]"
+needs = ["build/pusch/final/pusch.def"]
+
+[[fault]]
+name = "top_abstract_pin_dropped"
+build = "python3 tests/faults/plant.py drop-pin build/pusch/views/pusch.lef m_sym_tlast"
+command = "tests/faults/read_back_views.sh LAYOUT_THREADS=4"
+says = "pusch_abstract: FAIL"
+needs = [
+  "build/detector/detector_*.lib", "build/detector/final/detector.def", "build/detector/final/detector.gds",
+  "build/detector/final/detector.v", "build/detector/final/detector_*.spef", "build/detector/views/*",
+  "build/pusch/final/pusch.def", "build/pusch/final/pusch.gds", "build/pusch/final/pusch.v",
+  "build/pusch/final/pusch_*.spef", "build/pusch/views/*",
+]

@@ -1,0 +1,82 @@
+include = "signoff/detector_l2.limits.toml"
+design = "designs/detector_l2.json"
+
+# The routed layout; a placed one (-D layout=2_place) serves the power and ir checks ahead of the freeze
+[vars]
+layout = "final/detector"
+
+# Every partition port is registered on both sides: 0.4 ns of each port path stays
+# inside and 0.6 ns is left to the top, in both modes.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/detector.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/detector.sdc"]
+vars = { SDC_MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the flops for scan flops and stitches the chains, which the RTL ties off"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "in_data[96]", "in_data[97]", "in_data[98]", "in_data[99]", "in_data[100]", "in_data[101]",
+  "in_data[102]", "in_data[103]", "in_data[104]", "in_data[105]", "in_data[106]", "in_data[107]",
+  "in_data[108]", "in_data[109]", "in_data[110]", "in_data[111]", "in_data[112]", "in_data[113]",
+  "in_data[114]", "in_data[115]", "in_data[116]", "in_data[117]", "in_data[118]", "in_data[119]",
+  "in_data[120]", "in_data[121]", "in_data[122]", "in_data[123]", "in_data[124]", "in_data[125]",
+  "in_data[126]", "in_data[127]",
+]
+reason = "a bus beat carries the four branches of a head in in_data[95:0], and the partition never reads the upper word"
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[62]", "out_data[63]"]
+reason = "bits 63:62 of the soft symbol word are zero by the interface"
+
+[files]
+synth = "build/detector_l2/synth/detector.v"
+def = "build/detector_l2/$layout.def"
+gds = "build/detector_l2/final/detector.gds"
+
+# Hand-off check faults
+[[fault]]
+name = "partition_pins_swapped"
+build = "python3 tests/faults/plant.py swap-pins build/detector_l2/final/detector.def 'est_req_addr[0]' 'est_req_addr[1]'"
+command = "python3 scripts/check_floorplan.py detector build/detector_l2/final/detector.def --frozen-only --pin-table flow/pins_l2.tsv"
+says = "FAIL pins: est_req_addr[0] moved"
+needs = ["build/detector_l2/final/detector.def"]
+
+# check-views reads back both levels, so this needs the top's views as well
+[[fault]]
+name = "partition_view_delay_moved"
+build = "python3 tests/faults/plant.py move-delay build/detector_l2/views/detector_func_ss.sdc set_output_delay max 5"
+command = "tests/faults/read_back_views.sh LANES=2 LAYOUT_THREADS=4"
+says = "sdc_detector_func_ss: FAIL"
+needs = [
+  "build/detector_l2/detector_*.lib", "build/detector_l2/final/detector.def", "build/detector_l2/final/detector.gds",
+  "build/detector_l2/final/detector.v", "build/detector_l2/final/detector_*.spef", "build/detector_l2/views/*",
+  "build/pusch_l2/final/pusch.def", "build/pusch_l2/final/pusch.gds", "build/pusch_l2/final/pusch.v",
+  "build/pusch_l2/final/pusch_*.spef", "build/pusch_l2/views/*",
+]
