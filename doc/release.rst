@@ -42,6 +42,21 @@ The partition's recorded run found no locked limits beside the clean
 checkout and left the lock check out (not applicable); the other three
 compared the project's limits with the locked ones and passed.
 
+The RTL comparison (check ``rtl``) passes at both levels, but not by a full
+proof. Each run notes the compare points that rest on 64 random runs of
+20,000 cycles instead:
+
+.. code-block:: text
+
+   pusch:    not a full proof: 211 of 24933 compare points rest on 20000 random cycles (u_est.u_correlator.product_i[0][10], u_est.u_correlator.product_i[0][11], u_est.u_correlator.product_i[0][12] and 208 more)
+   detector: not a full proof: 669 of 20134 compare points rest on 20000 random cycles (g_lane[0].u_lane.l1_common[10], g_lane[0].u_lane.l1_common[11], g_lane[0].u_lane.l1_common[12] and 666 more)
+
+At the top these are the estimator's multiplier registers
+(``u_est.u_correlator.product_i`` and ``product_q``), the correlator's
+``sum`` and the offset unit's ``mul_p``. In the partition they are mostly
+products and sums in the lane, the derotator and the estimate unit. Every
+random run matched the RTL.
+
 ============================  ================  ===================
 figure                        partition         top
 ============================  ================  ===================
@@ -83,7 +98,19 @@ are described in the README (Closed and open) and the integration notes:
 * The SPEF files of the three corners hold the same parasitics, since the
   kit has one set of extraction rules.
 * Four mutants survive, for reasons worked by hand in ``tb/README.rst``.
-* The top's cell count is over the plan, within its ceiling.
+* The top's own logic is about 26,000 cells (26,043 synthesized, 26,030
+  without buffers and ties), against the 17,000 first planned. The size
+  check allows 1.5 times each level's ``cells`` setting in synthesized
+  cells without buffers and ties: 51,000 at the top (setting 34,000) and
+  81,000 in the partition (setting 54,000). Routed cells are not limited.
+* The RTL comparison leaves 211 compare points of the top and 669 of the
+  partition to random cycles (Sign-off), because its prover gives no answer
+  on arithmetic that synthesis restructured. The project's own equivalence
+  run of release 1.0 (``make equiv-detector``) proved only the placed
+  partition. ``make equiv-pusch``, added after the release, proves the
+  synthesized top equal to the RTL at its outputs and at the pins of the
+  partitions and SRAMs, with registers free rather than paired, so it names
+  no register either.
 
 Rebuilding it
 -------------

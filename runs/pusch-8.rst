@@ -21,9 +21,31 @@ the top was signed off whole with ``signoff run signoff/pusch.toml
 
 Every item that run 6 left open is closed here. equiv and rtl hold the
 partitions' scan inputs at 0 as instance pins and pass, rtl on the
-correlator's registers written element by element. power and ir run since
-the specification's limits dropped the decision SRAM's macro power at the
-top; the top's drop is 1.49% on VDD and 1.12% on VSS with grid C:
+correlator's registers written element by element. rtl now pairs those
+registers, but it does not prove them. It leaves 211 of its 24,933 compare
+points to 64 random runs of 20,000 cycles, which found no difference. The
+check's items and note in ``report.json``:
+
+.. code-block:: text
+
+   registers  pass  7327 of 7538 registers' next states proved equal to the RTL
+   random     pass  0 differences from the RTL in 64 random runs of 20000 cycles
+   note             not a full proof: 211 of 24933 compare points rest on 20000 random cycles (u_est.u_correlator.product_i[0][10], u_est.u_correlator.product_i[0][11], u_est.u_correlator.product_i[0][12] and 208 more)
+
+The check's ``rtl/points.txt`` lists all 211 as undecided registers: bits 4
+to 23 of the four ``u_est.u_correlator.product_i`` and the four
+``product_q`` (160 points), bits 2 to 26 of the correlator's ``sum`` and bits
+4 to 29 of ``u_est.u_offset.mul_p``. These are products and sums that
+synthesis restructured, on which the comparison's prover gives no answer.
+No equivalence run of the project covered the top at this run, since
+``make equiv-detector`` proves only the placed partition, so these registers
+have no proof from this run. ``make equiv-pusch``, added later, proves the
+synthesized top at its outputs and macro pins with registers free, which
+covers them only through what they drive.
+
+power and ir run since the specification's limits dropped the decision
+SRAM's macro power at the top; the top's drop is 1.49% on VDD and 1.12% on
+VSS with grid C:
 
 .. code-block:: text
 

@@ -43,8 +43,10 @@ and pusch-8 for sign-off, and its `make all` for the project's own checks.
 | flat setup / hold across both levels | >= 0 ps | +34.8 ps SS / +8.5 ps FF, both modes | check-flat-timing |
 | throughput | >= 240 REs per 1,000 cycles per lane | 248.2 with 1 lane | detector-5, pusch-8 (bench test=workload) |
 | estimate read latency | 7 cycles, every pair | 7 for all 32 pairs, RTL and routed netlists | xbar_latency_tb, check-latency-gates |
-| partition cells | 27,000 (ceiling 54,000) | 28,610 synthesized (1 lane), 33,496 routed | detector-5 |
-| top cells | 17,000 (ceiling 34,000) | 26,043 synthesized, 33,633 routed | pusch-8 |
+| partition cells, 1 lane | about 28,600 own; at most 81,000 synthesized (1.5 x 54,000) | 28,604 synthesized, 33,496 routed | detector-5 |
+| top cells | about 26,000 own; at most 51,000 synthesized (1.5 x 34,000) | 26,030 synthesized, 33,633 routed | pusch-8 |
+| partition cells, 2 lanes (`detector_l2`) | about 35,500 own; at most 106,500 synthesized (1.5 x 71,000) | 35,076 synthesized | size check only |
+| top cells, 2 lanes (`pusch_l2`) | about 26,000 own; at most 78,000 synthesized (1.5 x 52,000) | 26,070 synthesized | size check only |
 | partition utilization | 53 to 55% routed | 54.1% | check-targets |
 | die area | partition 16,350 to 16,400 um2, top 113,100 to 113,200 um2 | 16,379 and 113,164 um2 | detector-5, pusch-8 |
 | plain channel | <= 10 um | 9.98 um | check-targets |
@@ -57,6 +59,16 @@ and pusch-8 for sign-off, and its `make all` for the project's own checks.
 | mutants | 85% all, 70% control | 29 of 30 (97%), 17 of 20 (85%) | pusch-8 |
 | DRC / router violations | 0 | 0 at both levels | detector-5, pusch-8 |
 
+The sign-off's size check counts synthesized cells, buffers and ties aside,
+and allows 1.5 times the level's `cells` setting. Routed cells are not
+limited. The settings of the release are twice the first plan (17,000 for
+the top's own logic, 27,000 for a partition), and those of the two-lane
+derivative twice the sizes measured since: about 26,000 for the top, which
+is what its own logic synthesizes to in both builds, and about 35,500 for a
+two-lane partition. The two-lane rows come from the derivative's synthesis,
+checked with `signoff run --only size` on `detector_l2` and `pusch_l2`; it
+has no sign-off run yet.
+
 `LANES` is 1: the plan sets it to the count nearer 27,000 cells. One lane
 carries two carriers (248 M REs/s); three carriers need two lanes. Power and
 IR figures and every path through an SRAM rest on the kit's typical-only
@@ -64,9 +76,10 @@ SRAM views and are estimates.
 
 ## Closed and open
 
-Closed in this release: equivalence and the RTL comparison at the top (the
-partitions' scan inputs held at their tied value), the top's power and IR
-drop (grid fix of run pusch-7), the recorded runs of both levels, the frozen
+Closed in this release: equivalence and the RTL comparison at the top, with
+the partitions' scan inputs held at their tied value (the comparison passes,
+but part of it rests on random cycles, as listed below), the top's power and
+IR drop (grid fix of run pusch-7), the recorded runs of both levels, the frozen
 pin table and its CI check, the hand-off views (`make views`, read back by
 `make check-views`), the gate-level read latency, the specification's
 floorplan figures, and the surviving mutants (one more killed, four with
@@ -83,8 +96,24 @@ Open, with their reasons:
   0.01 ps; OpenROAD's timer reads the output budgets up to 29 ps more
   pessimistically with them (integration notes, Views).
 - Four mutants survive for reasons worked by hand, not proved.
-- The top's cells (26,043 synthesized, 33,633 routed) are well over the
-  plan's 17,000, within the 34,000 ceiling.
+- The top's own logic is about 26,000 cells (26,030 synthesized, 33,633
+  routed), against the 17,000 first planned. The size check allows 51,000
+  synthesized cells.
+- The sign-off's RTL comparison is not a full proof at either level. At the
+  top, 211 of 24,933 compare points rest on 64 random runs of 20,000 cycles:
+  the estimator's multiplier registers (`u_est.u_correlator.product_i` and
+  `product_q`, 160 bits), the correlator's `sum` (25 bits) and the offset
+  unit's `mul_p` (26 bits). In the partition, 669 of 20,134 points rest on
+  the same runs, mostly products and sums in the lane, the derotator and the
+  estimate unit. The comparison's prover gives no answer on arithmetic that
+  synthesis restructured. The project's own equivalence runs do not pair
+  these registers either: `make equiv-detector` proves the placed partition,
+  and `make equiv-pusch` (in CI) proves the synthesized top equal to the RTL
+  from reset at its 111 outputs and the 2,208 pins of the partitions and
+  SRAMs, with registers free rather than paired (about 20 s). The products
+  are thereby proved through what they drive, not register by register. The
+  sign-off's equivalence check proves the synthesized netlist equal to the
+  routed one register by register.
 - The top's hold slack at sign-off is +7.5 ps, on a scan hop between two
   gated clock branches.
 
@@ -95,7 +124,9 @@ a sign-off report: the top's RTL comparison found 192 unmatched registers
 because the correlator's product registers were assigned as whole arrays,
 which the sign-off's RTL reader keeps as one flat vector. They are now
 written element by element (commit 4842f3c). Synthesis writes the same
-netlist as before.
+netlist as before. The comparison now pairs these registers, but it does
+not prove their next states, which rest on its random runs (Closed and
+open).
 
 The partition outline is fixed at a 125.82 um core with 1.08 um margins, a
 die of 127.98 x 127.98 um (16,379 um2), which puts the routed partition at
