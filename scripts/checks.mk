@@ -131,15 +131,18 @@ check-targets-bad:
 
 # Hand-off views read back: each level's LEF and Liberty views by the timer,
 # its GDS by the layout viewer, and every flat SDC by timing the routed
-# netlist and parasitics with it beside the project's constraints, each in a
-# mode of its own in one session. A run keeps its figures and its exit
-# status, and fails here only when it cannot run to its end.
+# netlist and parasitics with it and, in a session of its own, with the
+# project's constraints. Each SDC is read back in the layout tool's timer and
+# in OpenROAD's. A run keeps its figures and its exit status, and fails here
+# only when it cannot run to its end.
 VIEW_CHECKS_DIR ?= $(CHECKS_DIR)/views
 VIEW_SDC_TOLERANCE_PS ?= 1
+TCLSH ?= tclsh
 VIEW_SDC_RUNS := $(foreach level,detector pusch,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
   $(level)_$(mode)_$(corner))))
 VIEW_CHECK_REPORTS := $(foreach level,detector pusch,$(VIEW_CHECKS_DIR)/$(level)_abstract.txt \
-  $(VIEW_CHECKS_DIR)/$(level)_gds.txt) $(VIEW_SDC_RUNS:%=$(VIEW_CHECKS_DIR)/sdc_%.txt)
+  $(VIEW_CHECKS_DIR)/$(level)_gds.txt) $(VIEW_SDC_RUNS:%=$(VIEW_CHECKS_DIR)/sdc_%.txt) \
+  $(VIEW_SDC_RUNS:%=$(VIEW_CHECKS_DIR)/sdc_openroad_%.txt)
 DETECTOR_VIEW_LEF := $(DETECTOR_DIR)/detector.lef
 DETECTOR_VIEW_LIBS := $(VIEW_CORNERS:%=$(DETECTOR_DIR)/detector_%.lib)
 PUSCH_VIEW_LEF := $(PUSCH_VIEWS_DIR)/pusch.lef
@@ -170,48 +173,123 @@ $(VIEW_CHECKS_DIR)/$(1)_gds.txt: $(call level_dir,$(1))/final/$(1).gds $(call le
 endef
 $(foreach level,detector pusch,$(eval $(call view_abstract_check,$(level))))
 
+# Time one SDC in one timer: $(call view_timer,TIMER,SCRIPT)
+view_timer = $(if $(filter openroad,$(1)),$(OPENROAD) -no_init -exit -threads $(LAYOUT_THREADS) $(2),$(call pnr,$(2)))
+# Time one SDC in a session of its own and write its slacks:
+# $(call view_sdc_slacks,LEVEL,MODE,CORNER,TIMER,SDC,SLACKS)
+view_sdc_slacks = DESIGN_NAME=$(1) SDC_MODE=$(2) CORNER=$(call uppercase,$(3)) NETLIST=$(call level_dir,$(1))/final/$(1).v \
+  SPEF_FILE=$($(call uppercase,$(1))_SPEF_$(3)) \
+  $(if $(filter pusch,$(1)),ADDITIONAL_LEFS=$(DETECTOR_DIR)/detector.lef ADDITIONAL_LIBS=$(DETECTOR_DIR)/detector_$(3).lib) \
+  SDC_FILE=$(strip $(5)) FIGURES=$(strip $(6)) $(call view_timer,$(4),scripts/sdc_slacks.tcl)
+# Compare two runs' slacks: $(call view_sdc_judge,FIRST_NAME,FIRST,SECOND_NAME,SECOND,JUDGED,REPORT)
+view_sdc_judge = FIRST_NAME=$(1) FIRST_FIGURES=$(strip $(2)) SECOND_NAME=$(3) SECOND_FIGURES=$(strip $(4)) JUDGED=$(strip $(5)) \
+  TOLERANCE_PS=$(VIEW_SDC_TOLERANCE_PS) REPORT=$(strip $(6)) $(TCLSH) scripts/check_view_sdc.tcl
+
+# Each view against the project's SDC in the layout tool's timer, where
+# both must agree
 # $(call view_sdc_check,LEVEL,MODE,CORNER)
 define view_sdc_check
 $(VIEW_CHECKS_DIR)/sdc_$(1)_$(2)_$(3).txt: $(call level_dir,$(1))/views/$(1)_$(2)_$(3).sdc $(call level_dir,$(1))/final/$(1).v \
-    $$($(call uppercase,$(1))_SPEF_$(3)) $$($(call uppercase,$(1))_SDC) constraints/margins.sdc scripts/check_view_sdc.tcl \
-    $(if $(filter pusch,$(1)),$(DETECTOR_DIR)/detector.lef $(DETECTOR_DIR)/detector_$(3).lib)
-	$$(call view_check,$(VIEW_CHECKS_DIR)/sdc_$(1)_$(2)_$(3).log,DESIGN_NAME=$(1) SDC_MODE=$(2) \
-	  CORNER=$(call uppercase,$(3)) NETLIST=$(call level_dir,$(1))/final/$(1).v SPEF_FILE=$$($(call uppercase,$(1))_SPEF_$(3)) \
-	  SDC_FILE=$$($(call uppercase,$(1))_SDC) VIEW_SDC=$(call level_dir,$(1))/views/$(1)_$(2)_$(3).sdc \
-	  $(if $(filter pusch,$(1)),ADDITIONAL_LEFS=$(DETECTOR_DIR)/detector.lef ADDITIONAL_LIBS=$(DETECTOR_DIR)/detector_$(3).lib) \
-	  TOLERANCE_PS=$$(VIEW_SDC_TOLERANCE_PS) REPORT=$$@.new $$(call pnr,scripts/check_view_sdc.tcl))
+    $$($(call uppercase,$(1))_SPEF_$(3)) $$($(call uppercase,$(1))_SDC) constraints/margins.sdc scripts/sdc_slacks.tcl \
+    scripts/check_view_sdc.tcl $(if $(filter pusch,$(1)),$(DETECTOR_DIR)/detector.lef $(DETECTOR_DIR)/detector_$(3).lib)
+	$$(call view_check,$$(basename $$@).log,{ \
+	  $$(call view_sdc_slacks,$(1),$(2),$(3),layout,$$($(call uppercase,$(1))_SDC),$$(basename $$@).project) && \
+	  $$(call view_sdc_slacks,$(1),$(2),$(3),layout,$$<,$$(basename $$@).view) && \
+	  $$(call view_sdc_judge,project,$$(basename $$@).project,view,$$(basename $$@).view,yes,$$@.new); })
 endef
-$(foreach level,detector pusch,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc_check,$(level),$(mode),$(corner))))))
+$(foreach level,detector pusch,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+  $(eval $(call view_sdc_check,$(level),$(mode),$(corner))))))
+
+# Each view in OpenROAD's timer against the same view in the layout tool's,
+# which must agree in the modes of VIEW_SDC_ALIKE_MODES. The project's SDC
+# is timed there too, and its difference to the view, which comes from the
+# timers' reading of its reference pins, is kept as a figure. In shift,
+# OpenROAD's timer passes no rising edge through a clock gate whose test
+# enable is held at 1, so it times none of the registers behind the gates
+# with either file, and the comparison is not judged there.
+VIEW_SDC_ALIKE_MODES ?= func
+
+# $(call view_sdc_timers_check,LEVEL,MODE,CORNER)
+define view_sdc_timers_check
+$(VIEW_CHECKS_DIR)/sdc_openroad_$(1)_$(2)_$(3).txt: $(call level_dir,$(1))/views/$(1)_$(2)_$(3).sdc $(call level_dir,$(1))/final/$(1).v \
+    $$($(call uppercase,$(1))_SPEF_$(3)) $$($(call uppercase,$(1))_SDC) constraints/margins.sdc scripts/sdc_slacks.tcl \
+    scripts/check_view_sdc.tcl $(if $(filter pusch,$(1)),$(DETECTOR_DIR)/detector.lef $(DETECTOR_DIR)/detector_$(3).lib)
+	$$(call view_check,$$(basename $$@).log,{ \
+	  $$(call view_sdc_slacks,$(1),$(2),$(3),openroad,$$($(call uppercase,$(1))_SDC),$$(basename $$@).project) && \
+	  $$(call view_sdc_slacks,$(1),$(2),$(3),openroad,$$<,$$(basename $$@).view) && \
+	  $$(call view_sdc_slacks,$(1),$(2),$(3),layout,$$<,$$(basename $$@).layout) && \
+	  $$(call view_sdc_judge,project,$$(basename $$@).project,view,$$(basename $$@).view,no,$$(basename $$@).reading) && \
+	  $$(call view_sdc_judge,layout,$$(basename $$@).layout,openroad,$$(basename $$@).view, \
+	    $(if $(filter $(2),$(VIEW_SDC_ALIKE_MODES)),yes,no),$$@.new); })
+endef
+$(foreach level,detector pusch,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+  $(eval $(call view_sdc_timers_check,$(level),$(mode),$(corner))))))
 
 check-views: $(VIEW_CHECK_REPORTS)
 	@failed=0; for report in $^; do \
 	  name=$$(basename $$report .txt); \
 	  case $$name in \
-	    sdc_*) echo "$$name: $$(awk '$$1 == "setup" || $$1 == "hold" {printf "%s project %s view %s, ", $$1, $$2, $$3} \
-	      $$1 == "ports" {printf "%s port paths within %s ps", $$2, $$4}' $$report)";; \
+	    sdc_*) echo "$$name: $$(awk '$$1 == "compared" {first = $$2; second = $$3} $$1 == "judged" {judged = $$2} \
+	      $$1 == "setup" || $$1 == "hold" {printf "%s %s %s %s %s, ", $$1, first, $$2, second, $$3} \
+	      $$1 == "ports" {printf "%s port paths within %s ps, %s timed in one run only", $$2, $$4, $$8} \
+	      END {if (judged != "yes") printf " (not judged)"}' $$report)";; \
 	    *) echo "$$name: $$(grep -v '^status' $$report | tr '\n' ';' | cut -c1-160)";; \
 	  esac; \
 	  grep -qx 'status 0' $$report || { echo "$$name: FAIL, see $(VIEW_CHECKS_DIR)/$$name.log"; failed=1; }; \
 	done; \
+	for run in $(VIEW_SDC_RUNS); do \
+	  case " $^ " in *" $(VIEW_CHECKS_DIR)/sdc_openroad_$$run.txt "*) ;; *) continue;; esac; \
+	  reading=$(VIEW_CHECKS_DIR)/sdc_openroad_$$run.reading; \
+	  test -s $$reading || { echo "$$run: FAIL, no reading of the project's SDC in $$reading"; failed=1; continue; }; \
+	  echo "$$run in OpenROAD's timer, project / view: $$(awk '$$1 ~ /^(input|output)_(setup|hold)$$/ \
+	    {printf "%s %s / %s ps, ", $$1, $$2, $$3} $$1 == "ports" {sub(/,$$/, "", $$7); printf "largest %s ps at %s %s", $$4, $$6, $$7}' \
+	    $$reading)"; \
+	done; \
 	test $$failed -eq 0 || { echo "check-views: a view failed its read-back"; exit 1; }; \
-	echo "check-views: every view read back, and every flat SDC timed as the project's within $(VIEW_SDC_TOLERANCE_PS) ps"
+	echo "check-views: every view read back, every flat SDC timed as the project's within $(VIEW_SDC_TOLERANCE_PS) ps," \
+	  "and alike in both timers in $(VIEW_SDC_ALIKE_MODES)"
 
-# A flat SDC with one number moved by 5 ps: the comparison must end with a
-# failure (not a crash) and name the ports whose delay moved
+# Two broken flat SDC files. In one, an output budget is moved by 5 ps, and
+# the comparison with the project's SDC must end with a failure (not a
+# crash) and name the moved ports. In the other, every output budget counts
+# from the reference register's pin again, as in the project's SDC, which
+# the two timers read apart, and the comparison of the timers must fail and
+# name those ports. The first reuses the project's slacks of the runs above.
 VIEW_BAD_RUN := detector_func_ss
+VIEW_BAD_DIR := $(VIEW_CHECKS_DIR)/bad
+VIEW_BAD_REPORT := $(VIEW_CHECKS_DIR)/sdc_$(VIEW_BAD_RUN)
+VIEW_BAD_TIMERS_REPORT := $(VIEW_CHECKS_DIR)/sdc_openroad_$(VIEW_BAD_RUN)
 
-check-views-bad: build/detector/views/$(VIEW_BAD_RUN).sdc build/detector/final/detector.v $(DETECTOR_SPEF_ss)
-	@mkdir -p $(VIEW_CHECKS_DIR)/bad
-	@bad=$(VIEW_CHECKS_DIR)/bad/$(VIEW_BAD_RUN).sdc; log=$(VIEW_CHECKS_DIR)/bad/$(VIEW_BAD_RUN).log; status=0; \
+# Time a broken file and check the failure: $(call view_bad_run,NAME,TIMER,FIRST_NAME,FIRST_SLACKS,SECOND_NAME)
+define view_bad_run
+	@log=$(VIEW_BAD_DIR)/$(1).log; status=0; \
+	{ $(call view_sdc_slacks,detector,func,ss,$(2),$(VIEW_BAD_DIR)/$(1).sdc,$(VIEW_BAD_DIR)/$(1).slacks) && \
+	  $(call view_sdc_judge,$(3),$(4),$(5),$(VIEW_BAD_DIR)/$(1).slacks,yes,$(VIEW_BAD_DIR)/$(1).txt); } \
+	  > $$log 2>&1 || status=$$?; grep '^view sdc:' $$log; \
+	test $$status -eq 1 || { echo "check-views-bad: the $(1) comparison ended with $$status, not 1"; exit 1; }; \
+	port=$$(sed -E 's/.*get_ports \{([^ }]+).*/\1/' $(VIEW_BAD_DIR)/$(1).changed); \
+	grep -qxF "differs port $$port max" $(VIEW_BAD_DIR)/$(1).txt \
+	  || { echo "check-views-bad: the $(1) comparison did not name $$port"; exit 1; }
+endef
+
+check-views-bad: $(VIEW_BAD_REPORT).txt $(VIEW_BAD_TIMERS_REPORT).txt
+	@mkdir -p $(VIEW_BAD_DIR)
+	@view=$(DETECTOR_DIR)/views/$(VIEW_BAD_RUN).sdc; \
 	awk '!moved && $$1 == "set_output_delay" && $$5 == "-max" {$$6 = sprintf("%.4f", $$6 + 5); moved = 1; \
-	  print > "/dev/stderr"} {print}' build/detector/views/$(VIEW_BAD_RUN).sdc > $$bad 2> $$bad.moved; \
-	test -s $$bad.moved || { echo "check-views-bad: no output delay to move"; exit 1; }; \
-	echo "check-views-bad: moved $$(cut -c1-100 $$bad.moved) ..."; \
-	DESIGN_NAME=detector SDC_MODE=func CORNER=SS NETLIST=build/detector/final/detector.v SPEF_FILE=$(DETECTOR_SPEF_ss) \
-	  SDC_FILE=$(DETECTOR_SDC) VIEW_SDC=$$bad TOLERANCE_PS=$(VIEW_SDC_TOLERANCE_PS) REPORT=$$bad.txt \
-	  $(call pnr,scripts/check_view_sdc.tcl) > $$log 2>&1 || status=$$?; grep '^view sdc:' $$log; \
-	test $$status -eq 1 || { echo "check-views-bad: the comparison ended with $$status, not 1"; exit 1; }; \
-	port=$$(sed -E 's/.*get_ports \{([^ }]+).*/\1/' $$bad.moved); \
-	grep -qF "view sdc: FAIL, port $$port max" $$log || { echo "check-views-bad: the moved port $$port was not named"; exit 1; }; \
-	echo "check-views-bad: the comparison rejected the moved delay, as it must"
-
+	  print > "/dev/stderr"} {print}' $$view > $(VIEW_BAD_DIR)/moved.sdc 2> $(VIEW_BAD_DIR)/moved.changed; \
+	reference=$$(awk '$$1 == "#" && $$2 == "clk:" {sub(/,$$/, "", $$3); print $$3; exit}' $$view); \
+	early=$$(awk '$$1 == "#" && $$2 == "clk:" {print $$5; exit}' $$view); \
+	late=$$(awk '$$1 == "#" && $$2 == "clk:" {sub(/,$$/, "", $$7); print $$7; exit}' $$view); \
+	awk -v reference="$$reference" -v early="$$early" -v late="$$late" \
+	  '$$1 == "set_output_delay" && ($$5 == "-max" || $$5 == "-min") { \
+	  $$6 = sprintf("%.4f -add_delay -reference_pin [get_pins {%s}]", $$6 + ($$5 == "-max" ? early : late), reference); \
+	  $$7 = ""; if (!shown++) print > "/dev/stderr"} {print}' $$view > $(VIEW_BAD_DIR)/referenced.sdc 2> $(VIEW_BAD_DIR)/referenced.changed; \
+	test -s $(VIEW_BAD_DIR)/moved.changed -a -s $(VIEW_BAD_DIR)/referenced.changed -a -n "$$reference" \
+	  || { echo "check-views-bad: no output delay to change"; exit 1; }; \
+	echo "check-views-bad: moved $$(cut -c1-100 $(VIEW_BAD_DIR)/moved.changed) ..."; \
+	echo "check-views-bad: referenced $$(cut -c1-160 $(VIEW_BAD_DIR)/referenced.changed) ..."
+	$(call view_bad_run,moved,layout,project,$(VIEW_BAD_REPORT).project,view)
+	@$(call view_sdc_slacks,detector,func,ss,layout,$(VIEW_BAD_DIR)/referenced.sdc,$(VIEW_BAD_DIR)/referenced.layout) \
+	  > $(VIEW_BAD_DIR)/referenced_layout.log 2>&1 || { tail -20 $(VIEW_BAD_DIR)/referenced_layout.log; exit 1; }
+	$(call view_bad_run,referenced,openroad,layout,$(VIEW_BAD_DIR)/referenced.layout,openroad)
+	@echo "check-views-bad: the comparisons rejected the moved budget and the kept reference pin, as they must"

@@ -64,15 +64,13 @@ command = "python3 scripts/check_floorplan.py detector build/detector/final/dete
 says = "FAIL pins: est_req_addr[0] moved"
 needs = ["build/detector/final/detector.def"]
 
-# check-views reads back both levels, so this needs the top's views as well
+# the read-back of the flat SDC view that the fault changes, alone
 [[fault]]
 name = "partition_view_delay_moved"
 build = "python3 tests/faults/plant.py move-delay build/detector/views/detector_func_ss.sdc set_output_delay max 5"
-command = "tests/faults/read_back_views.sh LAYOUT_THREADS=4"
+command = "tests/faults/read_back_views.sh LAYOUT_THREADS=4 VIEW_CHECK_REPORTS=build/checks/views/sdc_detector_func_ss.txt"
 says = "sdc_detector_func_ss: FAIL"
 needs = [
-  "build/detector/detector_*.lib", "build/detector/final/detector.def", "build/detector/final/detector.gds",
-  "build/detector/final/detector.v", "build/detector/final/detector_*.spef", "build/detector/views/*",
-  "build/pusch/final/pusch.def", "build/pusch/final/pusch.gds", "build/pusch/final/pusch.v",
-  "build/pusch/final/pusch_*.spef", "build/pusch/views/*",
+  "build/detector/detector_*.lib", "build/detector/detector.lef", "build/detector/final/detector.v",
+  "build/detector/final/detector_*.spef", "build/detector/views/*",
 ]

@@ -68,15 +68,13 @@ command = "python3 scripts/check_floorplan.py detector build/detector_l2/final/d
 says = "FAIL pins: est_req_addr[0] moved"
 needs = ["build/detector_l2/final/detector.def"]
 
-# check-views reads back both levels, so this needs the top's views as well
+# the read-back of the flat SDC view that the fault changes, alone
 [[fault]]
 name = "partition_view_delay_moved"
 build = "python3 tests/faults/plant.py move-delay build/detector_l2/views/detector_func_ss.sdc set_output_delay max 5"
-command = "tests/faults/read_back_views.sh LANES=2 LAYOUT_THREADS=4"
+command = "tests/faults/read_back_views.sh LANES=2 LAYOUT_THREADS=4 VIEW_CHECK_REPORTS=build/checks_l2/views/sdc_detector_func_ss.txt"
 says = "sdc_detector_func_ss: FAIL"
 needs = [
-  "build/detector_l2/detector_*.lib", "build/detector_l2/final/detector.def", "build/detector_l2/final/detector.gds",
-  "build/detector_l2/final/detector.v", "build/detector_l2/final/detector_*.spef", "build/detector_l2/views/*",
-  "build/pusch_l2/final/pusch.def", "build/pusch_l2/final/pusch.gds", "build/pusch_l2/final/pusch.v",
-  "build/pusch_l2/final/pusch_*.spef", "build/pusch_l2/views/*",
+  "build/detector_l2/detector_*.lib", "build/detector_l2/detector.lef", "build/detector_l2/final/detector.v",
+  "build/detector_l2/final/detector_*.spef", "build/detector_l2/views/*",
 ]

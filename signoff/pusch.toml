@@ -107,7 +107,7 @@ needs = ["build/pusch/final/pusch.def"]
 [[fault]]
 name = "top_abstract_pin_dropped"
 build = "python3 tests/faults/plant.py drop-pin build/pusch/views/pusch.lef m_sym_tlast"
-command = "tests/faults/read_back_views.sh LAYOUT_THREADS=4"
+command = "tests/faults/read_back_views.sh LAYOUT_THREADS=4 VIEW_CHECK_REPORTS=build/checks/views/pusch_abstract.txt"
 says = "pusch_abstract: FAIL"
 needs = [
   "build/detector/detector_*.lib", "build/detector/final/detector.def", "build/detector/final/detector.gds",

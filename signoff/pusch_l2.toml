@@ -67,34 +67,35 @@ reason = "s_smp_tuser[31:24] are reserved, and no register has a writable bit in
 
 [power]
 # bumps on the M9 straps, 50 um apart on each rail, VDD and VSS 25 um apart,
-# over the whole of the derivative's die (54 VDD and 45 VSS)
+# 48 VDD and 45 VSS; the array lies 10 um east and north of the release's,
+# which brings the nearest bump of each rail to within 21.5 um of every
+# partition's centre (29.7 um for VSS in the release's array on this die)
 sources.VDD = [
-  ["M9", 39.66, 12.5], ["M9", 39.66, 62.5], ["M9", 39.66, 112.5], ["M9", 39.66, 162.5], ["M9", 39.66, 212.5],
-  ["M9", 39.66, 262.5], ["M9", 89.66, 12.5], ["M9", 89.66, 62.5], ["M9", 89.66, 112.5], ["M9", 89.66, 162.5],
-  ["M9", 89.66, 212.5], ["M9", 89.66, 262.5], ["M9", 139.66, 12.5], ["M9", 139.66, 62.5],
-  ["M9", 139.66, 112.5], ["M9", 139.66, 162.5], ["M9", 139.66, 212.5], ["M9", 139.66, 262.5],
-  ["M9", 189.66, 12.5], ["M9", 189.66, 62.5], ["M9", 189.66, 112.5], ["M9", 189.66, 162.5],
-  ["M9", 189.66, 212.5], ["M9", 189.66, 262.5], ["M9", 239.66, 12.5], ["M9", 239.66, 62.5],
-  ["M9", 239.66, 112.5], ["M9", 239.66, 162.5], ["M9", 239.66, 212.5], ["M9", 239.66, 262.5],
-  ["M9", 289.66, 12.5], ["M9", 289.66, 62.5], ["M9", 289.66, 112.5], ["M9", 289.66, 162.5],
-  ["M9", 289.66, 212.5], ["M9", 289.66, 262.5], ["M9", 339.66, 12.5], ["M9", 339.66, 62.5],
-  ["M9", 339.66, 112.5], ["M9", 339.66, 162.5], ["M9", 339.66, 212.5], ["M9", 339.66, 262.5],
-  ["M9", 389.66, 12.5], ["M9", 389.66, 62.5], ["M9", 389.66, 112.5], ["M9", 389.66, 162.5],
-  ["M9", 389.66, 212.5], ["M9", 389.66, 262.5], ["M9", 439.66, 12.5], ["M9", 439.66, 62.5],
-  ["M9", 439.66, 112.5], ["M9", 439.66, 162.5], ["M9", 439.66, 212.5], ["M9", 439.66, 262.5],
+  ["M9", 49.66, 22.5], ["M9", 49.66, 72.5], ["M9", 49.66, 122.5], ["M9", 49.66, 172.5], ["M9", 49.66, 222.5],
+  ["M9", 49.66, 272.5], ["M9", 99.66, 22.5], ["M9", 99.66, 72.5], ["M9", 99.66, 122.5], ["M9", 99.66, 172.5],
+  ["M9", 99.66, 222.5], ["M9", 99.66, 272.5], ["M9", 149.66, 22.5], ["M9", 149.66, 72.5],
+  ["M9", 149.66, 122.5], ["M9", 149.66, 172.5], ["M9", 149.66, 222.5], ["M9", 149.66, 272.5],
+  ["M9", 199.66, 22.5], ["M9", 199.66, 72.5], ["M9", 199.66, 122.5], ["M9", 199.66, 172.5],
+  ["M9", 199.66, 222.5], ["M9", 199.66, 272.5], ["M9", 249.66, 22.5], ["M9", 249.66, 72.5],
+  ["M9", 249.66, 122.5], ["M9", 249.66, 172.5], ["M9", 249.66, 222.5], ["M9", 249.66, 272.5],
+  ["M9", 299.66, 22.5], ["M9", 299.66, 72.5], ["M9", 299.66, 122.5], ["M9", 299.66, 172.5],
+  ["M9", 299.66, 222.5], ["M9", 299.66, 272.5], ["M9", 349.66, 22.5], ["M9", 349.66, 72.5],
+  ["M9", 349.66, 122.5], ["M9", 349.66, 172.5], ["M9", 349.66, 222.5], ["M9", 349.66, 272.5],
+  ["M9", 399.66, 22.5], ["M9", 399.66, 72.5], ["M9", 399.66, 122.5], ["M9", 399.66, 172.5],
+  ["M9", 399.66, 222.5], ["M9", 399.66, 272.5],
 ]
 sources.VSS = [
-  ["M9", 14.66, 37.5], ["M9", 14.66, 87.5], ["M9", 14.66, 137.5], ["M9", 14.66, 187.5], ["M9", 14.66, 237.5],
-  ["M9", 64.66, 37.5], ["M9", 64.66, 87.5], ["M9", 64.66, 137.5], ["M9", 64.66, 187.5], ["M9", 64.66, 237.5],
-  ["M9", 114.66, 37.5], ["M9", 114.66, 87.5], ["M9", 114.66, 137.5], ["M9", 114.66, 187.5],
-  ["M9", 114.66, 237.5], ["M9", 164.66, 37.5], ["M9", 164.66, 87.5], ["M9", 164.66, 137.5],
-  ["M9", 164.66, 187.5], ["M9", 164.66, 237.5], ["M9", 214.66, 37.5], ["M9", 214.66, 87.5],
-  ["M9", 214.66, 137.5], ["M9", 214.66, 187.5], ["M9", 214.66, 237.5], ["M9", 264.66, 37.5],
-  ["M9", 264.66, 87.5], ["M9", 264.66, 137.5], ["M9", 264.66, 187.5], ["M9", 264.66, 237.5],
-  ["M9", 314.66, 37.5], ["M9", 314.66, 87.5], ["M9", 314.66, 137.5], ["M9", 314.66, 187.5],
-  ["M9", 314.66, 237.5], ["M9", 364.66, 37.5], ["M9", 364.66, 87.5], ["M9", 364.66, 137.5],
-  ["M9", 364.66, 187.5], ["M9", 364.66, 237.5], ["M9", 414.66, 37.5], ["M9", 414.66, 87.5],
-  ["M9", 414.66, 137.5], ["M9", 414.66, 187.5], ["M9", 414.66, 237.5],
+  ["M9", 24.66, 47.5], ["M9", 24.66, 97.5], ["M9", 24.66, 147.5], ["M9", 24.66, 197.5], ["M9", 24.66, 247.5],
+  ["M9", 74.66, 47.5], ["M9", 74.66, 97.5], ["M9", 74.66, 147.5], ["M9", 74.66, 197.5], ["M9", 74.66, 247.5],
+  ["M9", 124.66, 47.5], ["M9", 124.66, 97.5], ["M9", 124.66, 147.5], ["M9", 124.66, 197.5],
+  ["M9", 124.66, 247.5], ["M9", 174.66, 47.5], ["M9", 174.66, 97.5], ["M9", 174.66, 147.5],
+  ["M9", 174.66, 197.5], ["M9", 174.66, 247.5], ["M9", 224.66, 47.5], ["M9", 224.66, 97.5],
+  ["M9", 224.66, 147.5], ["M9", 224.66, 197.5], ["M9", 224.66, 247.5], ["M9", 274.66, 47.5],
+  ["M9", 274.66, 97.5], ["M9", 274.66, 147.5], ["M9", 274.66, 197.5], ["M9", 274.66, 247.5],
+  ["M9", 324.66, 47.5], ["M9", 324.66, 97.5], ["M9", 324.66, 147.5], ["M9", 324.66, 197.5],
+  ["M9", 324.66, 247.5], ["M9", 374.66, 47.5], ["M9", 374.66, 97.5], ["M9", 374.66, 147.5],
+  ["M9", 374.66, 197.5], ["M9", 374.66, 247.5], ["M9", 424.66, 47.5], ["M9", 424.66, 97.5],
+  ["M9", 424.66, 147.5], ["M9", 424.66, 197.5], ["M9", 424.66, 247.5],
 ]
 
 [files]
@@ -113,7 +114,7 @@ needs = ["build/pusch_l2/final/pusch.def"]
 [[fault]]
 name = "top_abstract_pin_dropped"
 build = "python3 tests/faults/plant.py drop-pin build/pusch_l2/views/pusch.lef m_sym_tlast"
-command = "tests/faults/read_back_views.sh LANES=2 LAYOUT_THREADS=4"
+command = "tests/faults/read_back_views.sh LANES=2 LAYOUT_THREADS=4 VIEW_CHECK_REPORTS=build/checks_l2/views/pusch_abstract.txt"
 says = "pusch_abstract: FAIL"
 needs = [
   "build/detector_l2/detector_*.lib", "build/detector_l2/final/detector.def", "build/detector_l2/final/detector.gds",

@@ -51,7 +51,10 @@ proc port_pessimism {port input side} {
 # Replace each reference pin by its clock arrival at this corner. An input
 # launches at the late arrival for setup and the early one for hold, and an
 # output is captured at the early arrival for setup and the late one for
-# hold, as the timer takes them from the reference pin.
+# hold, as the timer takes them from the reference pin. OpenROAD's timer
+# captures an output at the late arrival for setup and the early one for
+# hold instead, with no pessimism given back. The numbers follow this
+# timer's reading, and every timer reads a number alike.
 set body {}
 set delays {}
 set references {}
@@ -88,7 +91,9 @@ puts $stream "# $design constraints, mode $mode, corner $corner"
 puts $stream "#"
 puts $stream "# Written from $::env(SDC_FILE) on the routed layout. Each port delay counts from"
 puts $stream "# the clock arrival at a reference register at this corner, given here as a number,"
-puts $stream "# less the clock pessimism that the timer removes on the port's own paths."
+puts $stream "# less the clock pessimism that the timer removes on the port's own paths. This"
+puts $stream "# follows the layout tool's timer, which captures an output at the early arrival for"
+puts $stream "# setup. OpenROAD's timer captures it at the late arrival with the project's file."
 dict for {pin_name values} $references {
   lassign $values early late clock
   set mean [mean_clock_arrival $clock]
