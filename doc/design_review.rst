@@ -168,3 +168,30 @@ Second round
      - ``m_sym_tid`` carries the partition number, and ``m_sym_tlast`` ends
        the packet of that ``tid`` only.
      - Scoreboard check of order and ``tlast`` per ``tid`` in every run
+
+Two-lane derivative
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-18
+     - The release's worst drop, 1.49% at a partition's supply node where the
+       analysis takes the partition's whole current, would reach 2.1 to 2.6%
+       with a two-lane partition of an estimated 36 to 44 mW. The wider die
+       also falls outside the release's bump list.
+     - serious
+     - The two-lane partition was measured on its first routed layout with
+       the top's workload (30.8 mW). The derivative's top has M7 straps every
+       2.7 um and M8 and M9 straps of 2.0 um every 10 um, an M8 strap of its
+       rail under every bump, and its own array of 48 VDD and 45 VSS bumps.
+       The shares stay 2.0% and 1.0%.
+     - Run pusch_l2-1 (four grids judged on the derivative's floorplan
+       before its freeze; 1.33% VDD, 1.15% VSS), and the power and ir checks
+       of the recorded runs detector_l2-1 and pusch_l2-2

@@ -10,6 +10,9 @@ export PLATFORM_DIR NUM_CORES
 DETECTOR_DIR ?= build/detector
 PUSCH_DIR ?= build/pusch
 DETECTOR_SDC ?= constraints/detector.sdc
+# Layout settings of each level, with the derivative's over the release's
+DETECTOR_SETTINGS := flow/detector/settings.tcl $(if $(VARIANT),flow/detector/settings$(VARIANT).tcl)
+PUSCH_SETTINGS := flow/pusch/settings.tcl $(if $(VARIANT),flow/pusch/settings$(VARIANT).tcl)
 PUSCH_SDC ?= constraints/pusch.sdc
 
 COMMON_TCL := flow/common/setup.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl \
@@ -60,34 +63,34 @@ pusch-place: $(PUSCH_DIR)/2_place.odb
 
 # Detector floorplan, power grid and placement
 $(DETECTOR_DIR)/1_floorplan.odb $(DETECTOR_DIR)/1_floorplan.def &: $(DETECTOR_DIR)/synth.v $(DETECTOR_SDC) \
-    flow/detector/floorplan.tcl flow/detector/settings.tcl flow/common/grid.tcl $(COMMON_TCL)
+    flow/detector/floorplan.tcl $(DETECTOR_SETTINGS) flow/common/grid.tcl $(COMMON_TCL)
 	$(call run_layout,flow/detector/floorplan.tcl,$(DETECTOR_DIR)/logs/1_floorplan.log,$(DETECTOR_ENV))
 
 $(DETECTOR_DIR)/2_place.odb $(DETECTOR_DIR)/2_place.def $(DETECTOR_DIR)/2_place.v &: $(DETECTOR_DIR)/1_floorplan.odb \
-    $(DETECTOR_SDC) flow/common/place.tcl flow/detector/settings.tcl $(COMMON_TCL)
+    $(DETECTOR_SDC) flow/common/place.tcl $(DETECTOR_SETTINGS) $(COMMON_TCL)
 	$(call run_layout,flow/common/place.tcl,$(DETECTOR_DIR)/logs/2_place.log,$(DETECTOR_ENV))
 
 # Detector clock tree and repair at both corners, global and detailed routing
 $(DETECTOR_DIR)/3_cts.odb $(DETECTOR_DIR)/3_cts.def &: $(DETECTOR_DIR)/2_place.odb $(DETECTOR_SDC) \
-    flow/common/cts.tcl flow/detector/settings.tcl $(COMMON_TCL)
+    flow/common/cts.tcl $(DETECTOR_SETTINGS) $(COMMON_TCL)
 	$(call run_layout,flow/common/cts.tcl,$(DETECTOR_DIR)/logs/3_cts.log,$(DETECTOR_ENV) CORNERS="SS FF")
 
 $(DETECTOR_DIR)/4_groute.odb $(DETECTOR_DIR)/4_groute.def &: $(DETECTOR_DIR)/3_cts.odb \
-    flow/common/groute.tcl flow/detector/settings.tcl $(COMMON_TCL)
+    flow/common/groute.tcl $(DETECTOR_SETTINGS) $(COMMON_TCL)
 	$(call run_layout,flow/common/groute.tcl,$(DETECTOR_DIR)/logs/4_groute.log,$(DETECTOR_ENV) CORNERS="SS FF")
 
 $(DETECTOR_DIR)/5_route.odb $(DETECTOR_DIR)/5_route.def &: $(DETECTOR_DIR)/4_groute.odb \
-    flow/common/droute.tcl flow/detector/settings.tcl $(COMMON_TCL)
+    flow/common/droute.tcl $(DETECTOR_SETTINGS) $(COMMON_TCL)
 	$(call run_layout,flow/common/droute.tcl,$(DETECTOR_DIR)/logs/5_route.log,$(DETECTOR_ENV) CORNERS="SS FF")
 
 # Detector changes on the routed layout
 $(DETECTOR_DIR)/5_eco.odb $(DETECTOR_DIR)/5_eco.def &: $(DETECTOR_DIR)/5_route.odb \
-    flow/common/eco.tcl flow/detector/settings.tcl $(COMMON_TCL)
+    flow/common/eco.tcl $(DETECTOR_SETTINGS) $(COMMON_TCL)
 	$(call run_layout,flow/common/eco.tcl,$(DETECTOR_DIR)/logs/5_eco.log,$(DETECTOR_ENV) CORNERS="SS FF")
 
 # Detector database, netlist and parasitics of each corner, then its GDS
 $(DETECTOR_FINAL_DIR)/detector.odb $(DETECTOR_FINAL_DIR)/detector.def $(DETECTOR_FINAL_DIR)/detector.v $(DETECTOR_SPEF) &: \
-    $(DETECTOR_DIR)/5_eco.odb flow/common/final.tcl flow/detector/settings.tcl $(COMMON_TCL)
+    $(DETECTOR_DIR)/5_eco.odb flow/common/final.tcl $(DETECTOR_SETTINGS) $(COMMON_TCL)
 	$(call run_layout,flow/common/final.tcl,$(DETECTOR_DIR)/logs/6_final.log,$(DETECTOR_ENV) CORNERS="SS FF")
 
 $(DETECTOR_FINAL_DIR)/detector.gds: $(DETECTOR_FINAL_DIR)/detector.def flow/common/gds.py
@@ -103,18 +106,18 @@ $(DETECTOR_DIR)/abstract.sdc: $(DETECTOR_SDC)
 	$(call without_driving_cells,$<,$@)
 
 $(DETECTOR_VIEWS) &: $(DETECTOR_FINAL_DIR)/detector.odb $(DETECTOR_SPEF) $(DETECTOR_DIR)/abstract.sdc \
-    flow/detector/abstract.tcl flow/detector/settings.tcl $(COMMON_TCL)
+    flow/detector/abstract.tcl $(DETECTOR_SETTINGS) $(COMMON_TCL)
 	$(call run_layout,flow/detector/abstract.tcl,$(DETECTOR_DIR)/logs/abstract_ss.log,$(DETECTOR_ENV) CORNER=SS)
 	$(call run_layout,flow/detector/abstract.tcl,$(DETECTOR_DIR)/logs/abstract_tt.log,$(DETECTOR_ENV) CORNER=TT)
 	$(call run_layout,flow/detector/abstract.tcl,$(DETECTOR_DIR)/logs/abstract_ff.log,$(DETECTOR_ENV) CORNER=FF)
 
 # Top floorplan, power grid and placement
 $(PUSCH_DIR)/1_floorplan.odb $(PUSCH_DIR)/1_floorplan.def &: $(PUSCH_DIR)/synth.v $(PUSCH_SDC) $(DETECTOR_VIEWS) \
-    flow/pusch/floorplan.tcl flow/pusch/pdn.tcl flow/pusch/settings.tcl flow/common/grid.tcl $(COMMON_TCL)
+    flow/pusch/floorplan.tcl flow/pusch/pdn.tcl $(PUSCH_SETTINGS) flow/common/grid.tcl $(COMMON_TCL)
 	$(call run_layout,flow/pusch/floorplan.tcl,$(PUSCH_DIR)/logs/1_floorplan.log,$(PUSCH_ENV))
 
 $(PUSCH_DIR)/2_place.odb $(PUSCH_DIR)/2_place.def $(PUSCH_DIR)/2_place.v &: $(PUSCH_DIR)/1_floorplan.odb \
-    $(PUSCH_SDC) flow/common/place.tcl flow/pusch/settings.tcl $(COMMON_TCL)
+    $(PUSCH_SDC) flow/common/place.tcl $(PUSCH_SETTINGS) $(COMMON_TCL)
 	$(call run_layout,flow/common/place.tcl,$(PUSCH_DIR)/logs/2_place.log,$(PUSCH_ENV))
 
 # Top clock tree and repair, routing and final views at both corners, each
@@ -122,7 +125,7 @@ $(PUSCH_DIR)/2_place.odb $(PUSCH_DIR)/2_place.def $(PUSCH_DIR)/2_place.v &: $(PU
 PUSCH_FINAL_DIR := $(PUSCH_DIR)/final
 PUSCH_STAGE_ENV := $(PUSCH_ENV) CORNERS="SS FF" ADDITIONAL_LIBS= \
   PARTITION_LIBS="SS $(DETECTOR_DIR)/detector_ss.lib FF $(DETECTOR_DIR)/detector_ff.lib"
-PUSCH_STAGE_TCL := flow/pusch/stage.tcl flow/pusch/arrivals.tcl flow/pusch/settings.tcl $(PUSCH_SDC) \
+PUSCH_STAGE_TCL := flow/pusch/stage.tcl flow/pusch/arrivals.tcl $(PUSCH_SETTINGS) $(PUSCH_SDC) \
   $(DETECTOR_VIEWS) $(COMMON_TCL)
 
 .PHONY: pusch-cts pusch-groute pusch-droute pusch-eco pusch-hold pusch-final pusch-gds
@@ -145,7 +148,7 @@ $(PUSCH_DIR)/5_route.odb $(PUSCH_DIR)/5_route.def $(PUSCH_DIR)/5_route_trims.txt
 	$(call run_layout,flow/pusch/droute.tcl,$(PUSCH_DIR)/logs/5_route.log,$(PUSCH_STAGE_ENV))
 
 $(PUSCH_DIR)/5_eco.odb $(PUSCH_DIR)/5_eco.def &: $(PUSCH_DIR)/5_route.odb flow/common/eco.tcl \
-    flow/pusch/settings.tcl $(DETECTOR_VIEWS) $(COMMON_TCL)
+    $(PUSCH_SETTINGS) $(DETECTOR_VIEWS) $(COMMON_TCL)
 	$(call run_layout,flow/common/eco.tcl,$(PUSCH_DIR)/logs/5_eco.log,$(PUSCH_ENV) CORNERS=SS)
 
 # Top hold repair on the extracted routes, after the trims of the axil_clk root
@@ -188,7 +191,7 @@ views-sdc: $(VIEW_SDC)
 # The top's final stage writes the slow and fast parasitics only. The kit
 # has one set of extraction rules, so the typical file is extracted again
 # from the final database with them.
-$(PUSCH_SPEF_tt): $(PUSCH_FINAL_DIR)/pusch.odb flow/pusch/extract.tcl flow/pusch/settings.tcl $(COMMON_TCL)
+$(PUSCH_SPEF_tt): $(PUSCH_FINAL_DIR)/pusch.odb flow/pusch/extract.tcl $(PUSCH_SETTINGS) $(COMMON_TCL)
 	$(call run_layout,flow/pusch/extract.tcl,$(PUSCH_DIR)/logs/views_spef_tt.log,$(PUSCH_ENV) CORNER=TT \
 	  ADDITIONAL_LIBS=$(DETECTOR_DIR)/detector_tt.lib VIEWS_DIR=$(PUSCH_VIEWS_DIR))
 
@@ -202,7 +205,7 @@ PUSCH_VIEW_ENV = $(PUSCH_ENV) CORNER=$(1) ADDITIONAL_LIBS=$(DETECTOR_DIR)/detect
   SPEF_FILE=$(PUSCH_SPEF_$(2)) VIEWS_DIR=$(PUSCH_VIEWS_DIR)
 
 $(PUSCH_ABSTRACT) &: $(PUSCH_FINAL_DIR)/pusch.odb $(foreach corner,$(VIEW_CORNERS),$(PUSCH_SPEF_$(corner))) \
-    $(PUSCH_VIEWS_DIR)/abstract.sdc $(DETECTOR_VIEWS) flow/pusch/abstract.tcl flow/pusch/settings.tcl $(COMMON_TCL)
+    $(PUSCH_VIEWS_DIR)/abstract.sdc $(DETECTOR_VIEWS) flow/pusch/abstract.tcl $(PUSCH_SETTINGS) $(COMMON_TCL)
 	$(call run_layout,flow/pusch/abstract.tcl,$(PUSCH_DIR)/logs/views_abstract_ss.log,$(call PUSCH_VIEW_ENV,SS,ss) \
 	  ABSTRACT_SDC_FILE=$(PUSCH_VIEWS_DIR)/abstract.sdc)
 	$(call run_layout,flow/pusch/abstract.tcl,$(PUSCH_DIR)/logs/views_abstract_tt.log,$(call PUSCH_VIEW_ENV,TT,tt) \
@@ -214,7 +217,7 @@ $(PUSCH_ABSTRACT) &: $(PUSCH_FINAL_DIR)/pusch.odb $(foreach corner,$(VIEW_CORNER
 # constraints on the routed database: $(call view_sdc,LEVEL,MODE,CORNER)
 define view_sdc
 $(call level_dir,$(1))/views/$(1)_$(2)_$(3).sdc: $(call level_dir,$(1))/final/$(1).odb $$($(call uppercase,$(1))_SPEF_$(3)) \
-    $$($(call uppercase,$(1))_SDC) constraints/margins.sdc flow/common/view_sdc.tcl flow/$(1)/settings.tcl \
+    $$($(call uppercase,$(1))_SDC) constraints/margins.sdc flow/common/view_sdc.tcl $$($(call uppercase,$(1))_SETTINGS) \
     $$(COMMON_TCL) $(if $(filter pusch,$(1)),$$(DETECTOR_VIEWS))
 	$$(call run_layout,flow/common/view_sdc.tcl,$(call level_dir,$(1))/logs/views_sdc_$(2)_$(3).log,$$($(call uppercase,$(1))_ENV) \
 	  SDC_MODE=$(2) CORNER=$(call uppercase,$(3)) SPEF_FILE=$$($(call uppercase,$(1))_SPEF_$(3)) \
@@ -289,7 +292,7 @@ $(PINS_ABSTRACT): $(DETECTOR_DIR)/2_place.odb scripts/placed_abstract.tcl
 	$(call run_layout,scripts/placed_abstract.tcl,$(PINS_DIR)/detector/abstract.log,PLACED_DB=$< ABSTRACT_LEF=$@)
 
 $(PINS_DIR)/pusch/1_floorplan.odb $(PINS_DIR)/pusch/1_floorplan.def &: $(PINS_TOP_NETLIST) $(PUSCH_SDC) \
-    $(PINS_ABSTRACT) flow/pusch/floorplan.tcl flow/pusch/pdn.tcl flow/pusch/settings.tcl flow/common/grid.tcl \
+    $(PINS_ABSTRACT) flow/pusch/floorplan.tcl flow/pusch/pdn.tcl $(PUSCH_SETTINGS) flow/common/grid.tcl \
     $(COMMON_TCL)
 	$(call run_layout,flow/pusch/floorplan.tcl,$(PINS_DIR)/pusch/logs/1_floorplan.log,DESIGN_NAME=pusch \
 	  RESULTS_DIR=$(PINS_DIR)/pusch NETLIST=$(PINS_TOP_NETLIST) SDC_FILE=$(PUSCH_SDC) ADDITIONAL_LEFS=$(PINS_ABSTRACT))
