@@ -179,7 +179,7 @@ signoff-pusch: cases synth-pusch $(PUSCH_FINAL) signoff-detector
 ci: ci-function ci-early equiv-detector equiv-pusch ci-floorplan
 	$(MAKE) LANES=2 ci-derivative
 
-ci-derivative: cases ci-floorplan
+ci-derivative: cases ci-floorplan equiv-detector equiv-pusch
 	signoff run signoff/pusch_l2.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci/pusch_l2
 
 # Mutants run at the top alone, where they are drawn over the partition's RTL too, to keep CI near 20 minutes.

@@ -40,6 +40,34 @@ partition SPEF, SS TT FF             ``build/detector/final/detector_{ss,tt,ff}.
 partition SDC, each mode and corner  ``build/detector/views/detector_{func,shift}_{ss,tt,ff}.sdc``  ``views-sdc``
 ===================================  =============================================================  =====================
 
+The two-lane derivative (``pusch_l2``) has the same views in its own
+folders: ``make LANES=2 views`` builds them and ``make LANES=2 check-views``
+reads them back.
+
+===================================  ===================================================================
+view                                 file, two-lane derivative
+===================================  ===================================================================
+top GDS                              ``build/pusch_l2/final/pusch.gds``
+top LEF                              ``build/pusch_l2/views/pusch.lef``
+top Liberty, SS TT FF                ``build/pusch_l2/views/pusch_{ss,tt,ff}.lib``
+top netlist with scan                ``build/pusch_l2/final/pusch.v``
+top SPEF, SS and FF                  ``build/pusch_l2/final/pusch_{ss,ff}.spef``
+top SPEF, TT                         ``build/pusch_l2/views/pusch_tt.spef``
+top SDC, each mode and corner        ``build/pusch_l2/views/pusch_{func,shift}_{ss,tt,ff}.sdc``
+partition GDS                        ``build/detector_l2/final/detector.gds``
+partition LEF                        ``build/detector_l2/detector.lef``
+partition Liberty, SS TT FF          ``build/detector_l2/detector_{ss,tt,ff}.lib``
+partition netlist with scan          ``build/detector_l2/final/detector.v``
+partition SPEF, SS TT FF             ``build/detector_l2/final/detector_{ss,tt,ff}.spef``
+partition SDC, each mode and corner  ``build/detector_l2/views/detector_{func,shift}_{ss,tt,ff}.sdc``
+===================================  ===================================================================
+
+The derivative's cells, module and port names are those of the release, so
+its views replace the release's one for one. Its die is 449.71 x 281.06 um,
+its partition 135.54 um square, and its frozen outline and pins are in
+``flow/pins_l2.tsv``. The south pins keep the fabric's order of the release,
+spread over the wider column, so their positions differ from the release's.
+
 Flat SDC files
 ~~~~~~~~~~~~~~
 
@@ -88,10 +116,10 @@ levels              signal pins. The top has 309 setup and 309 hold arcs and 236
 netlists and SPEF   Linked and read in every SDC run below, at each corner. The top netlist has 7,538
                     scan flops of its own and each partition 6,578. ``make check-scan`` flushes the
                     chains.
-SDC, 12 files       Each timed on the routed netlist, that corner's SPEF and Liberty files, in one
-                    session with the project's SDC of the same mode: the two are read into two modes,
-                    each with its own scene. The worst setup and hold slack, and the worst slack of
-                    every port on each side, must agree within 1 ps.
+SDC, 12 files       Each timed on the routed netlist, that corner's SPEF and Liberty files, in a
+                    session of its own and the project's SDC of the same mode in another. The worst
+                    setup and hold slack, and the worst slack of every port on each side, must agree
+                    within 1 ps. Each file is also timed in OpenROAD's timer (Limits of the views).
 ==================  ====================================================================================
 
 ===========  ======  ===================  ==================  ====================
@@ -154,29 +182,50 @@ The kit has one set of extraction rules, so the SS, TT and FF SPEF files of
 a level hold the same parasitics, and no file is extracted on maximum or
 minimum RC.
 
-The flat SDC files follow the layout tool's timer, which captures an output
-at the reference register's early arrival for setup and gives back the
-shared clock pessimism. OpenROAD's timer, which sign-off runs, reads the
-project's SDC otherwise: it captures an output at the late arrival, and its
-branch of the helper picks its own reference register. It was run once by
-hand, in ``func`` at SS on the netlist and SPEF, with each file in turn, on
-the build of commit 51f3873, whose top still had the grid of run pusch-6:
+The flat SDC files give every port delay as a number, counted from a
+reference register's clock arrival the way the layout tool's timer reads the
+project's ``set_output_delay -reference_pin`` commands, and any timer reads
+such a number alike. OpenROAD's timer, which sign-off runs, reads the
+project's own SDC otherwise: it captures an output at the reference
+register's late arrival for setup and its early arrival for hold, and gives
+back no clock pessimism, while the layout tool's timer takes the early
+arrival for setup and the late one for hold and gives back the shared
+pessimism. The two readings differ by the register's late minus early
+arrival on every output. Inputs are read alike, within 1.2 ps, because the
+two timers pick different reference registers whose arrivals differ
+slightly.
 
-=========  =====================  ===================  =====================  ====================
-level      worst setup and hold   input setup, hold    output setup           output hold
-=========  =====================  ===================  =====================  ====================
-partition  34.85, 39.75 ps, both  56.33 / 57.11 ps,    150.08 / 123.36 ps     99.24 / 77.01 ps
-                                  51.61 / 52.33 ps
-top        42.11, 13.11 ps, both  91.35 / 91.40 ps,    177.33 / 148.82 ps     115.54 / 101.33 ps
-                                  35.41 / 35.37 ps
-=========  =====================  ===================  =====================  ====================
+``make check-views`` times every flat file in both timers on the routed
+netlist and parasitics, and judges in ``func`` that OpenROAD's reading of the
+file agrees with the layout tool's within 1 ps on every port. It also times
+the project's SDC in OpenROAD's timer and reports the difference to the
+view, which is the limit of the views. On the release build:
 
-Each pair gives the project's SDC first and the flat file second. The
-flat files are therefore up to about 29 ps more pessimistic on the output
-ports than sign-off's own figures, and within 0.8 ps on the inputs. This
-run is not part of ``check-views``. Note also that the two timers differ
-by 6 ps in the top's worst setup slack (36.14 and 42.11 ps) with the same
-files.
+==================  ===============================  =============================  =============================
+view                timers on the view, worst port   OpenROAD, output setup         OpenROAD, output hold
+                                                     (project / view)               (project / view)
+==================  ===============================  =============================  =============================
+partition func SS   +0.09 ps                         149.77 / 123.36 ps             98.95 / 77.01 ps
+partition func TT   +0.10 ps                         223.87 / 205.35 ps             63.15 / 47.61 ps
+partition func FF   -0.11 ps                         266.27 / 255.68 ps             43.51 / 29.72 ps
+top func SS         +0.83 ps                         188.78 / 159.77 ps             113.91 / 93.49 ps
+top func TT         +0.46 ps                         287.93 / 262.21 ps             74.98 / 59.86 ps
+top func FF         +0.66 ps                         336.13 / 313.05 ps             52.10 / 33.24 ps
+==================  ===============================  =============================  =============================
+
+The flat files are therefore more pessimistic on the output ports than
+sign-off's own figures, by up to 26 ps at the partition and 29 ps at the
+top at SS, and by 52.6 ps on one top port (``scan_out[8]``). Writing the
+reference pins into the views does not help: OpenROAD's timer then picks
+another reference register and misses by 1.17 ps at FF, and in ``shift``
+leaves every port untimed. In ``shift``, OpenROAD's timer passes no rising
+clock edge through a clock gate whose test enable is held at 1, so it times
+none of the registers behind the gates with either file; the comparison of
+the timers is reported there but not judged. The agreement of 0.83 ps at the
+top's SS corner is close to the 1 ps tolerance.
+``make check-views-bad`` shows that both comparisons fail on a wrong file:
+one with an output budget moved by 5 ps, and one with every output budget
+counted from the reference pin again.
 
 Partition abstract and budgets
 ------------------------------

@@ -27,10 +27,12 @@ partition  ``detector``  4 (``u_det0`` to ``u_det3``)   2 ``fakeram_256x128``, 1
 =========  ============  =============================  ==============================================
 
 The block holds 20 macros. ``LANES`` (1 or 2) is a parameter of ``detector``
-and sets its size. The plan counts two lanes, and the build uses one
-(``DET_LANES`` in ``pusch_pkg``). The sign-off cell ceilings are twice the
-planned counts (34,000 and 54,000). Each level's own cells, without the
-partitions inside the top, are:
+and sets its size. The release uses one lane (``DET_LANES`` in ``pusch_pkg``),
+and the two-lane derivative (Two-lane derivative, below) defines
+``PUSCH_LANES`` as 2. The sign-off's size check allows 1.5 times each level's
+``cells`` setting in synthesized cells, buffers and ties aside: 51,000 at the
+top (setting 34,000) and 81,000 in the partition (setting 54,000). Each
+level's own cells, without the partitions inside the top, are:
 
 =========  ====================  ======================================
 level      own cells, plan       release build, commit 68f28ae
@@ -493,7 +495,7 @@ clock arrival                                                 within 30 ps acros
 plain channels between partitions                             at most 10 um
 throughput                                                    at least 240 REs per 1,000 cycles per lane
 IR drop                                                       top 2.0%, partition 1.0%
-cells                                                         top 17,000 and partition 27,000 (sign-off ceilings twice these)
+cells                                                         top 17,000 and partition 27,000 planned; the size check allows 1.5 times the settings of 34,000 and 54,000
 ============================================================  ==========================================
 
 The partition's port budget follows from the top's pipeline: every partition
@@ -501,3 +503,105 @@ port is registered on both sides, so a port path runs from a register in one
 level to a register in the other. Of the 1.0 ns, 0.4 ns is left to the
 partition (its pin to or from its register) and 0.6 ns to the top, which
 carries the longer wire across the column.
+
+Two-lane derivative
+-------------------
+
+The derivative ``pusch_l2`` carries three 100 MHz carriers. It is the same
+design with two branch lanes in every partition, built from the same sources
+and tested by the same testbench. Its design descriptions
+(``designs/pusch_l2.json`` and ``designs/detector_l2.json``) define
+``PUSCH_LANES`` as 2, which sets ``DET_LANES`` in ``pusch_pkg``, and the
+register block's ``INFO`` reports the count. The module names stay ``pusch``
+and ``detector``, so a chip takes one build or the other. ``make LANES=2``
+builds it in ``build/pusch_l2`` and ``build/detector_l2``, and its sign-off
+names are ``pusch_l2`` and ``detector_l2``.
+
+Clocks, modes, ports, budgets, routing layers, IR shares, the 7-cycle
+estimate read and the SLVT cap are the release's. These differ:
+
+=========================  ==========================  ================================  ======================================
+item                       release                     derivative                        reason
+=========================  ==========================  ================================  ======================================
+lanes per partition        1                           2                                 three carriers need 275 REs per 1,000 cycles
+throughput goal            240 per lane                240 per lane and 275 in all       three carriers
+``cells`` setting          top 34,000, partition       top 52,000, partition 71,000      twice the measured sizes
+                           54,000
+partition outline          127.98 um square            135.54 um square                  54% routed utilization
+top outline                425.52 x 265.94 um          449.71 x 281.06 um                two partitions, channel, 1.6 times
+M7 straps                  0.544 um every 5.4 um       0.544 um every 2.7 um             partition current (DR-18)
+M8 and M9 straps           1.6 um every 10 um          2.0 um every 10 um                partition current (DR-18)
+bumps                      48 VDD, 45 VSS              48 VDD, 45 VSS, 10 um NE          wider die (DR-18)
+frozen table               ``flow/pins.tsv``           ``flow/pins_l2.tsv``              outline and pin positions
+=========================  ==========================  ================================  ======================================
+
+With two lanes a chunk takes 2,032 lane cycles (Derived sizes), so four
+partitions finish 496 REs per 1,000 cycles, 248 per lane. The workload run
+measures 496.3 (run detector_l2-1), against the goals of 240 per lane and
+275 in all.
+
+The derivative's sizes were measured, not planned. The two-lane partition
+synthesizes to 35,082 cells (35,076 without buffers and ties), 23% more than
+one lane, and the top's own logic to 26,095 cells, 40 more than in the
+release, since the top is the same but for the lane count in ``INFO``.
+
+Its floorplan follows the release's rules. The partition keeps its macro
+columns on the west edge and its pins on the east edge in the release's
+order. Its first layout (core 133.92 um) routed at 53.7%, from which the
+core was sized to 133.38 um (247 row pairs), a die of 135.54 um, routed at
+54.1%. The placer puts the two lanes next to the sample macros' pins in the
+south half, the tail and output east of them toward the stream pins, and the
+estimate unit and its request ring in the north, next to the estimate pins
+(cell centroids of the placed partition). The top's die is two partitions
+and a channel of 9.98 um high, lowered onto the M4 tracks, and 1.6 times as
+wide. The banks keep the release's arrangement in the wider middle column of
+178.63 um.
+
+==================================  =======================================  ==============================
+figure                              derivative                               source
+==================================  =======================================  ==============================
+partition cells after synthesis     5,315.4 um2                              floorplan log
+after scan                          5,866.7 um2 (+10.4%)                     floorplan log
+routed                              6,402.1 um2 (+9.1%)                      final log
+partition core                      133.38 x 133.38 um, 17,790.2 um2         run detector_l2-1
+partition die                       135.54 x 135.54 um, 18,371.1 um2         run detector_l2-1
+routed partition utilization        54.1%                                    run detector_l2-1
+channel between stacked partitions  ``H - 2h`` = 9.98 um                     floorplan log
+die                                 449.71 x 281.06 um, 126,396.8 um2         run pusch_l2-2
+middle column                       ``W - 2h`` = 178.63 um                   floorplan log
+top cells routed                    32,918 cells, 5,242.1 um2                final log
+==================================  =======================================  ==============================
+
+===========  ================================  ===========
+instance     origin (um), derivative           orientation
+===========  ================================  ===========
+``u_det0``   0.000, 0.000                      R0
+``u_det1``   0.000, 145.524                    MX
+``u_det2``   314.172, 0.000                    MY
+``u_det3``   314.172, 145.524                  R180
+``u_bank0``  166.791, 41.568                   MY
+``u_bank1``  193.511, 41.568                   R0
+``u_bank2``  239.481, 41.568                   MY
+``u_bank3``  266.201, 41.568                   R0
+``u_bank4``  166.791, 155.568                  MY
+``u_bank5``  193.511, 155.568                  R0
+``u_bank6``  239.481, 155.568                  MY
+``u_bank7``  266.201, 155.568                  R0
+===========  ================================  ===========
+
+A two-lane partition draws 30.8 mW on the top's workload, against 25.6 mW
+with one lane, and the top's drop analysis takes that current at the
+partition's own node. The derivative's grid therefore has M7 straps every
+2.7 um and M8 and M9 straps of 2.0 um, the kit's widest on those layers,
+with an M8 strap of its rail under every bump, and its own bump array,
+10 um east and north of the release's, so that the nearest bump of each rail
+lies within 21.5 um of every partition's centre. Run pusch_l2-1 judged four
+grids on the derivative's floorplan before its freeze: the release's grid
+gave 1.85% on VDD and 1.61% on VSS, and the chosen one 1.33% and 1.15%,
+against the top's share of 2.0%.
+
+The estimate read stays 7 cycles for every bank and partition pair. The
+longest request and return wires grow with the column, but every register
+of the read path keeps its place, and the gate-level run of the routed
+derivative measures 7 cycles for all 32 pairs (``make LANES=2
+check-latency-gates``).

@@ -143,9 +143,12 @@ fix of run pusch-7; no signal pin moved.
 
 It runs `signoff run --only lock,design,bench` (with coverage and mutants at
 the top) for both levels, the partition flow through global placement, the
-equivalence check of its netlist against the RTL, `signoff run --early` on
-both levels, and the floorplan checks of both levels against the frozen pin
-table.
+equivalence checks of the placed partition and the synthesized top against
+the RTL, `signoff run --early` on both levels, and the floorplan checks of
+both levels against the frozen pin table. For the two-lane derivative it
+runs `signoff run signoff/pusch_l2.toml --only lock,design,bench`, the
+partition flow through placement, both equivalence checks and the floorplan
+checks against `flow/pins_l2.tsv`.
 
 ## Building
 
