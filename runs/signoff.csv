@@ -16,6 +16,24 @@ detector,setup_slack_ns,0.040648
 detector,synth_cells,28610
 detector,timed_endpoints,33741
 detector,wire_length_um,174494
+detector_l2,bench_cycles,51733
+detector_l2,bench_lanes,2
+detector_l2,bench_re_per_kcycle,496.3
+detector_l2,bench_sustained_from_ns,20850
+detector_l2,bench_sustained_to_ns,40653
+detector_l2,cell_area_um2,6402.09
+detector_l2,core_area_um2,17790.2
+detector_l2,die_area_um2,18371.1
+detector_l2,excepted_endpoints,0
+detector_l2,exceptions,1
+detector_l2,hold_slack_ns,0.004969
+detector_l2,lanes,2
+detector_l2,period_ns,1
+detector_l2,power_mw,30.7932
+detector_l2,setup_slack_ns,0.038978
+detector_l2,synth_cells,35082
+detector_l2,timed_endpoints,38657
+detector_l2,wire_length_um,209022
 pusch,bench_cycles,92301
 pusch,bench_lanes,1
 pusch,bench_re_per_kcycle,248.2
