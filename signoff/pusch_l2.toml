@@ -1,12 +1,12 @@
 include = "signoff/pusch_l2.limits.toml"
 design = "designs/pusch_l2.json"
 
+# axil_clk is clk divided by two outside the block, and their rising edges meet at the ports.
+related_clocks = [["clk", "axil_clk"]]
+
 # The routed layout; a placed one (-D layout=2_place) serves the power and ir checks ahead of the freeze
 [vars]
 layout = "final/pusch"
-
-# axil_clk is clk divided by two outside the block, and their rising edges meet at the ports.
-related_clocks = [["clk", "axil_clk"]]
 
 [[mode]]
 name = "func"
