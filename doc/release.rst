@@ -1,5 +1,103 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 adds the two-lane derivative ``pusch_l2`` for three 100 MHz
+carriers, with its partition ``detector_l2``, beside the one-lane release
+of 1.0, which it leaves unchanged. Both builds come from the same sources
+and the same testbench: the derivative's design descriptions define
+``PUSCH_LANES`` as 2, and ``make LANES=2`` builds it into folders of its
+own. The design is at commit 6b537ad; later commits add the recorded
+figures, the derivative top's sign-off configuration fix and the
+documents (Sign-off).
+
+What 1.1 adds
+~~~~~~~~~~~~~
+
+* The derivative: two branch lanes per partition, 496.3 REs per 1,000
+  cycles on the workload, a 135.54 um partition and a 449.71 x 281.06 um
+  top, frozen in ``flow/pins_l2.tsv`` and checked in CI.
+* A grid sized for the two-lane partition's current (run pusch_l2-1, review
+  finding DR-18): M7 straps every 2.7 um, M8 and M9 straps of 2.0 um, and its
+  own bump array.
+* ``make check-release``, which shows that the one-lane build equals release
+  1.0: its netlists, routed DEF files and partition views by SHA-256, its
+  GDS files by SHA-256 without dates.
+* Faults planted in every whole sign-off run: two pins swapped in a routed
+  DEF, which the frozen table check must reject, and a wrong flat SDC or LEF
+  view, which the view read-back must reject.
+* The flat SDC views read back in OpenROAD's timer too, with the difference
+  from OpenROAD's reading of the project's SDC stated as a limit
+  (integration notes, Limits of the views).
+* ``make equiv-pusch``, the synthesized top proved against the RTL, in CI
+  for both builds.
+* Corrected cell figures (the size check allows 1.5 times the ``cells``
+  setting in synthesized cells) and the RTL comparison's unproved points,
+  stated where the check is described.
+
+Sign-off
+~~~~~~~~
+
+Both builds were made from a clean checkout of commit 6b537ad with an empty
+build folder (``make cases``, then each build's layouts and views, then
+``make release`` and ``make derivative`` for the project's own checks, all
+of which passed, with ``check-release``). Each level was signed off with
+``--record``, and then with ``--release`` where time allowed:
+
+=============  ===============  =============================  ========
+level          run              verdict                        commit
+=============  ===============  =============================  ========
+detector       detector-6       SIGNOFF PASS, 29 passed        6b537ad
+detector_l2    detector_l2-1    SIGNOFF PASS, 29 passed        6b537ad
+pusch          pusch-9          SIGNOFF PASS, 30 passed        6b537ad
+pusch_l2       pusch_l2-2       SIGNOFF PASS, 30 passed        bbd9e2c
+detector       release          SIGNOFF PASS, 30 passed        4de1825
+detector_l2    release          SIGNOFF PASS, 30 passed        4de1825
+pusch          release          not run                        \-
+pusch_l2       release          not run                        \-
+=============  ===============  =============================  ========
+
+The one-lane recorded runs wrote the same figures as release 1.0, so
+``runs/signoff.csv`` did not change for ``detector`` and ``pusch``. Commit
+bbd9e2c moves ``related_clocks`` of ``signoff/pusch_l2.toml`` out of its
+``[vars]`` table, where the first recorded run of ``pusch_l2`` had read it
+as a variable and failed crossings; no build input changed.
+
+============================  ================  ================  ================  ================
+figure                        detector          detector_l2       pusch             pusch_l2
+============================  ================  ================  ================  ================
+setup slack, SS               +40.6 ps          +39.0 ps          +60.4 ps          +44.3 ps
+hold slack, FF                +12.2 ps          +5.0 ps           +7.5 ps           +6.8 ps
+power, workload at TT         25.6 mW           30.8 mW           155.1 mW          177.7 mW
+static IR drop                0.33%             0.74%             1.49%             1.33%
+synthesized cells             28,604            35,076            26,030            26,070
+routed cells                  33,496            40,343            33,633            32,918
+die area                      16,379 um2        18,371 um2        113,164 um2       126,398 um2
+REs per 1,000 cycles          248.2             496.3             248.2             496.3
+============================  ================  ================  ================  ================
+
+Open items
+~~~~~~~~~~
+
+* The release runs of ``pusch`` and ``pusch_l2`` were not made in this
+  build; both tops passed their recorded runs only.
+* The open items of the README (Closed and open) stand: empty SRAM cells
+  and typical-only SRAM views, one set of extraction rules, the views'
+  difference in OpenROAD's timer, four surviving mutants of the release,
+  the RTL comparison's random-cycle points, thin hold margins.
+
+Rebuilding it
+~~~~~~~~~~~~~
+
+Check out commit 6b537ad (bbd9e2c for ``pusch_l2``'s configuration), point
+``build/`` at an empty folder, and run ``make`` for both builds, then
+``make signoff SIGNOFF_FLAGS=--record``, then ``signoff run
+signoff/NAME.toml --release`` for each level, partitions first.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Semporna-PUSCH is the design at commit 68f28ae. It holds the
 RTL of the top ``pusch`` and the ``detector`` partition, the testbench with
@@ -11,7 +109,7 @@ correlator's product registers written element by element since commit
 adds only the top's recorded sign-off figures.
 
 Sign-off
---------
+~~~~~~~~
 
 Both levels were rebuilt from a clean checkout of commit 68f28ae with an
 empty build folder, and signed off first with their figures recorded and
@@ -78,7 +176,7 @@ read-back of every hand-off view and the gate-level read latency (seven
 cycles for all 32 pairs). CI (``make ci``) passed on commit 68f28ae.
 
 Contents
---------
+~~~~~~~~
 
 The hand-off views are built by ``make views`` and listed, with what was
 run on each, in the integration notes (Views). They are not committed: the
@@ -86,7 +184,7 @@ GDS, LEF, Liberty, netlist, SPEF and SDC files of both levels are rebuilt
 from the release commit.
 
 Open items
-----------
+~~~~~~~~~~
 
 Nothing is listed in ``signoff/pending``. The following limits stay and
 are described in the README (Closed and open) and the integration notes:
@@ -113,7 +211,7 @@ are described in the README (Closed and open) and the integration notes:
   no register either.
 
 Rebuilding it
--------------
+~~~~~~~~~~~~~
 
 Check out commit 68f28ae, point ``build/`` at an empty folder, and run the
 four commands above. On this machine ``make all`` took about 25 minutes

@@ -35,3 +35,23 @@ compared the lock and the record.
 Rows 6 to 10 are recorded in pusch-7.rst. Their slacks are the layout
 flow's final report, and their IR drops (top limit 2.0%) were 9.60%, 3.21%,
 2.68%, 1.49% and 2.00% on VDD. Grid C went into the flow.
+
+Release 1.1 rows (build of commit 6b537ad from an empty folder):
+
+====  ===========================  ============  ========  ====  ========  ========  ====  ======  ===========
+Run   Name                         Stage         WNS       TNS   Hold      Overflow  DRC   Area    Commit
+====  ===========================  ============  ========  ====  ========  ========  ====  ======  ===========
+15    pusch_l2-grid-a to -d        final, ir     +42.7 ps  0     +8.3 ps   0         0     --      uncommitted
+16    detector-6 (record)          sign-off      +40.6 ps  0     +12.2 ps  0         0     54.1%   6b537ad
+17    detector_l2-1 (record)       sign-off      +39.0 ps  0     +5.0 ps   0         0     54.1%   6b537ad
+18    pusch-9 (record)             sign-off      +60.4 ps  0     +7.5 ps   0         0     --      6b537ad
+19    pusch_l2-2 (record)          sign-off      +44.3 ps  0     +6.8 ps   0         0     --      bbd9e2c
+20    detector release             sign-off      +40.6 ps  0     +12.2 ps  0         0     54.1%   4de1825
+21    detector_l2 release          sign-off      +39.0 ps  0     +5.0 ps   0         0     54.1%   4de1825
+====  ===========================  ============  ========  ====  ========  ========  ====  ======  ===========
+
+Row 15 is recorded in pusch_l2-1.rst (grid A's slacks; the four grids' drops
+were 1.85%, 1.82%, 1.59% and 1.33% on VDD). Rows 16 to 21 gave SIGNOFF PASS.
+detector-6 and pusch-9 wrote the figures of release 1.0 unchanged. The
+release runs of the two tops were not made. pusch_l2-2 gave 177.7 mW, 1.33%
+VDD drop, 100% of mutants (90% of control) and 496.3 REs per 1,000 cycles.

@@ -52,3 +52,23 @@ pusch,setup_slack_ns,0.06035
 pusch,synth_cells,26043
 pusch,timed_endpoints,42189
 pusch,wire_length_um,526580
+pusch_l2,bench_cycles,51733
+pusch_l2,bench_lanes,2
+pusch_l2,bench_re_per_kcycle,496.3
+pusch_l2,bench_sustained_from_ns,20850
+pusch_l2,bench_sustained_to_ns,40653
+pusch_l2,cell_area_um2,5242.12
+pusch_l2,core_area_um2,48253.5
+pusch_l2,die_area_um2,126398
+pusch_l2,excepted_endpoints,0
+pusch_l2,exceptions,1
+pusch_l2,hold_slack_ns,0.006813
+pusch_l2,lanes,2
+pusch_l2,period_ns,1
+pusch_l2,power_mw,177.656
+pusch_l2,re_per_kcycle,496.3
+pusch_l2,re_per_lane_kcycle,248.15
+pusch_l2,setup_slack_ns,0.044253
+pusch_l2,synth_cells,26083
+pusch_l2,timed_endpoints,42189
+pusch_l2,wire_length_um,546002
