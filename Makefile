@@ -58,7 +58,7 @@ release:
 derivative:
 	$(MAKE) LANES=2 build
 
-build: synth-detector synth-pusch detector-abstract detector-gds pusch-gds views checks layout-images
+build: synth-detector synth-pusch detector-abstract detector-gds pusch-gds views checks layout-images check-images
 ifeq ($(LANES),1)
 build: check-release check-release-bad
 endif

@@ -42,7 +42,7 @@ define run_layout
 	@grep -E '^(Floorplan|Scan|Area|Timing|Checks|Place|Clock|Route|Final):' $(2) || true
 endef
 
-.PHONY: detector-floorplan detector-place detector-cts detector-groute detector-droute detector-eco detector-final \
+.PHONY: layout-images check-images check-images-bad detector-floorplan detector-place detector-cts detector-groute detector-droute detector-eco detector-final \
   detector-gds detector-abstract pusch-floorplan pusch-place views pusch-abstract views-sdc \
   layout layout-images check-floorplan check-floorplan-pusch check-floorplan-bad \
   pin-table check-floorplan-pins check-floorplan-pins-bad check-floorplan-pins-routed floorplan-image
@@ -228,28 +228,52 @@ $(foreach level,detector pusch,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(V
 
 # Pictures of the placed and routed levels. A cell must be a pixel high to
 # be drawn, so each picture is drawn large and then shrunk to a small file.
-layout-images: $(IMAGES)/detector$(VARIANT)_placed.png $(IMAGES)/pusch$(VARIANT)_placed.png $(IMAGES)/detector$(VARIANT)_routed.png \
-  $(IMAGES)/pusch$(VARIANT)_routed.png $(IMAGES)/pusch$(VARIANT)_floorplan.png
+LAYOUT_IMAGES := $(IMAGES)/detector$(VARIANT)_placed.png $(IMAGES)/pusch$(VARIANT)_placed.png \
+  $(IMAGES)/detector$(VARIANT)_routed.png $(IMAGES)/pusch$(VARIANT)_routed.png $(IMAGES)/pusch$(VARIANT)_floorplan.png
+layout-images: $(LAYOUT_IMAGES)
 
-# $(call layout_image,DEF,PNG,DRAWN_WIDTH,WIDTH,LEFS,LOG,ROUTES)
+# Every picture of the build without time stamps or text chunks. The bad
+# case is a picture written with ImageMagick's defaults, which add its
+# dates: the check must fail on it.
+check-images: check-images-bad $(LAYOUT_IMAGES)
+	$(PYTHON) scripts/check_png.py $(LAYOUT_IMAGES)
+
+check-images-bad:
+	@mkdir -p build/images_bad
+	@$(MAGICK) -size 8x8 xc:white build/images_bad/dated.png
+	@status=0; $(PYTHON) scripts/check_png.py build/images_bad/dated.png > build/images_bad/check.log || status=$$?; \
+	cat build/images_bad/check.log; \
+	test $$status -eq 1 || { echo "check-images-bad: the check ended with $$status, not 1"; exit 1; }; \
+	grep -q "varying chunk" build/images_bad/check.log || { echo "check-images-bad: no varying chunk was named"; exit 1; }; \
+	echo "check-images-bad: the check rejected the dated picture, as it must"
+
+# The title names the sign-off level and the stage. The PNG is written
+# without time stamps, text or other varying chunks, so that a rebuild from
+# the same commit gives the same file; check-images holds every picture to
+# that.
+STILL_PNG := -strip -define png:exclude-chunks=date,time,tIME,tEXt,zTXt,iTXt
+TITLE_FONT := DejaVu-Sans
+
+# $(call layout_image,DEF,PNG,DRAWN_WIDTH,WIDTH,LEFS,LOG,ROUTES,TITLE)
 define layout_image
 	DEF_FILE=$(1) IMAGE_FILE=$(dir $(1))$(notdir $(basename $(2)))_large.png IMAGE_WIDTH=$(3) ADDITIONAL_LEFS="$(5)" \
 	  SHOW_ROUTES=$(7) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/common/image.tcl > $(6) 2>&1
 	@test -s $(dir $(1))$(notdir $(basename $(2)))_large.png || { cat $(6); exit 1; }
-	$(MAGICK) $(dir $(1))$(notdir $(basename $(2)))_large.png -resize $(4)x -colors 16 $(2)
+	$(MAGICK) $(dir $(1))$(notdir $(basename $(2)))_large.png -resize $(4)x -background white -gravity north \
+	  -splice 0x28 -font $(TITLE_FONT) -pointsize 18 -annotate +0+4 '$(8)' -colors 16 $(STILL_PNG) $(2)
 endef
 
 $(IMAGES)/detector$(VARIANT)_placed.png: $(DETECTOR_DIR)/2_place.def flow/common/image.tcl
-	$(call layout_image,$<,$@,1200,500,,$(DETECTOR_DIR)/logs/image.log,0)
+	$(call layout_image,$<,$@,1200,500,,$(DETECTOR_DIR)/logs/image.log,0,$(DETECTOR_NAME) placed)
 
 $(IMAGES)/pusch$(VARIANT)_placed.png: $(PUSCH_DIR)/2_place.def $(DETECTOR_DIR)/detector.lef flow/common/image.tcl
-	$(call layout_image,$<,$@,2400,1000,$(DETECTOR_DIR)/detector.lef,$(PUSCH_DIR)/logs/image.log,0)
+	$(call layout_image,$<,$@,2400,1000,$(DETECTOR_DIR)/detector.lef,$(PUSCH_DIR)/logs/image.log,0,$(PUSCH_NAME) placed)
 
 $(IMAGES)/detector$(VARIANT)_routed.png: $(DETECTOR_FINAL_DIR)/detector.def flow/common/image.tcl
-	$(call layout_image,$<,$@,1200,500,,$(DETECTOR_DIR)/logs/image_routed.log,1)
+	$(call layout_image,$<,$@,1200,500,,$(DETECTOR_DIR)/logs/image_routed.log,1,$(DETECTOR_NAME) routed)
 
 $(IMAGES)/pusch$(VARIANT)_routed.png: $(PUSCH_FINAL_DIR)/pusch.def $(DETECTOR_DIR)/detector.lef flow/common/image.tcl
-	$(call layout_image,$<,$@,2400,1000,$(DETECTOR_DIR)/detector.lef,$(PUSCH_DIR)/logs/image_routed.log,1)
+	$(call layout_image,$<,$@,2400,1000,$(DETECTOR_DIR)/detector.lef,$(PUSCH_DIR)/logs/image_routed.log,1,$(PUSCH_NAME) routed)
 
 # Floorplan and scan targets of the placed levels. CI places the partition
 # alone, and sees the check reject a bad floorplan each time.
@@ -327,4 +351,4 @@ $(IMAGES)/pusch$(VARIANT)_floorplan.png: $(PUSCH_DIR)/1_floorplan.def $(DETECTOR
     scripts/floorplan_image.py scripts/pin_table.py
 	$(PYTHON) scripts/floorplan_image.py --top $(PUSCH_DIR)/1_floorplan.def --partition $(DETECTOR_DIR)/1_floorplan.def \
 	  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef --magick $(MAGICK) \
-	  --out $@
+	  --level $(PUSCH_NAME) --out $@

@@ -31,6 +31,10 @@ STYLES = {
     "channel": ("#fff2cc", "#bf9000"),
 }
 
+# A PNG without time stamps, text or other chunks that vary from one run to
+# the next, so that the same floorplan gives the same file
+STILL_PNG = ["-strip", "-define", "png:exclude-chunks=date,time,tIME,tEXt,zTXt,iTXt"]
+
 # Label sizes and pin marks in um
 LABEL = 7.0
 SMALL = 4.5
@@ -118,7 +122,7 @@ class Picture:
         # Pass the drawing on the command line, since ImageMagick's usual
         # security policy refuses to read it from a file
         subprocess.run([magick, "-size", f"{self.width}x{self.height}", "xc:white", "-font", font,
-                        "-draw", "\n".join(self.commands), "-colors", "64", "-define", "png:exclude-chunk=date,time",
+                        "-draw", "\n".join(self.commands), "-colors", "64", *STILL_PNG,
                         str(path)], check=True)
 
 
@@ -127,6 +131,7 @@ def main():
     parser.add_argument("--top", required=True, help="the top's floorplan DEF")
     parser.add_argument("--partition", required=True, help="the partition's floorplan DEF")
     parser.add_argument("--lef", action="append", required=True, help="LEF files of the macros")
+    parser.add_argument("--level", required=True, help="the sign-off level, named in the title")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--magick", default="magick")
@@ -226,7 +231,7 @@ def main():
         label = f"{group[0]} ({count})"
         picture.text(label, key_x + 4.5, key_y, SMALL, "start")
         key_x += 4.5 + 0.52 * SMALL * len(label) + 6
-    picture.text(f"pusch, die {die_width:.2f} x {die_height:.2f} um", (die[0] + die[2]) / 2,
+    picture.text(f"{args.level} floorplan, die {die_width:.2f} x {die_height:.2f} um", (die[0] + die[2]) / 2,
                  die[3] + PIN_MARK[1] + 16)
 
     picture.save(args.out, args.magick, args.font)

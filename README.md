@@ -18,6 +18,16 @@ them. `doc/images/detector_routed.png` shows the routed partition, and
 derivative's pictures are `doc/images/pusch_l2_*.png` and
 `doc/images/detector_l2_*.png`.
 
+Each build writes its pictures as its last layout step (`make
+layout-images`): the layout pictures are drawn by the layout tool's viewer
+from the placed or routed DEF file, shrunk with ImageMagick and titled with
+the sign-off level and stage; the floorplan picture is drawn from the
+floorplan DEF files by `scripts/floorplan_image.py`. They are written
+without time stamps or text chunks, so that a rebuild from the same commit
+gives the same bytes. `make check-images` (part of each build) parses every
+picture, fails on any time or text chunk, and is seen to fail on a picture
+written with ImageMagick's dated defaults.
+
 ## Builds
 
 One set of sources gives two builds, and a chip takes one or the other:
