@@ -65,8 +65,12 @@ foreach parameter $parameters {
 }
 read_rtl -top $top {*}$options $sources
 
+# The build's constraints set the period (the speed grade's read the release's).
+set sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/$top.sdc"}]
+puts "synthesis: constraints $sdc"
+read_sdc -read_dir /opt/signoff $sdc
+
 # The clock gates are instantiated through their wrapper and stay as placed.
-read_sdc -read_dir /opt/signoff constraints/$top.sdc
 set gates [get_cells -quiet -hierarchical *u_icg]
 if {[llength $gates]} {
   set_dont_touch $gates

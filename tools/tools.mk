@@ -7,8 +7,10 @@ export PNR ?= laypnr
 export SIM ?= poppy
 export EQUIV ?= eqcheck
 
-# Synthesize one level: $(call synthesize,TOP,OUT,DEFINES)
-synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(THREADS) $(addprefix define:,$(3)) $(RTL)
+# Synthesize one level: $(call synthesize,TOP,OUT,DEFINES[,SDC]), where SDC
+# (constraints/TOP.sdc if not given) sets the build's period
+synthesize = SYNTH_SDC=$(or $(4),constraints/$(1).sdc) $(SYNTH) tools/synth.tcl $(1) $(2) $(THREADS) \
+  $(addprefix define:,$(3)) $(RTL)
 
 # Run a layout script: $(call pnr,SCRIPT)
 pnr = $(PNR) -no_init -exit -threads $(LAYOUT_THREADS) $(1)
