@@ -44,7 +44,7 @@ endef
 
 .PHONY: layout-images check-images check-images-bad detector-floorplan detector-place detector-cts detector-groute detector-droute detector-eco detector-final \
   detector-gds detector-abstract pusch-floorplan pusch-place views pusch-abstract views-sdc \
-  layout layout-images check-floorplan check-floorplan-pusch check-floorplan-bad \
+  layout layout-images check-floorplan check-floorplan-pusch check-floorplan-bad check-floorplan-crowded \
   pin-table check-floorplan-pins check-floorplan-pins-bad check-floorplan-pins-routed floorplan-image
 .DELETE_ON_ERROR:
 
@@ -277,7 +277,7 @@ $(IMAGES)/pusch$(VARIANT)_routed.png: $(PUSCH_FINAL_DIR)/pusch.def $(DETECTOR_DI
 
 # Floorplan and scan targets of the placed levels. CI places the partition
 # alone, and sees the check reject a bad floorplan each time.
-check-floorplan: check-floorplan-bad $(DETECTOR_DIR)/2_place.def
+check-floorplan: check-floorplan-bad check-floorplan-crowded $(DETECTOR_DIR)/2_place.def
 	$(PYTHON) scripts/check_floorplan.py detector $(DETECTOR_DIR)/2_place.def --pin-table $(PIN_TABLE)
 
 check-floorplan-pusch: $(PUSCH_DIR)/2_place.def $(DETECTOR_DIR)/detector.lef
@@ -295,6 +295,24 @@ check-floorplan-bad:
 	    { echo "check-floorplan-bad: the check missed the broken $$check"; exit 1; }; \
 	done < tests/cases/floorplan/bad_detector.expected; \
 	echo "check-floorplan-bad: the check rejected the bad floorplan, as it must"
+
+# A copy of the placed partition with a copy of every third logic cell on
+# top of it, over 55% utilization: the check must fail on utilization alone
+FLOORPLAN_CROWDED_DIR := $(DETECTOR_DIR)/crowded
+
+check-floorplan-crowded: $(DETECTOR_DIR)/2_place.def
+	@mkdir -p $(FLOORPLAN_CROWDED_DIR)
+	@cp $< $(FLOORPLAN_CROWDED_DIR)/2_place.def
+	@$(PYTHON) tests/faults/plant.py clone-cells $(FLOORPLAN_CROWDED_DIR)/2_place.def 3
+	@log=$(FLOORPLAN_CROWDED_DIR)/check_floorplan.log; status=0; \
+	$(PYTHON) scripts/check_floorplan.py detector $(FLOORPLAN_CROWDED_DIR)/2_place.def --pin-table $(PIN_TABLE) \
+	  > $$log || status=$$?; grep -E '^(FAIL|Floorplan check)' $$log; \
+	test $$status -eq 1 || { echo "check-floorplan-crowded: the check ended with $$status, not 1"; exit 1; }; \
+	grep -q '^FAIL utilization: .* above the ceiling$$' $$log || \
+	  { echo "check-floorplan-crowded: the check did not reject the utilization"; exit 1; }; \
+	test "$$(grep -c '^FAIL' $$log)" -eq 1 || \
+	  { echo "check-floorplan-crowded: the check failed on more than utilization"; exit 1; }; \
+	echo "check-floorplan-crowded: the check rejected the crowded partition, as it must"
 
 # Frozen outline and pins of both levels, from their floorplans. Every
 # floorplan check holds its level to this table, so it is rewritten only

@@ -218,12 +218,22 @@ def utilization_figures(design):
     return 100.0 * (cell_area + macro_area) / core_area, core_area, cell_area, macro_area
 
 
-def check_utilization(design, report, routed):
+def utilization_result(design, window, stage=""):
+    """Return whether utilization lies in the window, and its figures."""
     utilization, core_area, cell_area, macro_area = utilization_figures(design)
-    low, high = UTILIZATION_ROUTED if routed else UTILIZATION_PLACED
-    report.result("utilization", low <= utilization <= high,
-                  f"{utilization:.1f}% of a {core_area:.0f} um2 core ({cell_area:.0f} um2 cells and taps, "
-                  f"{macro_area:.0f} um2 macros), target {low:g} to {high:g}%")
+    low, high = window
+    text = (f"{utilization:.1f}% of a {core_area:.0f} um2 core ({cell_area:.0f} um2 cells and taps, "
+            f"{macro_area:.0f} um2 macros), target {low:g} to {high:g}%{stage}")
+    if utilization > high:
+        text += f", {utilization - high:.2f} points above the ceiling"
+    elif utilization < low:
+        text += f", {low - utilization:.2f} points below the floor"
+    return low <= utilization <= high, text
+
+
+def check_utilization(design, report, routed):
+    passed, text = utilization_result(design, UTILIZATION_ROUTED if routed else UTILIZATION_PLACED)
+    report.result("utilization", passed, text)
 
 
 def check_halos(design, report, halo, keep_outs=()):

@@ -7,7 +7,8 @@ import re
 import sys
 from pathlib import Path
 
-from check_floorplan import UTILIZATION_ROUTED, Design, Report, pin_edge, port_bits, utilization_figures
+from check_floorplan import (UTILIZATION_PLACED, UTILIZATION_ROUTED, Design, Report, pin_edge, port_bits,
+                             utilization_result)
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -31,14 +32,11 @@ def platform_lefs(extra):
 
 
 def check_utilization(design, report):
-    utilization, core_area, cell_area, macro_area = utilization_figures(design)
-    low, high = UTILIZATION_ROUTED
-    text = (f"{utilization:.1f}% of a {core_area:.0f} um2 core ({cell_area:.0f} um2 cells and taps, "
-            f"{macro_area:.0f} um2 macros)")
-    if not design.wire_layers:
-        print(f"NOTE utilization: {text}; the database is placed, not routed, so {low:g} to {high:g}% is not held yet")
-        return
-    report.result("utilization", low <= utilization <= high, f"{text}, target {low:g} to {high:g}% after routing")
+    # Hold a placed database to the placement window, which has the same ceiling
+    routed = bool(design.wire_layers)
+    passed, text = utilization_result(design, UTILIZATION_ROUTED if routed else UTILIZATION_PLACED,
+                                      " after routing" if routed else " at placement")
+    report.result("utilization", passed, text)
 
 
 def check_channels(design, report, partition):

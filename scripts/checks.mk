@@ -5,7 +5,7 @@
 CHECKS_DIR ?= build/checks
 
 .PHONY: checks check-flat-timing check-scan check-scan-detector check-scan-pusch check-fourstate check-targets \
-  check-targets-bad check-views check-views-bad check-latency-gates check-latency-gates-bad
+  check-targets-bad check-targets-crowded check-views check-views-bad check-latency-gates check-latency-gates-bad
 
 checks: check-flat-timing check-scan check-fourstate check-latency-gates check-targets check-views
 
@@ -108,7 +108,7 @@ TARGETS_PARTITION_DEF ?= $(DETECTOR_FINAL_DIR)/detector.def
 TARGETS_TOP_DEF ?= $(PUSCH_FINAL_DIR)/pusch.def
 TARGETS_PARTITION_LEF ?= $(DETECTOR_DIR)/detector.lef
 
-check-targets: $(TARGETS_PARTITION_DEF) $(TARGETS_TOP_DEF) $(TARGETS_PARTITION_LEF) \
+check-targets: check-targets-crowded $(TARGETS_PARTITION_DEF) $(TARGETS_TOP_DEF) $(TARGETS_PARTITION_LEF) \
     $(CHECKS_DIR)/flat/func_SS.txt $(CHECKS_DIR)/flat/func_FF.txt
 	BUILD_DIR=$(CHECKS_DIR)/unit scripts/run_unit.sh xbar_latency_tb || true
 	$(PYTHON) scripts/check_targets.py --partition-def $(TARGETS_PARTITION_DEF) --top-def $(TARGETS_TOP_DEF) \
@@ -128,6 +128,22 @@ check-targets-bad:
 	  grep -q "^FAIL $$check:" $$log || { echo "check-targets-bad: the check missed the broken $$check"; exit 1; }; \
 	done < $$cases/bad.expected; \
 	echo "check-targets-bad: the check rejected every broken target, as it must"
+
+# A copy of the routed partition with a copy of every third logic cell on
+# top of it, over 55% utilization, beside the top and figures of the case
+# above: the check must name the partition's utilization above the ceiling
+check-targets-crowded: $(TARGETS_PARTITION_DEF)
+	@mkdir -p $(CHECKS_DIR)/crowded
+	@cp $< $(CHECKS_DIR)/crowded/detector.def
+	@$(PYTHON) tests/faults/plant.py clone-cells $(CHECKS_DIR)/crowded/detector.def 3
+	@cases=tests/cases/checks/targets; log=$(CHECKS_DIR)/crowded/check_targets.log; status=0; \
+	$(PYTHON) scripts/check_targets.py --partition-def $(CHECKS_DIR)/crowded/detector.def --top-def $$cases/pusch.def \
+	  --lef $$cases/detector.lef --flat $$cases/flat_func_SS.txt --flat $$cases/flat_func_FF.txt \
+	  --latency $$cases/xbar_latency.log > $$log || status=$$?; grep '^FAIL utilization:' $$log; \
+	test $$status -eq 1 || { echo "check-targets-crowded: the check ended with $$status, not 1"; exit 1; }; \
+	grep -q '^FAIL utilization: .* after routing, .* above the ceiling$$' $$log || \
+	  { echo "check-targets-crowded: the check did not reject the utilization"; exit 1; }; \
+	echo "check-targets-crowded: the check rejected the crowded partition, as it must"
 
 # Hand-off views read back: each level's LEF and Liberty views by the timer,
 # its GDS by the layout viewer, and every flat SDC by timing the routed

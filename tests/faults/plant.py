@@ -64,6 +64,34 @@ def drop_pin(args):
     print(f"plant: removed pin {args.pin} from {args.file}")
 
 
+def clone_cells(args):
+    """Place a copy of every Nth placed logic cell of a DEF on top of it."""
+    text = Path(args.file).read_text()
+    section = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.S | re.M)
+    if section is None:
+        sys.exit(f"plant: {args.file} has no COMPONENTS section")
+
+    # Copy no flops or latches, which the scan check would find unchained
+    skipped = r"(TAPCELL|FILLER|DECAP|SDF|DFF|DLL)"
+    lines = section.group(2).splitlines(keepends=True)
+    clones = []
+    logic = 0
+    for line in lines:
+        found = re.match(r"(\s*- )(\S+)( (\S+) .*\+ PLACED .*;\s*)$", line)
+        if found is None or re.match(skipped, found.group(4)):
+            continue
+        logic += 1
+        if logic % args.every == 0:
+            clones.append(f"{found.group(1)}{found.group(2)}_clone{found.group(3)}")
+    if not clones:
+        sys.exit(f"plant: {args.file} has no placed logic cells")
+
+    count = int(section.group(1)) + len(clones)
+    Path(args.file).write_text(text[:section.start()] + f"COMPONENTS {count} ;\n" + "".join(lines + clones)
+                               + text[section.end() - len("END COMPONENTS"):])
+    print(f"plant: placed copies of {len(clones)} of {logic} logic cells in {args.file}")
+
+
 parser = argparse.ArgumentParser(description="Plant one bad input in a built file.")
 commands = parser.add_subparsers(required=True)
 
@@ -84,6 +112,11 @@ drop = commands.add_parser("drop-pin", help="remove a pin from a LEF macro")
 drop.add_argument("file")
 drop.add_argument("pin")
 drop.set_defaults(run=drop_pin)
+
+clone = commands.add_parser("clone-cells", help="place a copy of every Nth logic cell in a DEF on top of it")
+clone.add_argument("file")
+clone.add_argument("every", type=int)
+clone.set_defaults(run=clone_cells)
 
 arguments = parser.parse_args()
 arguments.run(arguments)
