@@ -14,13 +14,30 @@ export THREADS LAYOUT_THREADS
 # build has folders, frozen table, settings and pictures of its own.
 LANES ?= 1
 ifeq ($(LANES),1)
-VARIANT :=
+LANE_VARIANT :=
 LANE_DEFINES :=
 else ifeq ($(LANES),2)
-VARIANT := _l2
+LANE_VARIANT := _l2
 LANE_DEFINES := PUSCH_LANES=2
 else
 $(error LANES must be 1 or 2)
+endif
+# The speed grade: GRADE=fast is the one-lane release timed at 0.888 ns
+# (pusch_fast, detector_fast), with the release's outline and pins. Its
+# constraints set the period and the partition's port budgets and read the
+# release's; its layout settings come over the release's.
+GRADE ?= base
+ifeq ($(GRADE),fast)
+ifneq ($(LANES),1)
+$(error the speed grade has one lane: GRADE=fast takes LANES=1)
+endif
+VARIANT := _fast
+GRADE_VARIANT := _fast
+else ifeq ($(GRADE),base)
+VARIANT := $(LANE_VARIANT)
+GRADE_VARIANT :=
+else
+$(error GRADE must be base or fast)
 endif
 DETECTOR_NAME := detector$(VARIANT)
 PUSCH_NAME := pusch$(VARIANT)
@@ -28,9 +45,11 @@ DETECTOR_DIR := build/detector$(VARIANT)
 PUSCH_DIR := build/pusch$(VARIANT)
 CHECKS_DIR := build/checks$(VARIANT)
 PINS_DIR := build/pins$(VARIANT)
-PIN_TABLE := flow/pins$(VARIANT).tsv
+PIN_TABLE := flow/pins$(LANE_VARIANT).tsv
+DETECTOR_SDC := constraints/detector$(GRADE_VARIANT).sdc
+PUSCH_SDC := constraints/pusch$(GRADE_VARIANT).sdc
 IMAGES := doc/images
-export LANES VARIANT
+export LANES GRADE VARIANT
 
 PACKAGES := rtl/pusch_pkg.sv rtl/pusch_tables_pkg.sv
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
@@ -46,11 +65,11 @@ DETECTOR_PLACED_NETLIST ?= $(DETECTOR_DIR)/2_place.v
 DETECTOR_FINAL ?= $(DETECTOR_DIR)/final/detector.def $(DETECTOR_DIR)/final/detector.gds
 PUSCH_FINAL ?= $(PUSCH_DIR)/final/pusch.def $(PUSCH_DIR)/final/pusch.gds
 
-.PHONY: all release derivative build cases synth-detector synth-pusch unit equiv-detector equiv-pusch \
+.PHONY: all release derivative grade ci-grade build cases synth-detector synth-pusch unit equiv-detector equiv-pusch \
   signoff signoff-levels signoff-detector signoff-pusch ci ci-derivative ci-function ci-early ci-floorplan FORCE
 
-# Both builds, each from synthesis to GDS with its views, checks and pictures
-all: release derivative
+# The three builds, each from synthesis to GDS with its views, checks and pictures
+all: release derivative grade
 
 release:
 	$(MAKE) LANES=1 build
@@ -58,8 +77,11 @@ release:
 derivative:
 	$(MAKE) LANES=2 build
 
+grade:
+	$(MAKE) GRADE=fast build
+
 build: synth-detector synth-pusch detector-abstract detector-gds pusch-gds views checks layout-images check-images
-ifeq ($(LANES),1)
+ifeq ($(GRADE),base)
 build: check-release check-release-bad
 endif
 
@@ -84,10 +106,11 @@ build/cases/generated: build/cases/inputs.sha256
 # synthesis: $(call synthesis,TOP,FOLDER,DEFINES)
 define synthesis
 $(2)/inputs.sha256: FORCE
-	$$(call stamp,$$(RTL) constraints/$(1).sdc constraints/margins.sdc tools/synth.tcl,$$(synth_version) $(3))
+	$$(call stamp,$$(RTL) $$(sort constraints/$(1).sdc $$($(call uppercase,$(1))_SDC)) constraints/margins.sdc \
+	  tools/synth.tcl,$$(synth_version) $(3))
 
 $(2)/$(1).v: $(2)/inputs.sha256
-	$$(call synthesize,$(1),$$(@D),$(3))
+	$$(call synthesize,$(1),$$(@D),$(3),$$($(call uppercase,$(1))_SDC))
 endef
 
 $(eval $(call synthesis,detector,$(DETECTOR_DIR)/synth,$(LANE_DEFINES)))
@@ -102,33 +125,36 @@ $(DETECTOR_DIR)/synth.v: $(DETECTOR_DIR)/synth/detector.v
 $(PUSCH_DIR)/synth.v: $(PUSCH_DIR)/synth/pusch.v
 	cp $< $@
 
-# The one-lane build equals release 1.0: its netlists, routed layouts and
-# partition views by their sums, its GDS files by their sums without dates
+# The one-lane build equals release 1.0, and the two-lane build release 1.1:
+# their netlists, routed layouts and partition views by their sums, their
+# GDS files by their sums without dates
 .PHONY: check-release check-release-bad
-RELEASE_FILES := tests/release/files_1.0.sha256
-RELEASE_GDS := tests/release/gds_1.0.sha256
+RELEASE_OF_BUILD := $(if $(LANE_VARIANT),1.1$(LANE_VARIANT),1.0)
+RELEASE_FILES := tests/release/files_$(RELEASE_OF_BUILD).sha256
+RELEASE_GDS := tests/release/gds_$(RELEASE_OF_BUILD).sha256
+RELEASE_BAD := build/release_bad$(VARIANT)
 
 check-release: $(shell cut -d' ' -f3 $(RELEASE_FILES) $(RELEASE_GDS)) scripts/gds_digest.py
 	sha256sum --check --strict $(RELEASE_FILES)
-	$(PYTHON) scripts/gds_digest.py $$(cut -d' ' -f3 $(RELEASE_GDS)) > build/release_gds.sha256
-	diff $(RELEASE_GDS) build/release_gds.sha256
-	@echo "check-release: the one-lane build equals release 1.0"
+	$(PYTHON) scripts/gds_digest.py $$(cut -d' ' -f3 $(RELEASE_GDS)) > build/release_gds$(VARIANT).sha256
+	diff $(RELEASE_GDS) build/release_gds$(VARIANT).sha256
+	@echo "check-release: the $(PUSCH_NAME) build equals release $(RELEASE_OF_BUILD)"
 
 # Change one character of a copy of the top's netlist and one byte of a copy
 # of the partition's GDS: both comparisons must fail
-check-release-bad: build/pusch/synth/pusch.v build/detector/final/detector.gds scripts/gds_digest.py
-	@rm -rf build/release_bad && mkdir -p build/release_bad/pusch/synth build/release_bad/detector/final
-	@sed '2s/./#/' build/pusch/synth/pusch.v > build/release_bad/pusch/synth/pusch.v
+check-release-bad: $(PUSCH_DIR)/synth/pusch.v $(DETECTOR_DIR)/final/detector.gds scripts/gds_digest.py
+	@rm -rf $(RELEASE_BAD) && mkdir -p $(RELEASE_BAD)/$(PUSCH_DIR)/synth $(RELEASE_BAD)/$(DETECTOR_DIR)/final
+	@sed '2s/./#/' $(PUSCH_DIR)/synth/pusch.v > $(RELEASE_BAD)/$(PUSCH_DIR)/synth/pusch.v
 	@$(PYTHON) -c 'import sys; d = bytearray(open(sys.argv[1], "rb").read()); d[len(d) // 2] ^= 1; \
-	  open(sys.argv[2], "wb").write(d)' build/detector/final/detector.gds build/release_bad/detector/final/detector.gds
-	@grep ' build/pusch/synth/pusch.v$$' $(RELEASE_FILES) | sed 's# build/# build/release_bad/#' > build/release_bad/files.sha256
-	@status=0; sha256sum --check --strict build/release_bad/files.sha256 > build/release_bad/files.log 2>&1 || status=$$?; \
-	cat build/release_bad/files.log; test $$status -eq 1 || \
+	  open(sys.argv[2], "wb").write(d)' $(DETECTOR_DIR)/final/detector.gds $(RELEASE_BAD)/$(DETECTOR_DIR)/final/detector.gds
+	@grep ' $(PUSCH_DIR)/synth/pusch.v$$' $(RELEASE_FILES) | sed 's# build/# $(RELEASE_BAD)/build/#' > $(RELEASE_BAD)/files.sha256
+	@status=0; sha256sum --check --strict $(RELEASE_BAD)/files.sha256 > $(RELEASE_BAD)/files.log 2>&1 || status=$$?; \
+	cat $(RELEASE_BAD)/files.log; test $$status -eq 1 || \
 	  { echo "check-release-bad: the changed netlist passed the comparison"; exit 1; }
-	@$(PYTHON) scripts/gds_digest.py build/release_bad/detector/final/detector.gds | sed 's# build/release_bad/# build/#' \
-	  > build/release_bad/gds.sha256
-	@if grep -qF -f build/release_bad/gds.sha256 $(RELEASE_GDS); then \
-	  echo "check-release-bad: the changed GDS gave release 1.0's sum"; exit 1; fi
+	@$(PYTHON) scripts/gds_digest.py $(RELEASE_BAD)/$(DETECTOR_DIR)/final/detector.gds | sed 's# $(RELEASE_BAD)/build/# build/#' \
+	  > $(RELEASE_BAD)/gds.sha256
+	@if grep -qF -f $(RELEASE_BAD)/gds.sha256 $(RELEASE_GDS); then \
+	  echo "check-release-bad: the changed GDS gave release $(RELEASE_OF_BUILD)'s sum"; exit 1; fi
 	@echo "check-release-bad: the comparison rejected the changed netlist and GDS, as it must"
 
 # unit tests
@@ -165,6 +191,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) LANES=1 signoff-levels
 	$(MAKE) LANES=2 signoff-levels
+	$(MAKE) GRADE=fast signoff-levels
 
 signoff-levels: signoff-detector signoff-pusch
 
@@ -175,12 +202,18 @@ signoff-pusch: cases synth-pusch $(PUSCH_FINAL) signoff-detector
 	signoff run signoff/$(PUSCH_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(PUSCH_NAME)
 
 # continuous integration: the release's checks, then the derivative's
-# sources, bench and frozen floorplan
+# sources, bench and frozen floorplan, then the speed grade's configurations
+# and floorplan
 ci: ci-function ci-early equiv-detector equiv-pusch ci-floorplan
 	$(MAKE) LANES=2 ci-derivative
+	$(MAKE) GRADE=fast ci-grade
 
 ci-derivative: cases ci-floorplan equiv-detector equiv-pusch
 	signoff run signoff/pusch_l2.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci/pusch_l2
+
+ci-grade: cases ci-floorplan
+	signoff run signoff/detector_fast.toml --only lock,design -j $(THREADS) --out build/signoff/ci/detector_fast
+	signoff run signoff/pusch_fast.toml --only lock,design -j $(THREADS) --out build/signoff/ci/pusch_fast
 
 # Mutants run at the top alone, where they are drawn over the partition's RTL too, to keep CI near 20 minutes.
 ci-function: cases

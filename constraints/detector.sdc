@@ -2,12 +2,20 @@
 
 source /opt/signoff/sdc.tcl
 
+# The speed grade's constraints set the period and the top's shares of the
+# port paths before they read these; the release's are 1000, 600 and 600 ps.
+foreach {name value} {grade_period 1000 top_input_share 600 top_output_share 600} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+
 # Pick the mode; synthesis and the layout flow time func.
 set mode [expr {[info exists ::env(SDC_MODE)] ? $::env(SDC_MODE) : "func"}]
 if {$mode eq "shift"} {
   set core_period 10000
 } else {
-  set core_period 1000
+  set core_period $grade_period
 }
 
 # core clock
@@ -28,9 +36,9 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
-# Every port is registered on both sides, and the top takes 600 ps of each port path in either mode.
+# Every port is registered on both sides, and the top takes its share of each port path in either mode.
 set core [at_mean_arrival clk]
-set_input_delay {*}$core -max 600 [all_inputs -no_clocks]
+set_input_delay {*}$core -max $top_input_share [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$core -max 600 [all_outputs]
+set_output_delay {*}$core -max $top_output_share [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

@@ -2,14 +2,20 @@
 
 source /opt/signoff/sdc.tcl
 
+# The speed grade's constraints set the core period before they read these;
+# the release's is 1000 ps. axil_clk is clk divided by two in either.
+if {![info exists grade_period]} {
+  set grade_period 1000
+}
+
 # Pick the mode; synthesis and the layout flow time func.
 set mode [expr {[info exists ::env(SDC_MODE)] ? $::env(SDC_MODE) : "func"}]
 if {$mode eq "shift"} {
   set core_period 10000
   set axil_period 10000
 } else {
-  set core_period 1000
-  set axil_period 2000
+  set core_period $grade_period
+  set axil_period [expr {2 * $grade_period}]
 }
 
 # core clock

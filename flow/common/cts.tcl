@@ -23,7 +23,7 @@ report_corner_figures tree $corners
 
 # Repair setup, then hold at both corners
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_timing -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

@@ -13,7 +13,7 @@ global_route -congestion_report_file $results/4_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_figures groute $corners
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_timing -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -17,7 +17,7 @@ global_placement -density $place_density -timing_driven
 # Repair slew, load and fanout, then setup
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_setup_timing
 
 # Legalize and check
 detailed_placement

@@ -37,6 +37,24 @@ proc report_area_figures {} {
     $cells $cell_area $taps $tap_area $macros $macro_area]
   puts [format "Area: utilization %.1f%%" \
     [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+  report_slvt_count
+}
+
+# Print the share of SLVT among the standard cells
+proc report_slvt_count {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "Area: %d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
 }
 
 # Time the late paths by group and print the worst of each
@@ -87,4 +105,28 @@ proc report_clock_figures {stage corners} {
     report_clock_latency -corner $corner -digits 1
     report_clock_skew -corner $corner -digits 1
   }
+}
+
+# Repair setup. Where the settings free SLVT (setup_cells, without the
+# smallest drives in small_cells), threshold voltages are swapped on the same
+# footprint first, and sizing and buffering follow under the utilization
+# ceiling; otherwise this is one plain repair.
+proc repair_setup_timing {args} {
+  if {![info exists ::setup_cells]} {
+    repair_timing -setup {*}$args
+    return
+  }
+  unset_dont_use [get_lib_cells $::setup_cells]
+  set_dont_use [get_lib_cells $::small_cells]
+  puts "Timing: setup repair with SLVT freed, same footprint first"
+  repair_timing -setup -match_cell_footprint {*}$args
+  report_slvt_count
+  if {[catch {repair_timing -setup -max_utilization $::max_utilization {*}$args} message]} {
+    if {![string match *RSZ-0025* $message]} {
+      error $message
+    }
+    puts "Timing: setup repair stopped at the utilization ceiling of $::max_utilization%"
+  }
+  set_dont_use [get_lib_cells $::setup_cells]
+  report_slvt_count
 }

@@ -46,28 +46,10 @@ proc repair_hold {margin} {
   set_dont_use [get_lib_cells $::hold_cells]
 }
 
-# Print the share of SLVT among the cells
-proc report_slvt_share {} {
-  set cells 0
-  set slvt 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
-      continue
-    }
-    incr cells
-    if {[string match *_SL [$master getName]]} {
-      incr slvt
-    }
-  }
-  puts [format "Area: %d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
-}
-
 # Print a stage's cells, slack at each corner and clock arrivals at the
 # crossings, and write its late paths
 proc report_stage_figures {stage report_file} {
   report_area_figures
-  report_slvt_share
   report_corner_figures $stage $::corners
   puts [format "Timing: %s hold WNS %.1f over the corners" $stage [sta::worst_slack -min]]
   report_partition_arrivals $stage $::corners $::views
