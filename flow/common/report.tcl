@@ -107,12 +107,12 @@ proc report_clock_figures {stage corners} {
   }
 }
 
-# Repair setup. Where the settings free SLVT (setup_cells, without the
-# smallest drives in small_cells), threshold voltages are swapped on the same
-# footprint first, and sizing and buffering follow under the utilization
-# ceiling; otherwise this is one plain repair.
+# Repair setup. Where the settings give a utilization ceiling for repair,
+# SLVT is freed (setup_cells, without the smallest drives in small_cells),
+# threshold voltages are swapped on the same footprint first, and sizing and
+# buffering follow under the ceiling; otherwise this is one plain repair.
 proc repair_setup_timing {args} {
-  if {![info exists ::setup_cells]} {
+  if {![info exists ::max_utilization]} {
     repair_timing -setup {*}$args
     return
   }
