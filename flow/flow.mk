@@ -14,6 +14,9 @@ DETECTOR_SDC ?= constraints/detector.sdc
 DETECTOR_SETTINGS := flow/detector/settings.tcl $(if $(VARIANT),flow/detector/settings$(VARIANT).tcl)
 PUSCH_SETTINGS := flow/pusch/settings.tcl $(if $(VARIANT),flow/pusch/settings$(VARIANT).tcl)
 PUSCH_SDC ?= constraints/pusch.sdc
+# A grade's constraints read the release's: stages depend on both
+DETECTOR_SDC_DEPS := $(sort constraints/detector.sdc $(DETECTOR_SDC))
+PUSCH_SDC_DEPS := $(sort constraints/pusch.sdc $(PUSCH_SDC))
 
 COMMON_TCL := flow/common/setup.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl \
   flow/common/report.tcl flow/common/clock.tcl flow/common/route.tcl
@@ -62,16 +65,16 @@ pusch-floorplan: $(PUSCH_DIR)/1_floorplan.odb
 pusch-place: $(PUSCH_DIR)/2_place.odb
 
 # Detector floorplan, power grid and placement
-$(DETECTOR_DIR)/1_floorplan.odb $(DETECTOR_DIR)/1_floorplan.def &: $(DETECTOR_DIR)/synth.v $(DETECTOR_SDC) \
+$(DETECTOR_DIR)/1_floorplan.odb $(DETECTOR_DIR)/1_floorplan.def &: $(DETECTOR_DIR)/synth.v $(DETECTOR_SDC_DEPS) \
     flow/detector/floorplan.tcl $(DETECTOR_SETTINGS) flow/common/grid.tcl $(COMMON_TCL)
 	$(call run_layout,flow/detector/floorplan.tcl,$(DETECTOR_DIR)/logs/1_floorplan.log,$(DETECTOR_ENV))
 
 $(DETECTOR_DIR)/2_place.odb $(DETECTOR_DIR)/2_place.def $(DETECTOR_DIR)/2_place.v &: $(DETECTOR_DIR)/1_floorplan.odb \
-    $(DETECTOR_SDC) flow/common/place.tcl $(DETECTOR_SETTINGS) $(COMMON_TCL)
+    $(DETECTOR_SDC_DEPS) flow/common/place.tcl $(DETECTOR_SETTINGS) $(COMMON_TCL)
 	$(call run_layout,flow/common/place.tcl,$(DETECTOR_DIR)/logs/2_place.log,$(DETECTOR_ENV))
 
 # Detector clock tree and repair at both corners, global and detailed routing
-$(DETECTOR_DIR)/3_cts.odb $(DETECTOR_DIR)/3_cts.def &: $(DETECTOR_DIR)/2_place.odb $(DETECTOR_SDC) \
+$(DETECTOR_DIR)/3_cts.odb $(DETECTOR_DIR)/3_cts.def &: $(DETECTOR_DIR)/2_place.odb $(DETECTOR_SDC_DEPS) \
     flow/common/cts.tcl $(DETECTOR_SETTINGS) $(COMMON_TCL)
 	$(call run_layout,flow/common/cts.tcl,$(DETECTOR_DIR)/logs/3_cts.log,$(DETECTOR_ENV) CORNERS="SS FF")
 
@@ -100,10 +103,13 @@ $(DETECTOR_FINAL_DIR)/detector.gds: $(DETECTOR_FINAL_DIR)/detector.def flow/comm
 
 # Detector views for the top, one session a corner, from constraints
 # without the driving cells, which would count into every arc
-without_driving_cells = awk '/^[ \t]*set_driving_cell/ {skip = 1} !skip {print} {if (skip && $$0 !~ /\\$$/) skip = 0}' $(1) > $(2)
+# A grade's constraints read the release's, which are written in their place.
+without_driving_cells = awk '/^[ \t]*source constraints\/(detector|pusch)\.sdc[ \t]*$$/ \
+  {while ((getline line < $$2) > 0) print line; close($$2); next} {print}' $(1) | \
+  awk '/^[ \t]*set_driving_cell/ {skip = 1} !skip {print} {if (skip && $$0 !~ /\\$$/) skip = 0}' > $(2)
 
-$(DETECTOR_DIR)/abstract.sdc: $(DETECTOR_SDC)
-	$(call without_driving_cells,$<,$@)
+$(DETECTOR_DIR)/abstract.sdc: $(DETECTOR_SDC_DEPS)
+	$(call without_driving_cells,$(DETECTOR_SDC),$@)
 
 $(DETECTOR_VIEWS) &: $(DETECTOR_FINAL_DIR)/detector.odb $(DETECTOR_SPEF) $(DETECTOR_DIR)/abstract.sdc \
     flow/detector/abstract.tcl $(DETECTOR_SETTINGS) $(COMMON_TCL)
@@ -112,12 +118,12 @@ $(DETECTOR_VIEWS) &: $(DETECTOR_FINAL_DIR)/detector.odb $(DETECTOR_SPEF) $(DETEC
 	$(call run_layout,flow/detector/abstract.tcl,$(DETECTOR_DIR)/logs/abstract_ff.log,$(DETECTOR_ENV) CORNER=FF)
 
 # Top floorplan, power grid and placement
-$(PUSCH_DIR)/1_floorplan.odb $(PUSCH_DIR)/1_floorplan.def &: $(PUSCH_DIR)/synth.v $(PUSCH_SDC) $(DETECTOR_VIEWS) \
+$(PUSCH_DIR)/1_floorplan.odb $(PUSCH_DIR)/1_floorplan.def &: $(PUSCH_DIR)/synth.v $(PUSCH_SDC_DEPS) $(DETECTOR_VIEWS) \
     flow/pusch/floorplan.tcl flow/pusch/pdn.tcl $(PUSCH_SETTINGS) flow/common/grid.tcl $(COMMON_TCL)
 	$(call run_layout,flow/pusch/floorplan.tcl,$(PUSCH_DIR)/logs/1_floorplan.log,$(PUSCH_ENV))
 
 $(PUSCH_DIR)/2_place.odb $(PUSCH_DIR)/2_place.def $(PUSCH_DIR)/2_place.v &: $(PUSCH_DIR)/1_floorplan.odb \
-    $(PUSCH_SDC) flow/common/place.tcl $(PUSCH_SETTINGS) $(COMMON_TCL)
+    $(PUSCH_SDC_DEPS) flow/common/place.tcl $(PUSCH_SETTINGS) $(COMMON_TCL)
 	$(call run_layout,flow/common/place.tcl,$(PUSCH_DIR)/logs/2_place.log,$(PUSCH_ENV))
 
 # Top clock tree and repair, routing and final views at both corners, each
@@ -125,7 +131,7 @@ $(PUSCH_DIR)/2_place.odb $(PUSCH_DIR)/2_place.def $(PUSCH_DIR)/2_place.v &: $(PU
 PUSCH_FINAL_DIR := $(PUSCH_DIR)/final
 PUSCH_STAGE_ENV := $(PUSCH_ENV) CORNERS="SS FF" ADDITIONAL_LIBS= \
   PARTITION_LIBS="SS $(DETECTOR_DIR)/detector_ss.lib FF $(DETECTOR_DIR)/detector_ff.lib"
-PUSCH_STAGE_TCL := flow/pusch/stage.tcl flow/pusch/arrivals.tcl $(PUSCH_SETTINGS) $(PUSCH_SDC) \
+PUSCH_STAGE_TCL := flow/pusch/stage.tcl flow/pusch/arrivals.tcl $(PUSCH_SETTINGS) $(PUSCH_SDC_DEPS) \
   $(DETECTOR_VIEWS) $(COMMON_TCL)
 
 .PHONY: pusch-cts pusch-groute pusch-droute pusch-eco pusch-hold pusch-final pusch-gds
@@ -197,9 +203,9 @@ $(PUSCH_SPEF_tt): $(PUSCH_FINAL_DIR)/pusch.odb flow/pusch/extract.tcl $(PUSCH_SE
 
 # Top views for the chip, one session a corner with that corner's
 # partition view, from constraints without the driving cells
-$(PUSCH_VIEWS_DIR)/abstract.sdc: $(PUSCH_SDC)
+$(PUSCH_VIEWS_DIR)/abstract.sdc: $(PUSCH_SDC_DEPS)
 	@mkdir -p $(@D)
-	$(call without_driving_cells,$<,$@)
+	$(call without_driving_cells,$(PUSCH_SDC),$@)
 
 PUSCH_VIEW_ENV = $(PUSCH_ENV) CORNER=$(1) ADDITIONAL_LIBS=$(DETECTOR_DIR)/detector_$(2).lib \
   SPEF_FILE=$(PUSCH_SPEF_$(2)) VIEWS_DIR=$(PUSCH_VIEWS_DIR)
@@ -217,7 +223,7 @@ $(PUSCH_ABSTRACT) &: $(PUSCH_FINAL_DIR)/pusch.odb $(foreach corner,$(VIEW_CORNER
 # constraints on the routed database: $(call view_sdc,LEVEL,MODE,CORNER)
 define view_sdc
 $(call level_dir,$(1))/views/$(1)_$(2)_$(3).sdc: $(call level_dir,$(1))/final/$(1).odb $$($(call uppercase,$(1))_SPEF_$(3)) \
-    $$($(call uppercase,$(1))_SDC) constraints/margins.sdc flow/common/view_sdc.tcl $$($(call uppercase,$(1))_SETTINGS) \
+    $$($(call uppercase,$(1))_SDC_DEPS) constraints/margins.sdc flow/common/view_sdc.tcl $$($(call uppercase,$(1))_SETTINGS) \
     $$(COMMON_TCL) $(if $(filter pusch,$(1)),$$(DETECTOR_VIEWS))
 	$$(call run_layout,flow/common/view_sdc.tcl,$(call level_dir,$(1))/logs/views_sdc_$(2)_$(3).log,$$($(call uppercase,$(1))_ENV) \
 	  SDC_MODE=$(2) CORNER=$(call uppercase,$(3)) SPEF_FILE=$$($(call uppercase,$(1))_SPEF_$(3)) \
@@ -333,7 +339,7 @@ PINS_TOP_NETLIST ?= $(PUSCH_DIR)/synth/pusch.v
 $(PINS_ABSTRACT): $(DETECTOR_DIR)/2_place.odb scripts/placed_abstract.tcl
 	$(call run_layout,scripts/placed_abstract.tcl,$(PINS_DIR)/detector/abstract.log,PLACED_DB=$< ABSTRACT_LEF=$@)
 
-$(PINS_DIR)/pusch/1_floorplan.odb $(PINS_DIR)/pusch/1_floorplan.def &: $(PINS_TOP_NETLIST) $(PUSCH_SDC) \
+$(PINS_DIR)/pusch/1_floorplan.odb $(PINS_DIR)/pusch/1_floorplan.def &: $(PINS_TOP_NETLIST) $(PUSCH_SDC_DEPS) \
     $(PINS_ABSTRACT) flow/pusch/floorplan.tcl flow/pusch/pdn.tcl $(PUSCH_SETTINGS) flow/common/grid.tcl \
     $(COMMON_TCL)
 	$(call run_layout,flow/pusch/floorplan.tcl,$(PINS_DIR)/pusch/logs/1_floorplan.log,DESIGN_NAME=pusch \

@@ -36,7 +36,7 @@ $(CHECKS_DIR)/flat/pusch_estimated.spef: $(PUSCH_DIR)/2_place.def $(DETECTOR_DIR
 # $(call flat_run,MODE,CORNER)
 define flat_run
 $(CHECKS_DIR)/flat/$(1)_$(2).txt: $$(FLAT_TOP_NETLIST) $$(FLAT_PARTITION_NETLIST) $$(FLAT_TOP_SPEF_$(2)) \
-    $$(FLAT_PARTITION_SPEF_$(2)) $$(PUSCH_SDC) constraints/margins.sdc scripts/flat_timing.tcl
+    $$(FLAT_PARTITION_SPEF_$(2)) $$(PUSCH_SDC_DEPS) constraints/margins.sdc scripts/flat_timing.tcl
 	@mkdir -p $$(@D)
 	@rm -f $$@ $$@.new
 	@echo "Timing both levels flat in $(1) at $(2), log in $$(@D)/$(1)_$(2).log"
@@ -206,7 +206,7 @@ view_sdc_judge = FIRST_NAME=$(1) FIRST_FIGURES=$(strip $(2)) SECOND_NAME=$(3) SE
 # $(call view_sdc_check,LEVEL,MODE,CORNER)
 define view_sdc_check
 $(VIEW_CHECKS_DIR)/sdc_$(1)_$(2)_$(3).txt: $(call level_dir,$(1))/views/$(1)_$(2)_$(3).sdc $(call level_dir,$(1))/final/$(1).v \
-    $$($(call uppercase,$(1))_SPEF_$(3)) $$($(call uppercase,$(1))_SDC) constraints/margins.sdc scripts/sdc_slacks.tcl \
+    $$($(call uppercase,$(1))_SPEF_$(3)) $$($(call uppercase,$(1))_SDC_DEPS) constraints/margins.sdc scripts/sdc_slacks.tcl \
     scripts/check_view_sdc.tcl $(if $(filter pusch,$(1)),$(DETECTOR_DIR)/detector.lef $(DETECTOR_DIR)/detector_$(3).lib)
 	$$(call view_check,$$(basename $$@).log,{ \
 	  $$(call view_sdc_slacks,$(1),$(2),$(3),layout,$$($(call uppercase,$(1))_SDC),$$(basename $$@).project) && \
@@ -228,7 +228,7 @@ VIEW_SDC_ALIKE_MODES ?= func
 # $(call view_sdc_timers_check,LEVEL,MODE,CORNER)
 define view_sdc_timers_check
 $(VIEW_CHECKS_DIR)/sdc_openroad_$(1)_$(2)_$(3).txt: $(call level_dir,$(1))/views/$(1)_$(2)_$(3).sdc $(call level_dir,$(1))/final/$(1).v \
-    $$($(call uppercase,$(1))_SPEF_$(3)) $$($(call uppercase,$(1))_SDC) constraints/margins.sdc scripts/sdc_slacks.tcl \
+    $$($(call uppercase,$(1))_SPEF_$(3)) $$($(call uppercase,$(1))_SDC_DEPS) constraints/margins.sdc scripts/sdc_slacks.tcl \
     scripts/check_view_sdc.tcl $(if $(filter pusch,$(1)),$(DETECTOR_DIR)/detector.lef $(DETECTOR_DIR)/detector_$(3).lib)
 	$$(call view_check,$$(basename $$@).log,{ \
 	  $$(call view_sdc_slacks,$(1),$(2),$(3),openroad,$$($(call uppercase,$(1))_SDC),$$(basename $$@).project) && \
