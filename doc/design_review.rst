@@ -195,3 +195,56 @@ Two-lane derivative
      - Run pusch_l2-1 (four grids judged on the derivative's floorplan
        before its freeze; 1.33% VDD, 1.15% VSS), and the power and ir checks
        of the recorded runs detector_l2-1 and pusch_l2-2
+
+Speed grade
+-----------
+
+The plan's section on the 1.125 GHz speed grade was read against the
+budgets with release 1.0's recorded figures. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-19
+     - The partition's worst path, the estimate unit's square (22 cells,
+       nine full adders), has +40.6 ps at 1.0 ns and about -71 ps at
+       0.888 ns. The partition's layout flow kept SLVT on its don't-use
+       list and synthesis prices leakage high (0.4% SLVT at release), so
+       repair could only upsize.
+     - serious
+     - The grade's partition settings free SLVT, without the smallest
+       drives, for every setup repair, as the top's flow does, and every
+       stage prints the SLVT share against the cap of 28%.
+     - Placed and routed setup of ``detector_fast`` at SS (stage logs and
+       run detector_fast-1), and the SLVT count of each level in
+       ``check-targets``
+   * - DR-20
+     - At the frozen outline the routed partition holds 5,360 um2 of cells
+       at 54.1%, and 55% allows about 137 um2 more. A shorter period,
+       upsizing and hold buffers at the faster corner all add area.
+     - serious
+     - Each setup repair of the grade's partition swaps threshold voltages
+       on the same footprint first, and sizes and buffers only after that,
+       under a ceiling of 54.8%. The utilization checks fail a placed or
+       routed partition above 55%, and each is seen to fail on a copy of
+       the partition crowded over it.
+     - ``check-floorplan`` (placed partition, in CI) and ``check-targets``
+       (routed partition), with their crowded cases; run detector_fast-1
+   * - DR-21
+     - Register paths through the partition pins have at least +94 ps flat
+       at SS at 1.0 ns, about -18 ps at 0.888 ns, and both ends sit at
+       frozen pins.
+     - moderate
+     - The partition's budgets are re-split from the routed release's use
+       of each side (Faster speed grade in the specification): inputs
+       0.388 ns inside and 0.5 ns for the top, outputs 0.308 ns inside and
+       0.58 ns for the top. Each level closes its share with cell choice
+       and register placement near the pins.
+     - Flat timing of ``pusch_fast`` per mode at SS and FF, with the worst
+       partition-boundary path (``make GRADE=fast check-flat-timing``)

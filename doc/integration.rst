@@ -62,6 +62,32 @@ partition SPEF, SS TT FF             ``build/detector_l2/final/detector_{ss,tt,f
 partition SDC, each mode and corner  ``build/detector_l2/views/detector_{func,shift}_{ss,tt,ff}.sdc``
 ===================================  ===================================================================
 
+The speed grade (``pusch_fast``) has the same views again, in
+``build/pusch_fast`` and ``build/detector_fast``: ``make GRADE=fast views``
+builds them and ``make GRADE=fast check-views`` reads them back. Its Liberty
+views are written at the grade's periods (``clk`` 0.888 ns, ``axil_clk``
+1.776 ns), and its outline, pins and frozen table (``flow/pins.tsv``) are
+the release's, so its LEF and GDS take the release's place in the chip's
+floorplan unchanged.
+
+===================================  =====================================================================
+view                                 file, speed grade
+===================================  =====================================================================
+top GDS                              ``build/pusch_fast/final/pusch.gds``
+top LEF                              ``build/pusch_fast/views/pusch.lef``
+top Liberty, SS TT FF                ``build/pusch_fast/views/pusch_{ss,tt,ff}.lib``
+top netlist with scan                ``build/pusch_fast/final/pusch.v``
+top SPEF, SS and FF                  ``build/pusch_fast/final/pusch_{ss,ff}.spef``
+top SPEF, TT                         ``build/pusch_fast/views/pusch_tt.spef``
+top SDC, each mode and corner        ``build/pusch_fast/views/pusch_{func,shift}_{ss,tt,ff}.sdc``
+partition GDS                        ``build/detector_fast/final/detector.gds``
+partition LEF                        ``build/detector_fast/detector.lef``
+partition Liberty, SS TT FF          ``build/detector_fast/detector_{ss,tt,ff}.lib``
+partition netlist with scan          ``build/detector_fast/final/detector.v``
+partition SPEF, SS TT FF             ``build/detector_fast/final/detector_{ss,tt,ff}.spef``
+partition SDC, each mode and corner  ``build/detector_fast/views/detector_{func,shift}_{ss,tt,ff}.sdc``
+===================================  =====================================================================
+
 The derivative's cells, module and port names are those of the release, so
 its views replace the release's one for one. Its die is 449.71 x 281.06 um,
 its partition 135.54 um square, and its frozen outline and pins are in
@@ -558,6 +584,10 @@ ports                                             clock       func, input   func
 ``rst_n``, ``scan_en``, ``scan_in``               clk         400 ps        \-             4.0 ns
 ``scan_out``                                      clk         \-            450 ps         4.0 ns
 ================================================  ==========  ============  =============  ===========
+
+In the speed grade the south-stream and AXI4-Lite delays are the same
+absolute values, and ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``
+keep 40% and 45% of the 0.888 ns period (355 ps and 400 ps).
 
 The SDC sets each delay against ``at_mean_arrival``. Once the block's clock
 tree exists, it returns the clock with a reference pin, the register clock

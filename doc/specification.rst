@@ -605,3 +605,81 @@ longest request and return wires grow with the column, but every register
 of the read path keeps its place, and the gate-level run of the routed
 derivative measures 7 cycles for all 32 pairs (``make LANES=2
 check-latency-gates``).
+
+Faster speed grade
+------------------
+
+The speed grade ``pusch_fast`` is the one-lane release timed at 1.125 GHz,
+so that a chip whose baseband clock runs at that rate serves three carriers
+with the release's smaller die. Its RTL, testbench, outline, macro places
+and pins are the release's, and it replaces the release's block without a
+floorplan change. ``make GRADE=fast`` builds it in ``build/pusch_fast`` and
+``build/detector_fast``, and its sign-off names are ``pusch_fast`` and
+``detector_fast``. The grade is chosen on the command line, as the lane
+count is: its constraints (``constraints/pusch_fast.sdc``,
+``constraints/detector_fast.sdc``) set the period and the partition's port
+budgets and then read the release's, and its layout settings
+(``flow/*/settings_fast.tcl``) come over the release's. No source file
+changes between builds.
+
+========================  ==========================  ===========================  ==========================================
+item                      release                     speed grade                  reason
+========================  ==========================  ===========================  ==========================================
+``clk``                   1.0 ns                      0.888 ns                     1.125 GHz, rounded down to whole ps
+``axil_clk``              2.0 ns                      1.776 ns                     ``clk`` divided by two, as in the release
+throughput goal           240 per lane                240 per lane and 245 in all  275 M REs/s at 1.126 GHz
+partition inputs          0.4 ns inside, 0.6 outside  0.388 ns inside, 0.5 outside  measured use inside, see below
+partition outputs         0.4 ns inside, 0.6 outside  0.308 ns inside, 0.58 outside measured use inside, see below
+partition setup repair    LVT and RVT                 SLVT freed, same footprint   DR-19, DR-20
+                                                      first, ceiling 54.8%
+========================  ==========================  ===========================  ==========================================
+
+Uncertainty (30 ps setup, 8 ps hold), OCV of 5%, the SRAMs' doubled derate,
+the south-stream budgets (400 ps in, 450 ps out, absolute), the AXI4-Lite
+budgets (1.1 ns each way), scan shift at 10 ns, the routing layers, the IR
+shares, the SLVT cap of 28% at each level, the 7-cycle estimate read, the
+channel and the frozen table ``flow/pins.tsv`` are the release's. Power
+rises with the clock, by about an eighth.
+
+The release's workload run finishes 248.2 REs per 1,000 cycles with one
+lane, which is 279 M REs/s at 1.125 GHz. The grade's goals are at least 240
+per lane and 245 in all, the 275 M REs/s that three carriers need at
+1.126 GHz.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered on both sides, so a port path runs from
+a register in one level to a register in the other, and each level closes
+its share. At the release's 1.0 ns the partition kept 0.4 ns and the top
+0.6 ns. Routed at release 1.0, the partition used at most 342 ps of its
+share on an input (``scan_en`` to a clock gate's test enable, 58 ps to
+spare) and 252 ps on an output (``out_last``, 148 ps to spare). At
+0.888 ns an input keeps 388 ps inside, 46 ps over that use, and leaves
+500 ps to the top. An output keeps 308 ps inside, 56 ps over its use, and
+leaves 580 ps to the top, which carries the longer wire across the column
+to the merge and request registers. Flat timing of both levels judges the
+sum of the two sides (Flat timing in the integration notes).
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Synthesis maps for the grade's period, and the layout flow then chooses
+cells by slack. At both levels SLVT is kept out of synthesis's flops and
+priced high in its logic, and the layout's setup repair frees it, without
+the smallest drives (``*x1p*`` and ``*xp*``). At the partition each setup
+repair first swaps threshold voltages on the same footprint, so that the
+outline's little room is kept, and only then sizes and buffers, under a
+ceiling of 54.8% utilization for the 0.1 to 0.3 points that the routed
+changes add. The top's repair frees SLVT for setup as in the release. The
+SLVT share is printed after every stage (``Area: ... cells SLVT``).
+
+The release's worst partition path, the estimate unit's square of the
+first estimate word (22 cells, nine of them full adders), had +40.6 ps at
+1.0 ns (run detector-5) and would have about -71 ps at 0.888 ns in the
+release's cells (DR-19). Synthesis at 0.888 ns gives the partition 29,757
+cells (28,610 in the release), 2.1% of them SLVT, and a worst estimate of
+-70.3 ps on a lane's ICI product. Placement's repair gives +7.1 ps with 9.0%
+SLVT at 52.5% utilization, and the square is no longer among the worst
+paths. The top synthesizes to 26,688 cells (26,043) and places at -10.3 ps
+on the estimator's correlator product, as in the release.
