@@ -129,9 +129,9 @@ $(PUSCH_DIR)/synth.v: $(PUSCH_DIR)/synth/pusch.v
 # their netlists, routed layouts and partition views by their sums, their
 # GDS files by their sums without dates
 .PHONY: check-release check-release-bad
-RELEASE_OF_BUILD := $(if $(LANE_VARIANT),1.1$(LANE_VARIANT),1.0)
-RELEASE_FILES := tests/release/files_$(RELEASE_OF_BUILD).sha256
-RELEASE_GDS := tests/release/gds_$(RELEASE_OF_BUILD).sha256
+RELEASE_OF_BUILD := $(if $(LANE_VARIANT),1.1,1.0)
+RELEASE_FILES := tests/release/files_$(RELEASE_OF_BUILD)$(LANE_VARIANT).sha256
+RELEASE_GDS := tests/release/gds_$(RELEASE_OF_BUILD)$(LANE_VARIANT).sha256
 RELEASE_BAD := build/release_bad$(VARIANT)
 
 check-release: $(shell cut -d' ' -f3 $(RELEASE_FILES) $(RELEASE_GDS)) scripts/gds_digest.py
