@@ -19,7 +19,7 @@ DETECTOR_SDC_DEPS := $(sort constraints/detector.sdc $(DETECTOR_SDC))
 PUSCH_SDC_DEPS := $(sort constraints/pusch.sdc $(PUSCH_SDC))
 
 COMMON_TCL := flow/common/setup.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl \
-  flow/common/report.tcl flow/common/clock.tcl flow/common/route.tcl
+  flow/common/report.tcl flow/common/clock.tcl flow/common/route.tcl flow/common/pins.tcl
 DETECTOR_VIEWS := $(DETECTOR_DIR)/detector.lef $(DETECTOR_DIR)/detector_ss.lib $(DETECTOR_DIR)/detector_tt.lib \
   $(DETECTOR_DIR)/detector_ff.lib
 DETECTOR_FINAL_DIR := $(DETECTOR_DIR)/final

@@ -11,4 +11,5 @@ source $flow_dir/common/scan.tcl
 source $flow_dir/common/report.tcl
 source $flow_dir/common/clock.tcl
 source $flow_dir/common/route.tcl
+source $flow_dir/common/pins.tcl
 set_thread_count $::env(NUM_CORES)

@@ -81,7 +81,11 @@ set stream_top [expr {$control_top - $die_side * $control_share}]
 set_io_pin_constraint -pin_names $estimate_ports -region $pin_edge:$control_top-$die_side
 set_io_pin_constraint -pin_names $control_ports -region $pin_edge:$stream_top-$control_top
 set_io_pin_constraint -pin_names $stream_ports -region $pin_edge:0-$stream_top
-place_pins -hor_layers $pin_layer -ver_layers M5 -corner_avoidance 2
+if {[info exists frozen_pin_table]} {
+  place_frozen_pins $frozen_pin_table detector
+} else {
+  place_pins -hor_layers $pin_layer -ver_layers M5 -corner_avoidance 2
+}
 
 # Save the floorplan
 check_macros

@@ -8,3 +8,8 @@
 set setup_cells {*/*_ASAP7_75t_SL}
 set small_cells {*/*x1p*_ASAP7_75t_SL */*xp*_ASAP7_75t_SL}
 set max_utilization 54.8
+
+# Pins
+# The grade's netlist differs from the release's, so the pin placer would
+# put the pins elsewhere: each pin takes its place from the frozen table.
+set frozen_pin_table flow/pins.tsv

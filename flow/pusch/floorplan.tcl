@@ -138,7 +138,11 @@ set_io_pin_constraint -pin_names $south_pins -region bottom:$column_west-$column
 
 # Place the clock, reset, register and scan pins on the north edge
 set_io_pin_constraint -pin_names [get_ports $north_ports] -region top:$column_west-$column_east
-place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance $spacing -min_distance_in_tracks
+if {[info exists frozen_pin_table]} {
+  place_frozen_pins $frozen_pin_table pusch
+} else {
+  place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance $spacing -min_distance_in_tracks
+}
 
 # Save the floorplan
 check_macros
