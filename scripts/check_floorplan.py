@@ -19,7 +19,7 @@ UTILIZATION_ROUTED = (53.0, 55.0)
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 ORIENTATIONS = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN"}
-BUFFERS = ("BUF", "INV", "HB")
+BUFFERS = ("BUF", "INV", "CKINV", "HB")
 
 
 def read_settings(level):
