@@ -16,6 +16,24 @@ detector,setup_slack_ns,0.040648
 detector,synth_cells,28610
 detector,timed_endpoints,33741
 detector,wire_length_um,174494
+detector_fast,bench_cycles,92301
+detector_fast,bench_lanes,1
+detector_fast,bench_re_per_kcycle,248.2
+detector_fast,bench_sustained_from_ns,27313
+detector_fast,bench_sustained_to_ns,62477
+detector_fast,cell_area_um2,5408.12
+detector_fast,core_area_um2,15830.7
+detector_fast,die_area_um2,16378.9
+detector_fast,excepted_endpoints,0
+detector_fast,exceptions,1
+detector_fast,hold_slack_ns,0.008106
+detector_fast,lanes,1
+detector_fast,period_ns,0.888
+detector_fast,power_mw,28.1044
+detector_fast,setup_slack_ns,0.02693
+detector_fast,synth_cells,29754
+detector_fast,timed_endpoints,33721
+detector_fast,wire_length_um,177519
 detector_l2,bench_cycles,51733
 detector_l2,bench_lanes,2
 detector_l2,bench_re_per_kcycle,496.3
