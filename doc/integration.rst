@@ -825,6 +825,14 @@ Status
 Both levels of release 1.0 are signed off: the recorded sign-off runs of the
 release build (commit 68f28ae, runs detector-5 and pusch-8) gave SIGNOFF
 PASS, and so did the release runs of the same build (``doc/release.rst``).
-The views above come from that build. Every figure that contains an SRAM
-path, and the power and IR figures, rest on the kit's typical-only SRAM
-views and are estimates.
+The two-lane derivative of release 1.1 was recorded at commit 6b537ad
+(detector_l2-1, pusch_l2-2), and release 1.1's release runs of all four
+levels were made on a clean build of commit f0ac51f (``doc/release.rst``),
+whose one-lane and two-lane views equal those of 68f28ae and 6b537ad by
+SHA-256. The speed grade's views come from its build of commit 696511a on
+a development build folder; its partition was recorded there
+(detector_fast-1) and its top's record is given in ``doc/release.rst``.
+It is not released, and its top's flat SDC views differ between the two
+timers by up to 2.6 ps (Read-back results). Every figure that contains an
+SRAM path, and the power and IR figures, rest on the kit's typical-only
+SRAM views and are estimates.

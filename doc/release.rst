@@ -1,6 +1,42 @@
 Releases
 ========
 
+Release 1.2 (not made)
+----------------------
+
+Release 1.2 is to add the speed grade ``pusch_fast`` (Faster speed grade in
+the specification): the one-lane release timed at 0.888 ns, with the
+release's outline, pins and bench, built by ``make GRADE=fast``. It has not
+been made. Its layouts close at both levels and the project's own checks
+pass on them but one, and its recorded runs were made on the development
+build folder, not on a clean build, so the release runs of all six levels
+at one commit are still to come.
+
+=====================  ====================  ====================  =======================================
+figure                 detector_fast         pusch_fast            source
+=====================  ====================  ====================  =======================================
+setup slack, SS        +26.9 ps              +10.0 ps (flow)       detector_fast-1, top flow log
+hold slack, FF         +8.1 ps               +8.7 ps (flow)        detector_fast-1, top flow log
+SLVT share             10.2%                 8.1%                  final logs, check-targets
+routed utilization     54.4%                 \-                    final log, check-targets
+read latency           \-                    7 cycles, 32 pairs    check-latency-gates
+=====================  ====================  ====================  =======================================
+
+Open items of the speed grade:
+
+* The release runs of all six levels at one commit, from a clean build.
+* ``check-views`` fails on ``pusch_fast``: OpenROAD's timer and the layout
+  tool's read the top's flat SDC views up to 2.6 ps apart at SS
+  (``s_est_tlast``), over the check's 1 ps; the layout tool's reading is
+  the lower. ``make grade`` and ``make`` end with this failure.
+* The recorded runs were made on the development build folder at commit
+  696511a.
+
+Rebuilding it: point ``build/`` at an empty folder, run ``make grade`` (it
+ends with the ``check-views`` failure above; ``make -k GRADE=fast build``
+builds the rest), then ``make GRADE=fast signoff-levels
+SIGNOFF_FLAGS=--record``.
+
 Release 1.1
 -----------
 
@@ -9,9 +45,14 @@ carriers, with its partition ``detector_l2``, beside the one-lane release
 of 1.0, which it leaves unchanged. Both builds come from the same sources
 and the same testbench: the derivative's design descriptions define
 ``PUSCH_LANES`` as 2, and ``make LANES=2`` builds it into folders of its
-own. The design is at commit 6b537ad; later commits add the recorded
-figures, the derivative top's sign-off configuration fix and the
-documents (Sign-off).
+own. Release 1.1's release runs were made at commit f0ac51f on a build
+from an empty folder: three of the four levels passed, and ``pusch_l2``
+failed on the partition report's place (Sign-off), so the release is not
+yet complete. The design is unchanged from
+commit 6b537ad, where the recorded runs were made: the one-lane and
+two-lane netlists, routed DEF files, partition views and GDS files of
+f0ac51f's build have the sums of release 1.0 and of 6b537ad's build
+(``make check-release`` in both builds).
 
 What 1.1 adds
 ~~~~~~~~~~~~~
@@ -23,8 +64,8 @@ What 1.1 adds
   finding DR-18): M7 straps every 2.7 um, M8 and M9 straps of 2.0 um, and its
   own bump array.
 * ``make check-release``, which shows that the one-lane build equals release
-  1.0: its netlists, routed DEF files and partition views by SHA-256, its
-  GDS files by SHA-256 without dates.
+  1.0 and the two-lane build 6b537ad's: netlists, routed DEF files and
+  partition views by SHA-256, GDS files by SHA-256 without dates.
 * Faults planted in every whole sign-off run: two pins swapped in a routed
   DEF, which the frozen table check must reject, and a wrong flat SDC or LEF
   view, which the view read-back must reject.
@@ -33,37 +74,45 @@ What 1.1 adds
   (integration notes, Limits of the views).
 * ``make equiv-pusch``, the synthesized top proved against the RTL, in CI
   for both builds.
-* Corrected cell figures (the size check allows 1.5 times the ``cells``
-  setting in synthesized cells) and the RTL comparison's unproved points,
-  stated where the check is described.
+* Pictures titled with their sign-off level and written without time
+  stamps; the clean builds of 1feaac1 and f0ac51f wrote the committed
+  pictures again byte for byte.
 
 Sign-off
 ~~~~~~~~
 
-Both builds were made from a clean checkout of commit 6b537ad with an empty
-build folder (``make cases``, then each build's layouts and views, then
-``make release`` and ``make derivative`` for the project's own checks, all
-of which passed, with ``check-release``). Each level was signed off with
-``--record``, and then with ``--release`` where time allowed:
+The recorded runs were made on a clean build of commit 6b537ad, and the
+release runs on clean builds of commits 1feaac1 and f0ac51f (``make
+cases``, each build's ``make LANES=N build``, then each level's
+``signoff run signoff/NAME.toml --release``, the top after its
+partition's run had ended):
 
-=============  ===============  =============================  ========
-level          run              verdict                        commit
-=============  ===============  =============================  ========
-detector       detector-6       SIGNOFF PASS, 29 passed        6b537ad
-detector_l2    detector_l2-1    SIGNOFF PASS, 29 passed        6b537ad
-pusch          pusch-9          SIGNOFF PASS, 30 passed        6b537ad
-pusch_l2       pusch_l2-2       SIGNOFF PASS, 30 passed        bbd9e2c
-detector       release          SIGNOFF PASS, 30 passed        4de1825
-detector_l2    release          SIGNOFF PASS, 30 passed        4de1825
-pusch          release          not run                        \-
-pusch_l2       release          not run                        \-
-=============  ===============  =============================  ========
+=============  ===============  ======================================  ========
+level          run              verdict                                 commit
+=============  ===============  ======================================  ========
+detector       detector-6       SIGNOFF PASS, 29 passed                 6b537ad
+detector_l2    detector_l2-1    SIGNOFF PASS, 29 passed                 6b537ad
+pusch          pusch-9          SIGNOFF PASS, 30 passed                 6b537ad
+pusch_l2       pusch_l2-2       SIGNOFF PASS, 30 passed                 bbd9e2c
+detector       release          SIGNOFF PASS, 30 passed                 1feaac1
+detector_l2    release          SIGNOFF PASS, 30 passed                 1feaac1
+pusch          release          SIGNOFF FAIL: levels, record            1feaac1
+detector       release          SIGNOFF PASS, 30 passed                 f0ac51f
+detector_l2    release          SIGNOFF PASS, 30 passed                 f0ac51f
+pusch          release          SIGNOFF PASS, 31 passed                 f0ac51f
+pusch_l2       release          SIGNOFF FAIL, 4 checks (see text)       f0ac51f
+=============  ===============  ======================================  ========
 
-The one-lane recorded runs wrote the same figures as release 1.0, so
-``runs/signoff.csv`` did not change for ``detector`` and ``pusch``. Commit
-bbd9e2c moves ``related_clocks`` of ``signoff/pusch_l2.toml`` out of its
-``[vars]`` table, where the first recorded run of ``pusch_l2`` had read it
-as a variable and failed crossings; no build input changed.
+At 1feaac1 the tops' release runs were started beside their partitions'
+runs, so their ``levels`` check found no run that had judged the
+partitions' GDS, and the top's power left the partitions out (52.8 mW
+against 155.1 mW recorded). ``pusch_l2``'s run was stopped. At f0ac51f each
+top ran after its partition. ``pusch_l2``'s configuration reads the
+partition's report from ``build/signoff/detector_l2/report.json``, the
+recorded run's folder, while the release run of ``detector_l2`` wrote its
+report under ``build/signoff/release/``, so power, ir, levels and record
+failed there; its other 27 checks passed and its slacks equal the record. The release runs compare every figure with
+``runs/signoff.csv`` within 2%.
 
 ============================  ================  ================  ================  ================
 figure                        detector          detector_l2       pusch             pusch_l2
@@ -78,11 +127,12 @@ die area                      16,379 um2        18,371 um2        113,164 um2   
 REs per 1,000 cycles          248.2             496.3             248.2             496.3
 ============================  ================  ================  ================  ================
 
+The figures are those of the recorded runs (detector-6, detector_l2-1,
+pusch-9, pusch_l2-2), which the release runs matched.
+
 Open items
 ~~~~~~~~~~
 
-* The release runs of ``pusch`` and ``pusch_l2`` were not made in this
-  build; both tops passed their recorded runs only.
 * The open items of the README (Closed and open) stand: empty SRAM cells
   and typical-only SRAM views, one set of extraction rules, the views'
   difference in OpenROAD's timer, four surviving mutants of the release,
@@ -91,10 +141,10 @@ Open items
 Rebuilding it
 ~~~~~~~~~~~~~
 
-Check out commit 6b537ad (bbd9e2c for ``pusch_l2``'s configuration), point
-``build/`` at an empty folder, and run ``make`` for both builds, then
-``make signoff SIGNOFF_FLAGS=--record``, then ``signoff run
-signoff/NAME.toml --release`` for each level, partitions first.
+Check out commit f0ac51f, point ``build/`` at an empty folder, run ``make
+cases``, ``make release`` and ``make derivative``, then ``signoff run
+signoff/NAME.toml --release`` for each level, each partition's run before
+its top's.
 
 Release 1.0
 -----------

@@ -622,17 +622,18 @@ budgets and then read the release's, and its layout settings
 (``flow/*/settings_fast.tcl``) come over the release's. No source file
 changes between builds.
 
-========================  ==========================  ===========================  ==========================================
-item                      release                     speed grade                  reason
-========================  ==========================  ===========================  ==========================================
-``clk``                   1.0 ns                      0.888 ns                     1.125 GHz, rounded down to whole ps
-``axil_clk``              2.0 ns                      1.776 ns                     ``clk`` divided by two, as in the release
-throughput goal           240 per lane                240 per lane and 245 in all  275 M REs/s at 1.126 GHz
-partition inputs          0.4 ns inside, 0.6 outside  0.388 ns inside, 0.5 outside  measured use inside, see below
-partition outputs         0.4 ns inside, 0.6 outside  0.308 ns inside, 0.58 outside measured use inside, see below
-partition setup repair    LVT and RVT                 SLVT freed, same footprint   DR-19, DR-20
-                                                      first, ceiling 54.8%
-========================  ==========================  ===========================  ==========================================
+========================  ============================  ================================  ==========================================
+item                      release                       speed grade                       reason
+========================  ============================  ================================  ==========================================
+``clk``                   1.0 ns                        0.888 ns                          1.125 GHz, rounded down to whole ps
+``axil_clk``              2.0 ns                        1.776 ns                          ``clk`` divided by two, as in the release
+throughput goal           240 per lane                  240 per lane and 245 in all       275 M REs/s at 1.126 GHz
+partition inputs          0.4 ns inside, 0.6 outside    0.388 ns inside, 0.5 outside      measured use inside, see below
+partition outputs         0.4 ns inside, 0.6 outside    0.308 ns inside, 0.58 outside     measured use inside, see below
+partition setup repair    LVT and RVT                   SLVT freed, same footprint        DR-19, DR-20
+                                                        first, ceiling 54.8%
+pins                      pin placer                    placed from ``flow/pins.tsv``     the grade's netlist differs
+========================  ============================  ================================  ==========================================
 
 Uncertainty (30 ps setup, 8 ps hold), OCV of 5%, the SRAMs' doubled derate,
 the south-stream budgets (400 ps in, 450 ps out, absolute), the AXI4-Lite
@@ -679,7 +680,15 @@ first estimate word (22 cells, nine of them full adders), had +40.6 ps at
 1.0 ns (run detector-5) and would have about -71 ps at 0.888 ns in the
 release's cells (DR-19). Synthesis at 0.888 ns gives the partition 29,757
 cells (28,610 in the release), 2.1% of them SLVT, and a worst estimate of
--70.3 ps on a lane's ICI product. Placement's repair gives +7.1 ps with 9.0%
-SLVT at 52.5% utilization, and the square is no longer among the worst
-paths. The top synthesizes to 26,688 cells (26,043) and places at -10.3 ps
-on the estimator's correlator product, as in the release.
+-70.3 ps on a lane's partial product (``g_lane[0].u_lane.l6_part_i``). Placement's repair gives +9.6 ps with
+9.1% SLVT at 52.5% utilization, and the square is no longer among the worst
+paths. The routed partition (commit 696511a) has +21.9 ps at SS in the
+layout flow's final report, 10.2% SLVT and 54.4% utilization, and its worst
+path is a lane's weight product (``g_lane[0].u_lane.w[7][3]`` to
+``l8_wp_q[26]``). The top synthesizes to 26,688 cells (26,043), places at
+-15.2 ps on the offset unit's multiplier, and is routed with +10.0 ps at SS
+on the estimate stream's ``s_est_tvalid`` input, 8.1% SLVT.
+
+Every pin of both levels takes its place from ``flow/pins.tsv``. The pin
+placer, which the release's flow runs, put the grade's stream pins
+elsewhere, since the grade's netlist differs from the release's.

@@ -48,10 +48,37 @@ Run   Name                         Stage         WNS       TNS   Hold      Overf
 19    pusch_l2-2 (record)          sign-off      +44.3 ps  0     +6.8 ps   0         0     --      bbd9e2c
 20    detector release             sign-off      +40.6 ps  0     +12.2 ps  0         0     54.1%   4de1825
 21    detector_l2 release          sign-off      +39.0 ps  0     +5.0 ps   0         0     54.1%   4de1825
+22    detector release (1.1)       sign-off      +40.6 ps  0     +12.2 ps  0         0     54.1%   1feaac1
+23    detector_l2 release (1.1)    sign-off      +39.0 ps  0     +5.0 ps   0         0     54.1%   1feaac1
+24    pusch release (1.1)          sign-off      +60.4 ps  0     +7.5 ps   0         0     --      1feaac1
+25    detector release (1.1)       sign-off      +40.6 ps  0     +12.2 ps  0         0     54.1%   f0ac51f
+26    detector_l2 release (1.1)    sign-off      +39.0 ps  0     +5.0 ps   0         0     54.1%   f0ac51f
+27    pusch release (1.1)          sign-off      +60.4 ps  0     +7.5 ps   0         0     --      f0ac51f
+28    pusch_l2 release (1.1)       sign-off      +44.3 ps  0     +6.8 ps   0         0     --      f0ac51f
+29    detector_fast-1 (record)     sign-off      +26.9 ps  0     +8.1 ps   0         0     54.4%   696511a
+30    pusch_fast (unfinished)      final         +10.0 ps  0     +8.7 ps   0         0     --      696511a
 ====  ===========================  ============  ========  ====  ========  ========  ====  ======  ===========
 
 Row 15 is recorded in pusch_l2-1.rst (grid A's slacks; the four grids' drops
 were 1.85%, 1.82%, 1.59% and 1.33% on VDD). Rows 16 to 21 gave SIGNOFF PASS.
-detector-6 and pusch-9 wrote the figures of release 1.0 unchanged. The
-release runs of the two tops were not made. pusch_l2-2 gave 177.7 mW, 1.33%
-VDD drop, 100% of mutants (90% of control) and 496.3 REs per 1,000 cycles.
+detector-6 and pusch-9 wrote the figures of release 1.0 unchanged.
+pusch_l2-2 gave 177.7 mW, 1.33% VDD drop, 100% of mutants (90% of control)
+and 496.3 REs per 1,000 cycles.
+
+Rows 22 to 24 are release runs (``--release``) of a clean build of commit
+1feaac1. Both partitions gave SIGNOFF PASS (30 passed). The tops were
+started beside their partitions' runs, and their ``levels`` check ran before
+those runs had judged the partitions' GDS: ``pusch`` gave SIGNOFF FAIL
+(``levels``, and ``record`` on power, 52.8 mW without the partitions against
+155.1 mW recorded), with its other 29 checks passed, and ``pusch_l2`` was
+stopped for the same reason. Rows 25 to 28 are the release runs of a clean
+build of commit f0ac51f, each top started after its partition's run had
+ended. Rows 25 to 27 gave SIGNOFF PASS; row 28 gave SIGNOFF FAIL on power,
+ir, levels and record, because ``signoff/pusch_l2.toml`` reads the
+partition's report from ``build/signoff/detector_l2``, where the release
+run of row 26 had not written it. Rows 29 and 30 are
+the speed grade's recorded runs, at commit 696511a on the development build
+folder, not a clean one (detector_fast-1.rst). Row 29 gave SIGNOFF PASS.
+Row 30 had passed 26 checks, drc and mutants still running, when this
+table was written; its slacks are the layout flow's final report, and it
+wrote no record.

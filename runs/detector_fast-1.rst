@@ -38,14 +38,14 @@ mutants, all/control       93% / 100%           93% / 100%
 Worst paths
 -----------
 
-=====  =====  ==========  ================================================  ===========================================
-mode   check  slack       start                                             end
-=====  =====  ==========  ================================================  ===========================================
-func   setup  +26.9 ps    ``g_lane[0].u_lane.w[7][3]`` (SS)                 ``g_lane[0].u_lane.l8_wp_q[26]/D``
+=====  =====  ==========  ==================================================  ===========================================
+mode   check  slack       start                                               end
+=====  =====  ==========  ==================================================  ===========================================
+func   setup  +26.9 ps    ``g_lane[0].u_lane.w[7][3]`` (SS)                   ``g_lane[0].u_lane.l8_wp_q[26]/D``
 func   hold   +8.1 ps     ``u_writer.u_derotate.g_branch[3].common[4]`` (FF)  ``u_estimates.g_ring[1].stored[33]/SI``
 shift  setup  +9,139 ps   the same path as in func (SS)
 shift  hold   +8.1 ps     the same path as in func (FF)
-=====  =====  ==========  ================================================  ===========================================
+=====  =====  ==========  ==================================================  ===========================================
 
 The setup path is a lane's weight product: 20 cells after the launching
 flop (the flop's QN among them), five of them full adders, take 0.78 ns, so logic depth dominates

@@ -30,66 +30,87 @@ written with ImageMagick's dated defaults.
 
 ## Builds
 
-One set of sources gives two builds, and a chip takes one or the other:
+One set of sources gives three builds, and a chip takes one of them:
 
-| build | sign-off names | lanes per partition | carriers | for |
-|---|---|---|---|---|
-| release (`make LANES=1`, the default) | `pusch`, `detector` | 1 | up to two (248 REs per 1,000 cycles) | two-carrier cells, the smaller die |
-| derivative (`make LANES=2`) | `pusch_l2`, `detector_l2` | 2 | up to three (496 REs per 1,000 cycles) | three 100 MHz carriers |
+| build | sign-off names | clock | lanes per partition | carriers | for |
+|---|---|---|---|---|---|
+| release (`make LANES=1`, the default) | `pusch`, `detector` | 1.0 GHz | 1 | up to two (248 M REs/s) | two-carrier cells, the smaller die |
+| derivative (`make LANES=2`) | `pusch_l2`, `detector_l2` | 1.0 GHz | 2 | up to three (496 M REs/s) | three 100 MHz carriers on a 1.0 GHz clock |
+| speed grade (`make GRADE=fast`) | `pusch_fast`, `detector_fast` | 1.125 GHz (0.888 ns) | 1 | up to three (279 M REs/s) | three carriers with the release's die, outline and pins, where the chip's clock runs at 1.125 GHz |
 
 The lane count reaches the RTL as the define `PUSCH_LANES`, which the
 derivative's design descriptions (`designs/*_l2.json`) name; no source file
 changes between builds. Each build has its own folders under `build/`, its
 own layout settings (`flow/*/settings_l2.tcl` over the release's), frozen
 table (`flow/pins.tsv`, `flow/pins_l2.tsv`) and sign-off configurations.
-`make check-release` shows that the one-lane build is still release 1.0:
-its netlists, routed DEF files and partition views have release 1.0's
-SHA-256 sums, and its GDS files the same sums without their dates.
+The speed grade is the release's RTL and bench with other constraints
+(`constraints/*_fast.sdc` set the period and the partition's port budgets
+and read the release's) and settings (`flow/*/settings_fast.tcl`), and it
+keeps the release's frozen table. `make check-release` shows that the
+one-lane build is still release 1.0 and the two-lane build still release
+1.1: their netlists, routed DEF files and partition views have the earlier
+release's SHA-256 sums, and their GDS files the same sums without their
+dates (`tests/release/`).
 
 ## Status
 
-**Release 1.1 is signed off at all four levels by recorded runs.** Both
-builds were made from a clean checkout of commit 6b537ad with an empty build
-folder. The recorded runs (`--record`) gave SIGNOFF PASS for `detector`
-(detector-6), `detector_l2` (detector_l2-1), `pusch` (pusch-9) and
-`pusch_l2` (pusch_l2-2); `pusch_l2` ran at commit bbd9e2c, which changes only
-its sign-off configuration (Closed and open). The one-lane figures equal
-release 1.0's rows of `runs/signoff.csv` exactly, and `make check-release`
-passed. The release runs (`--release`) gave SIGNOFF PASS for both
-partitions at commit 4de1825; the release runs of the two tops were not
-made before this landing and are open. `tb/pending` is empty.
+**Release 1.1 is not yet complete: three of its four release runs passed
+at commit f0ac51f.** Both builds were made there from a clean checkout with
+an empty build folder, `make check-release` showed the one-lane build equal
+to release 1.0 and the two-lane build equal to the build of commit 6b537ad,
+where the recorded runs detector-6, detector_l2-1, pusch-9 and pusch_l2-2
+were made, and every level's release run (`--release`) followed, each top
+after its partition. `detector`, `detector_l2` and `pusch` gave SIGNOFF
+PASS. `pusch_l2` gave SIGNOFF FAIL on power, ir, levels and record, with its
+other 27 checks passed and its slacks equal to the record: its
+configuration reads the partition's report from
+`build/signoff/detector_l2/report.json`, the recorded run's folder, and the
+release run of `detector_l2` had written its report under
+`build/signoff/release/`. Its release run is to be made again with the
+partition's release run in that folder.
+
+**Release 1.2, with the speed grade `pusch_fast`, is not made.** The grade
+closes timing at 0.888 ns at both levels with the release's outline and
+pins, and its recorded runs at commit 696511a gave SIGNOFF PASS for `detector_fast` (detector_fast-1), while the top's run (`pusch_fast`) had passed 26 checks with drc and mutants still running when this landing was made, on the
+development build folder rather than a clean one. `make grade` ends with
+one failing check of the project's own (`check-views`, the two timers 2.6
+ps apart on one top port path; Closed and open). `tb/pending` is empty.
 
 ## Targets and results
 
-Figures come from the release 1.1 build, made from an empty build folder at
-commit 6b537ad: runs detector-6, pusch-9, detector_l2-1 and pusch_l2-2 for
-sign-off (`runs/`), and `make release` and `make derivative` of the same
-build for the project's own checks. The one-lane figures equal those of
-release 1.0 (runs detector-5 and pusch-8).
+Figures of the release and the derivative come from the release 1.1 build,
+made from an empty build folder at commit 6b537ad: runs detector-6, pusch-9,
+detector_l2-1 and pusch_l2-2 for sign-off (`runs/`), and `make release` and
+`make derivative` of the same build for the project's own checks; the
+builds of 1feaac1 and f0ac51f gave the same. The one-lane figures equal
+those of release 1.0 (runs detector-5 and pusch-8). The speed grade's come
+from its build of commit 696511a on the development build folder: runs
+detector_fast-1 for the partition, the top's layout flow report, and `make -k GRADE=fast build` for the
+project's own checks.
 
-| target | specification | release (1 lane) | derivative (2 lanes) | run |
-|---|---|---|---|---|
-| setup at SS, partition | >= 0 ps | +40.6 ps | +39.0 ps | detector-6, detector_l2-1 |
-| hold, partition | >= 0 ps | +12.2 ps (FF) | +5.0 ps (FF) | detector-6, detector_l2-1 |
-| setup at SS, top | >= 0 ps | +60.4 ps | +44.3 ps | pusch-9, pusch_l2-2 |
-| hold, top | >= 0 ps | +7.5 ps (FF) | +6.8 ps (FF) | pusch-9, pusch_l2-2 |
-| flat setup / hold across both levels | >= 0 ps | +34.8 ps SS / +8.5 ps FF | +29.7 ps SS / +8.2 ps FF (+4.0 ps at SS) | check-flat-timing |
-| throughput | >= 240 REs per 1,000 cycles per lane; derivative >= 275 in all | 248.2 | 496.3 (248.2 per lane) | bench test=workload |
-| lanes | derivative 2 | 1 | 2 | goals |
-| estimate read latency | 7 cycles, every pair | 7 for all 32 pairs | 7 for all 32 pairs | xbar_latency_tb, check-latency-gates |
-| partition cells | at most 1.5 x `cells` synthesized (81,000; 106,500) | 28,604 synthesized, 33,496 routed | 35,076 synthesized, 40,343 routed | detector-6, detector_l2-1 |
-| top cells | at most 1.5 x `cells` synthesized (51,000; 78,000) | 26,030 synthesized, 33,633 routed | 26,070 synthesized, 32,918 routed | pusch-9, pusch_l2-2 |
-| partition utilization | 53 to 55% routed | 54.1% | 54.1% | check-targets |
-| die area | release: partition 16,350 to 16,400 um2, top 113,100 to 113,200 um2 | 16,379 and 113,164 um2 | 18,371 and 126,398 um2 | runs above |
-| plain channel | <= 10 um | 9.98 um | 9.98 um | check-targets |
-| SLVT | <= 28% per level | partition 0.4%, top 5.4% | partition 0.3%, top 4.1% | check-targets |
-| clock arrival at partition ports | <= 30 ps | 25.4 ps SS, 11.5 ps FF | 28.1 ps SS, 9.4 ps FF | check-targets |
-| axil_clk to clk crossings | <= 30 ps | 19.5 ps SS | 13.1 ps SS | check-targets |
-| power (workload, TT) | -- | partition 25.6 mW, top 155.1 mW | partition 30.8 mW, top 177.7 mW | runs above |
-| static IR drop | partition 1.0%, top 2.0% | partition 0.33%, top 1.49% (VDD) | partition 0.74%, top 1.33% (VDD) | runs above |
-| coverage | 90% lines and branches | 98.9% lines, 98.1% branches | 98.9% lines, 98.1% branches | pusch-9, pusch_l2-2 |
-| mutants | 85% all, 70% control | 97% all, 85% control | 100% all, 90% control | pusch-9, pusch_l2-2 |
-| DRC / router violations | 0 | 0 at both levels | 0 at both levels | runs above |
+| target | specification | release (1 lane) | derivative (2 lanes) | speed grade (0.888 ns) | run |
+|---|---|---|---|---|---|
+| setup at SS, partition | >= 0 ps | +40.6 ps | +39.0 ps | +26.9 ps | detector-6, detector_l2-1, detector_fast-1 |
+| hold, partition | >= 0 ps | +12.2 ps (FF) | +5.0 ps (FF) | +8.1 ps (FF) | detector-6, detector_l2-1, detector_fast-1 |
+| setup at SS, top | >= 0 ps | +60.4 ps | +44.3 ps | +10.0 ps (flow) | pusch-9, pusch_l2-2, detector_fast-1, 6_final.log |
+| hold, top | >= 0 ps | +7.5 ps (FF) | +6.8 ps (FF) | +8.7 ps (FF) | pusch-9, pusch_l2-2, detector_fast-1, 6_final.log |
+| flat setup / hold across both levels | >= 0 ps | +34.8 ps SS / +8.5 ps FF | +29.7 ps SS / +8.2 ps FF (+4.0 ps at SS) | +11.2 ps SS / +8.1 ps FF | check-flat-timing |
+| throughput | >= 240 REs per 1,000 cycles per lane; derivative >= 275 in all, speed grade >= 245 | 248.2 | 496.3 (248.2 per lane) | 248.2 (bench at 0.888 ns, detector_fast-1) | bench test=workload |
+| lanes | derivative 2 | 1 | 2 | 1 | goals |
+| estimate read latency | 7 cycles, every pair | 7 for all 32 pairs | 7 for all 32 pairs | 7 for all 32 pairs | xbar_latency_tb, check-latency-gates |
+| partition cells | at most 1.5 x `cells` synthesized (81,000; 106,500) | 28,604 synthesized, 33,496 routed | 35,076 synthesized, 40,343 routed | 29,757 synthesized, 33,845 routed | detector-6, detector_l2-1 |
+| top cells | at most 1.5 x `cells` synthesized (51,000; 78,000) | 26,030 synthesized, 33,633 routed | 26,070 synthesized, 32,918 routed | 26,688 synthesized, 34,351 routed | pusch-9, pusch_l2-2 |
+| partition utilization | 53 to 55% routed | 54.1% | 54.1% | 54.4% | check-targets |
+| die area | release: partition 16,350 to 16,400 um2, top 113,100 to 113,200 um2 | 16,379 and 113,164 um2 | 18,371 and 126,398 um2 | 16,379 and 113,164 um2 | runs above |
+| plain channel | <= 10 um | 9.98 um | 9.98 um | 9.98 um | check-targets |
+| SLVT | <= 28% per level | partition 0.4%, top 5.4% | partition 0.3%, top 4.1% | partition 10.2%, top 8.1% | check-targets |
+| clock arrival at partition ports | <= 30 ps | 25.4 ps SS, 11.5 ps FF | 28.1 ps SS, 9.4 ps FF | 18.1 ps SS, 19.3 ps FF | check-targets |
+| axil_clk to clk crossings | <= 30 ps | 19.5 ps SS | 13.1 ps SS | 8.6 ps SS | check-targets |
+| power (workload, TT) | -- | partition 25.6 mW, top 155.1 mW | partition 30.8 mW, top 177.7 mW | partition 28.1 mW, top not measured | runs above, detector_fast-1 |
+| static IR drop | partition 1.0%, top 2.0% | partition 0.33%, top 1.49% (VDD) | partition 0.74%, top 1.33% (VDD) | partition 0.37%, top not measured | runs above, detector_fast-1 |
+| coverage | 90% lines and branches | 98.9% lines, 98.1% branches | 98.9% lines, 98.1% branches | 98.8% lines, 98.2% branches (partition) | pusch-9, pusch_l2-2, detector_fast-1, 6_final.log |
+| mutants | 85% all, 70% control | 97% all, 85% control | 100% all, 90% control | 93% all, 100% control (partition) | pusch-9, pusch_l2-2, detector_fast-1, 6_final.log |
+| DRC / router violations | 0 | 0 at both levels | 0 at both levels | 0 at the partition, top not judged | runs above |
 
 The sign-off's size check counts synthesized cells, buffers and ties aside,
 and allows 1.5 times the level's `cells` setting. Routed cells are not
@@ -102,6 +123,17 @@ through an SRAM rest on the kit's typical-only SRAM views and are
 estimates.
 
 ## Closed and open
+
+Closed for the speed grade (not yet released): its build (`make
+GRADE=fast`, own constraints, settings, sign-off configurations and
+folders), layouts of both levels at 0.888 ns with the release's outline and
+the frozen pins of `flow/pins.tsv`, SLVT freed for the partition's setup
+repair with threshold swaps first and a utilization ceiling (review
+findings DR-19 to DR-21), the re-split partition budgets, the utilization
+ceiling in both utilization checks with a crowded bad case, its views,
+flat timing, scan shift, four-state, targets and gate-level read latency,
+and its lock, design and floorplan checks in CI. `make check-release` now
+holds the two-lane build to release 1.1 too.
 
 Closed in release 1.1: the two-lane derivative at both levels (recorded and
 release runs, SIGNOFF PASS), its grid sized for the two-lane partition's
@@ -147,8 +179,26 @@ Open, with their reasons:
   products are thereby proved through what they drive, not register by
   register. The sign-off's equivalence check proves the synthesized netlist
   equal to the routed one register by register.
-- The release runs (`--release`) of `pusch` and `pusch_l2` were not made in
-  release 1.1's build; only their recorded runs passed.
+- Release 1.2 is not made: the release runs of all six levels at one
+  commit from a clean build are still to come, and the speed grade's
+  partition's recorded run (detector_fast-1) was made on the
+  development build folder at commit 696511a.
+- `make grade`, and so `make`, end with a failing check of the project's
+  own: `check-views` reads the speed grade top's flat SDC views in both
+  timers, and they differ by up to 2.6 ps at SS on `s_est_tlast` (layout
+  tool 111.7 ps, OpenROAD's timer 114.3 ps), over the check's 1 ps. On the
+  grade's earlier layout (commit f0ac51f) the difference was 8.7 ps on
+  `s_est_tvalid`, and lay in one cell, `AO33x2_ASAP7_75t_L`, which the
+  layout tool timed at 66.4 ps and OpenROAD's timer at 58.2 ps with the
+  same input slew and load. The layout tool's reading is the more
+  pessimistic in both. It was not mended, and the check stays in as a
+  failure.
+- The speed grade's partition is routed at 54.4% against the ceiling of
+  55%, and its flat setup across both levels has +11.2 ps at SS.
+- Release 1.1's first release runs, at commit 1feaac1, started the tops
+  beside their partitions, so `pusch` failed `levels` and `record` and
+  `pusch_l2` was stopped; the release runs at commit f0ac51f ran each top
+  after its partition.
 - `pusch_l2`'s recorded run ran at commit bbd9e2c, after the build's
   commit 6b537ad: its configuration had taken `related_clocks` into its
   `[vars]` table, so the first run failed crossings (339 unlisted clk to
@@ -203,15 +253,18 @@ the RTL, `signoff run --early` on both levels, and the floorplan checks of
 both levels against the frozen pin table. For the two-lane derivative it
 runs `signoff run signoff/pusch_l2.toml --only lock,design,bench`, the
 partition flow through placement, both equivalence checks and the floorplan
-checks against `flow/pins_l2.tsv`.
+checks against `flow/pins_l2.tsv`. For the speed grade it runs
+`signoff run --only lock,design` on `pusch_fast` and `detector_fast`, the
+grade's partition flow through placement, and its floorplan checks against
+`flow/pins.tsv`.
 
 ## Building
 
 | command | what it does |
 |---|---|
-| `make` | both builds: `make release` (one lane) and `make derivative` (two lanes) |
-| `make release`, `make derivative` | one build from synthesis to GDS, its hand-off views, the project's own checks and the pictures; `make release` also runs `check-release` |
-| `make LANES=2 TARGET` | any target below for the derivative (folders `build/*_l2`) |
+| `make` | the three builds: `make release` (one lane), `make derivative` (two lanes) and `make grade` (the speed grade) |
+| `make release`, `make derivative`, `make grade` | one build from synthesis to GDS, its hand-off views, the project's own checks and the pictures; the release and the derivative also run `check-release` |
+| `make LANES=2 TARGET`, `make GRADE=fast TARGET` | any target below for the derivative (folders `build/*_l2`) or the speed grade (`build/*_fast`) |
 | `make views` | LEF, Liberty (SS, TT, FF), SPEF and flat SDC of both levels |
 | `make checks` | flat timing, scan shift, four-state, targets, view read-back, gate-level read latency |
 | `make signoff` | the whole sign-off of each build's partition, then its top (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
