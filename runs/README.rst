@@ -79,6 +79,6 @@ partition's report from ``build/signoff/detector_l2``, where the release
 run of row 26 had not written it. Rows 29 and 30 are
 the speed grade's recorded runs, at commit 696511a on the development build
 folder, not a clean one (detector_fast-1.rst). Row 29 gave SIGNOFF PASS.
-Row 30 had passed 26 checks, drc and mutants still running, when this
-table was written; its slacks are the layout flow's final report, and it
-wrote no record.
+Row 30's slacks are the layout flow's final report; its recorded run then
+gave SIGNOFF PASS (30 passed, +13.0 ps setup, +6.5 ps hold, 168.7 mW) and
+wrote the ``pusch_fast`` rows of ``runs/signoff.csv``.

@@ -71,7 +71,7 @@ partition's release run in that folder.
 
 **Release 1.2, with the speed grade `pusch_fast`, is not made.** The grade
 closes timing at 0.888 ns at both levels with the release's outline and
-pins, and its recorded runs at commit 696511a gave SIGNOFF PASS for `detector_fast` (detector_fast-1), while the top's run (`pusch_fast`) had passed 26 checks with drc and mutants still running when this landing was made, on the
+pins, and its recorded runs at commit 696511a gave SIGNOFF PASS at both levels (`detector_fast` 29 passed; `pusch_fast` 30 passed, +13.0 ps setup, +6.5 ps hold, 168.7 mW, 1.64% VDD drop, its figures in `runs/signoff.csv` without a run record file yet), on the
 development build folder rather than a clean one. `make grade` ends with
 one failing check of the project's own (`check-views`, the two timers 2.6
 ps apart on one top port path; Closed and open). `tb/pending` is empty.
