@@ -222,7 +222,7 @@ budgets with release 1.0's recorded figures. Its findings:
        drives, for every setup repair, as the top's flow does, and every
        stage prints the SLVT share against the cap of 28%.
      - Placed and routed setup of ``detector_fast`` at SS (stage logs and
-       run detector_fast-1), and the SLVT count of each level in
+       runs detector_fast-1 and detector_fast-2), and the SLVT count of each level in
        ``check-targets``
    * - DR-20
      - At the frozen outline the routed partition holds 5,360 um2 of cells
@@ -235,7 +235,7 @@ budgets with release 1.0's recorded figures. Its findings:
        routed partition above 55%, and each is seen to fail on a copy of
        the partition crowded over it.
      - ``check-floorplan`` (placed partition, in CI) and ``check-targets``
-       (routed partition), with their crowded cases; run detector_fast-1
+       (routed partition), with their crowded cases; runs detector_fast-1 and -2
    * - DR-21
      - Register paths through the partition pins have at least +94 ps flat
        at SS at 1.0 ns, about -18 ps at 0.888 ns, and both ends sit at

@@ -249,6 +249,13 @@ clock edge through a clock gate whose test enable is held at 1, so it times
 none of the registers behind the gates with either file; the comparison of
 the timers is reported there but not judged. The agreement of 0.83 ps at the
 top's SS corner is close to the 1 ps tolerance.
+On the speed grade's build of commit 3b6d9fe the partition's views agree
+within 0.12 ps in ``func``, and the top's do not: on ``s_est_tlast``
+(setup) the layout tool's timer gives 111.73 ps at SS, 202.03 ps at TT and
+246.26 ps at FF, and OpenROAD's 114.32, 206.40 and 249.92 ps, 2.59 to 4.37
+ps apart, while every other port agrees within 1 ps. The check fails
+there, and the grade's build ends with that failure (README, Closed and
+open).
 ``make check-views-bad`` shows that both comparisons fail on a wrong file:
 one with an output budget moved by 5 ps, and one with every output budget
 counted from the reference pin again.
@@ -826,13 +833,14 @@ Both levels of release 1.0 are signed off: the recorded sign-off runs of the
 release build (commit 68f28ae, runs detector-5 and pusch-8) gave SIGNOFF
 PASS, and so did the release runs of the same build (``doc/release.rst``).
 The two-lane derivative of release 1.1 was recorded at commit 6b537ad
-(detector_l2-1, pusch_l2-2), and release 1.1's release runs of all four
-levels were made on a clean build of commit f0ac51f (``doc/release.rst``),
-whose one-lane and two-lane views equal those of 68f28ae and 6b537ad by
-SHA-256. The speed grade's views come from its build of commit 696511a on
-a development build folder; its partition was recorded there
-(detector_fast-1) and its top's record is given in ``doc/release.rst``.
-It is not released, and its top's flat SDC views differ between the two
-timers by up to 2.6 ps (Read-back results). Every figure that contains an
+(detector_l2-1, pusch_l2-2). Release 1.2 is commit 3b6d9fe: there, with all
+three builds made in one empty build folder, the release runs of all
+six levels gave SIGNOFF PASS, which also completes release 1.1
+(``doc/release.rst``). That build's one-lane and two-lane views equal
+those of 68f28ae and 6b537ad by SHA-256. The speed grade's views come
+from the same build, whose levels were recorded there (detector_fast-2,
+pusch_fast-2) with the figures of their first records (commit 696511a).
+Its top's flat SDC views differ between the two timers by up to 4.4 ps
+(Read-back results). Every figure that contains an
 SRAM path, and the power and IR figures, rest on the kit's typical-only
 SRAM views and are estimates.

@@ -1,41 +1,120 @@
 Releases
 ========
 
-Release 1.2 (not made)
-----------------------
+Release 1.2
+-----------
 
-Release 1.2 is to add the speed grade ``pusch_fast`` (Faster speed grade in
-the specification): the one-lane release timed at 0.888 ns, with the
-release's outline, pins and bench, built by ``make GRADE=fast``. It has not
-been made. Its layouts close at both levels and the project's own checks
-pass on them but one, and its recorded runs were made on the development
-build folder, not on a clean build, so the release runs of all six levels
-at one commit are still to come.
+Release 1.2 is commit 3b6d9fe. It adds the speed grade ``pusch_fast``
+(Faster speed grade in the specification): the one-lane release timed at
+0.888 ns (1.125 GHz rounded down), with the release's RTL, bench, outline,
+macro places and pins, built by ``make GRADE=fast``, for a chip whose
+baseband clock runs at 1.125 GHz and needs three carriers (279 M REs/s)
+from the smaller die. The release (``make LANES=1``) and the two-lane
+derivative (``make LANES=2``) are unchanged: at 3b6d9fe their netlists,
+routed DEF files, partition views and GDS files have the sums of release
+1.0 and of release 1.1's build (``make check-release``).
 
-=====================  ====================  ====================  =======================================
-figure                 detector_fast         pusch_fast            source
-=====================  ====================  ====================  =======================================
-setup slack, SS        +26.9 ps              +10.0 ps (flow)       detector_fast-1, top flow log
-hold slack, FF         +8.1 ps               +8.7 ps (flow)        detector_fast-1, top flow log
-SLVT share             10.2%                 8.1%                  final logs, check-targets
-routed utilization     54.4%                 \-                    final log, check-targets
-read latency           \-                    7 cycles, 32 pairs    check-latency-gates
-=====================  ====================  ====================  =======================================
+What 1.2 adds
+~~~~~~~~~~~~~
 
-Open items of the speed grade:
+* The grade's build: ``constraints/*_fast.sdc`` set the period and the
+  partition's re-split port budgets (388 ps inside and 500 ps for the top
+  on inputs, 308 ps and 580 ps on outputs) and read the release's;
+  ``flow/*/settings_fast.tcl`` free SLVT for setup repair, swap threshold
+  voltage on the same footprint first, and keep the partition under the
+  55% utilization ceiling; ``designs/*_fast.json`` and
+  ``signoff/*_fast.toml`` name it; its folders are ``build/*_fast``.
+* Layouts of both levels at 0.888 ns with the release's outline and the
+  pins of ``flow/pins.tsv``, placed from the table.
+* The utilization ceiling in both utilization checks, with a crowded bad
+  case in CI, and ``make check-release`` extended to the derivative with
+  its bad case.
+* The grade's lock, design and floorplan checks in ``make ci``.
 
-* The release runs of all six levels at one commit, from a clean build.
+Sign-off
+~~~~~~~~
+
+From a clean checkout of 3b6d9fe with an empty build folder, the three
+builds were made side by side (``make LANES=1 build``, ``make LANES=2
+build``, ``make -k GRADE=fast build``); the first two ended with ``make
+check-release`` passed, the third with the ``check-views`` failure listed
+below. The grade's levels were then recorded (``--record``), and every
+level's release run (``--release``) followed on the same build, with each
+partition's release run written to ``build/signoff/NAME``, where the tops'
+configurations read it, and the tops started after all partitions' runs
+had ended. The recorded runs ran in a second checkout of the same commit
+that read the same build folder, so that the record did not change the
+release runs' checkout; they wrote the figures already in
+``runs/signoff.csv`` again, digit for digit.
+
+=============  ====================  ======================================  ========
+level          run                   verdict                                 commit
+=============  ====================  ======================================  ========
+detector       release (row 31)      SIGNOFF PASS, 30 passed                 3b6d9fe
+detector_l2    release (row 32)      SIGNOFF PASS, 30 passed                 3b6d9fe
+detector_fast  release (row 33)      SIGNOFF PASS, 30 passed                 3b6d9fe
+detector_fast  detector_fast-2       SIGNOFF PASS, 29 passed (record)        3b6d9fe
+pusch          release (row 35)      SIGNOFF PASS, 31 passed                 3b6d9fe
+pusch_l2       release (row 36)      SIGNOFF PASS, 31 passed                 3b6d9fe
+pusch_fast     release (row 37)      SIGNOFF PASS, 31 passed                 3b6d9fe
+pusch_fast     pusch_fast-2          SIGNOFF PASS, 30 passed (record)        3b6d9fe
+=============  ====================  ======================================  ========
+
+Each release run compared the lock (17 locked files) and every recorded
+figure within the record's 2%. A first attempt on the same build ran in a
+checkout whose locked limits were not at hand, so its partition runs passed
+with the lock check not applicable, and its four top runs, started
+together, ran out of memory; it was set aside and made again as above.
+
+The figures of the grade, from its release 1.2 runs:
+
+=========================  ====================  ====================  =======================================
+figure                     detector_fast         pusch_fast            source
+=========================  ====================  ====================  =======================================
+setup slack, SS            +26.9 ps              +13.0 ps              detector_fast-2, pusch_fast-2
+hold slack, FF             +8.1 ps               +6.5 ps               detector_fast-2, pusch_fast-2
+flat setup / hold          \-                    +11.2 / +8.1 ps       check-flat-timing (SS / FF), both levels
+power, workload at TT      28.1 mW               168.7 mW              detector_fast-2, pusch_fast-2
+static IR drop             0.37% VDD, 0.36% VSS  1.64% VDD, 1.30% VSS  detector_fast-2, pusch_fast-2
+synthesized cells          29,748                26,663                size check of the same runs
+routed cells               33,845                34,351                final logs
+SLVT share                 10.2%                 8.1%                  final logs, check-targets
+routed utilization         54.4%                 \-                    final log, check-targets
+REs per 1,000 cycles       248.2                 248.2                 bench at 0.888 ns
+read latency               \-                    7 cycles, 32 pairs    check-latency-gates
+=========================  ====================  ====================  =======================================
+
+The release's and the derivative's figures are those of release 1.1 below,
+which their release 1.2 runs matched.
+
+Open items
+~~~~~~~~~~
+
 * ``check-views`` fails on ``pusch_fast``: OpenROAD's timer and the layout
-  tool's read the top's flat SDC views up to 2.6 ps apart at SS
-  (``s_est_tlast``), over the check's 1 ps; the layout tool's reading is
-  the lower. ``make grade`` and ``make`` end with this failure.
-* The recorded runs were made on the development build folder at commit
-  696511a.
+  tool's read the top's flat SDC views apart on ``s_est_tlast`` by 2.6 ps
+  at SS, 4.4 ps at TT and 3.7 ps at FF, over the check's 1 ps; the layout
+  tool's reading is the more pessimistic. ``make grade`` and ``make`` end
+  with this failure; ``make -k GRADE=fast build`` builds the rest.
+* The grade's margins are thin: flat setup +11.2 ps at SS, partition hold
+  +8.1 ps, top hold +6.5 ps (an SRAM's write data), and the partition
+  routed at 54.4% against the ceiling of 55%.
+* The open items of release 1.1 below stand for all three builds.
 
-Rebuilding it: point ``build/`` at an empty folder, run ``make grade`` (it
-ends with the ``check-views`` failure above; ``make -k GRADE=fast build``
-builds the rest), then ``make GRADE=fast signoff-levels
-SIGNOFF_FLAGS=--record``.
+Rebuilding it
+~~~~~~~~~~~~~
+
+Check out commit 3b6d9fe with its locked limits beside it, point
+``build/`` at an empty folder, run ``make LANES=1
+build``, ``make LANES=2 build`` and ``make -k GRADE=fast build`` (side by
+side if memory allows), then ``signoff run signoff/NAME.toml --release
+--out build/signoff/NAME`` for ``detector``, ``detector_l2`` and
+``detector_fast``, and after those ``signoff run signoff/NAME.toml
+--release --out build/signoff/release/NAME`` for ``pusch``, ``pusch_l2``
+and ``pusch_fast``. A top's run took 38 to 47 minutes with four threads,
+three at once, and its sign-off process held about 8 GB beside up to 3 GB
+for each tool that it ran; four at once ran out of the machine's 47 GB.
+The builds took 24 minutes side by side, and each partition's run about 23
+minutes, four at once.
 
 Release 1.1
 -----------
@@ -45,13 +124,14 @@ carriers, with its partition ``detector_l2``, beside the one-lane release
 of 1.0, which it leaves unchanged. Both builds come from the same sources
 and the same testbench: the derivative's design descriptions define
 ``PUSCH_LANES`` as 2, and ``make LANES=2`` builds it into folders of its
-own. Release 1.1's release runs were made at commit f0ac51f on a build
-from an empty folder: three of the four levels passed, and ``pusch_l2``
-failed on the partition report's place (Sign-off), so the release is not
-yet complete. The design is unchanged from
-commit 6b537ad, where the recorded runs were made: the one-lane and
-two-lane netlists, routed DEF files, partition views and GDS files of
-f0ac51f's build have the sums of release 1.0 and of 6b537ad's build
+own. Release 1.1 is commit 3b6d9fe, the commit of release 1.2: there, on
+a build from an empty folder, all four of its levels passed their release
+runs (Release 1.2, Sign-off). Its earlier release runs, at commit f0ac51f,
+passed three of the four levels, and ``pusch_l2`` failed on the partition
+report's place (Sign-off below). The design is unchanged from commit
+6b537ad, where the recorded runs were made: the one-lane and two-lane
+netlists, routed DEF files, partition views and GDS files of the builds
+of f0ac51f and 3b6d9fe have the sums of release 1.0 and of 6b537ad's build
 (``make check-release`` in both builds).
 
 What 1.1 adds
@@ -82,10 +162,10 @@ Sign-off
 ~~~~~~~~
 
 The recorded runs were made on a clean build of commit 6b537ad, and the
-release runs on clean builds of commits 1feaac1 and f0ac51f (``make
+release runs on clean builds of commits 1feaac1, f0ac51f (``make
 cases``, each build's ``make LANES=N build``, then each level's
 ``signoff run signoff/NAME.toml --release``, the top after its
-partition's run had ended):
+partition's run had ended) and 3b6d9fe (as Release 1.2 gives):
 
 =============  ===============  ======================================  ========
 level          run              verdict                                 commit
@@ -101,6 +181,10 @@ detector       release          SIGNOFF PASS, 30 passed                 f0ac51f
 detector_l2    release          SIGNOFF PASS, 30 passed                 f0ac51f
 pusch          release          SIGNOFF PASS, 31 passed                 f0ac51f
 pusch_l2       release          SIGNOFF FAIL, 4 checks (see text)       f0ac51f
+detector       release          SIGNOFF PASS, 30 passed                 3b6d9fe
+detector_l2    release          SIGNOFF PASS, 30 passed                 3b6d9fe
+pusch          release          SIGNOFF PASS, 31 passed                 3b6d9fe
+pusch_l2       release          SIGNOFF PASS, 31 passed                 3b6d9fe
 =============  ===============  ======================================  ========
 
 At 1feaac1 the tops' release runs were started beside their partitions'
@@ -111,8 +195,10 @@ top ran after its partition. ``pusch_l2``'s configuration reads the
 partition's report from ``build/signoff/detector_l2/report.json``, the
 recorded run's folder, while the release run of ``detector_l2`` wrote its
 report under ``build/signoff/release/``, so power, ir, levels and record
-failed there; its other 27 checks passed and its slacks equal the record. The release runs compare every figure with
-``runs/signoff.csv`` within 2%.
+failed there; its other 27 checks passed and its slacks equal the record.
+At 3b6d9fe each partition's release run wrote its report to
+``build/signoff/NAME``, and all four levels passed. The release runs
+compare every figure with ``runs/signoff.csv`` within 2%.
 
 ============================  ================  ================  ================  ================
 figure                        detector          detector_l2       pusch             pusch_l2
@@ -141,10 +227,11 @@ Open items
 Rebuilding it
 ~~~~~~~~~~~~~
 
-Check out commit f0ac51f, point ``build/`` at an empty folder, run ``make
-cases``, ``make release`` and ``make derivative``, then ``signoff run
-signoff/NAME.toml --release`` for each level, each partition's run before
-its top's.
+Check out commit 3b6d9fe and follow Release 1.2, Rebuilding it, for the
+four levels ``detector``, ``detector_l2``, ``pusch`` and ``pusch_l2``:
+each partition's release run with ``--out build/signoff/NAME``, since
+``signoff/pusch_l2.toml`` reads the partition's report from
+``build/signoff/detector_l2``.
 
 Release 1.0
 -----------

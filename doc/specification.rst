@@ -687,7 +687,10 @@ layout flow's final report, 10.2% SLVT and 54.4% utilization, and its worst
 path is a lane's weight product (``g_lane[0].u_lane.w[7][3]`` to
 ``l8_wp_q[26]``). The top synthesizes to 26,688 cells (26,043), places at
 -15.2 ps on the offset unit's multiplier, and is routed with +10.0 ps at SS
-on the estimate stream's ``s_est_tvalid`` input, 8.1% SLVT.
+on the estimate stream's ``s_est_tvalid`` input, 8.1% SLVT. Sign-off
+on release 1.2's build (commit 3b6d9fe, runs detector_fast-2 and
+pusch_fast-2) gives the partition +26.9 ps and the top +13.0 ps at SS, on
+the same two paths.
 
 Every pin of both levels takes its place from ``flow/pins.tsv``. The pin
 placer, which the release's flow runs, put the grade's stream pins

@@ -82,3 +82,37 @@ folder, not a clean one (detector_fast-1.rst). Row 29 gave SIGNOFF PASS.
 Row 30's slacks are the layout flow's final report; its recorded run then
 gave SIGNOFF PASS (30 passed, +13.0 ps setup, +6.5 ps hold, 168.7 mW) and
 wrote the ``pusch_fast`` rows of ``runs/signoff.csv``.
+
+Release 1.2 rows (build of commit 3b6d9fe from an empty folder, all three builds):
+
+====  ===========================  ============  ========  ====  ========  ========  ====  ======  ===========
+Run   Name                         Stage         WNS       TNS   Hold      Overflow  DRC   Area    Commit
+====  ===========================  ============  ========  ====  ========  ========  ====  ======  ===========
+31    detector release (1.2)       sign-off      +40.6 ps  0     +12.2 ps  0         0     54.1%   3b6d9fe
+32    detector_l2 release (1.2)    sign-off      +39.0 ps  0     +5.0 ps   0         0     54.1%   3b6d9fe
+33    detector_fast release (1.2)  sign-off      +26.9 ps  0     +8.1 ps   0         0     54.4%   3b6d9fe
+34    detector_fast-2 (record)     sign-off      +26.9 ps  0     +8.1 ps   0         0     54.4%   3b6d9fe
+35    pusch release (1.2)          sign-off      +60.4 ps  0     +7.5 ps   0         0     --      3b6d9fe
+36    pusch_l2 release (1.2)       sign-off      +44.3 ps  0     +6.8 ps   0         0     --      3b6d9fe
+37    pusch_fast release (1.2)     sign-off      +13.0 ps  0     +6.5 ps   0         0     --      3b6d9fe
+38    pusch_fast-2 (record)        sign-off      +13.0 ps  0     +6.5 ps   0         0     --      3b6d9fe
+====  ===========================  ============  ========  ====  ========  ========  ====  ======  ===========
+
+Rows 31 to 38 are release 1.2 (``doc/release.rst``): one clean checkout of
+commit 3b6d9fe, with the three builds made side by side in one empty build
+folder, and a second checkout of the same commit, reading that folder, for
+the two recorded runs. The partitions' runs (rows 31 to 34) ran four at
+once and wrote to ``build/signoff/NAME``; the tops' runs (rows 35 to 38)
+started after all of them had ended, three at once, the recorded one when
+the first had ended. Every row gave SIGNOFF PASS: the release runs of the
+partitions with 30 checks passed and of the tops with 31, each comparing
+the lock and the record; detector_fast-2 (detector_fast-2.rst) with 29 and
+pusch_fast-2 (pusch_fast-2.rst) with 30, whose figures equal those
+recorded at 696511a. A first attempt on the same build ran in a checkout
+without the locked limits beside it, so the partitions passed with the
+lock check not applicable; its four top runs, started together, ran out
+of memory (two killed, two stopped), and it was made again as above.
+Row 37's top, pusch_fast, has pusch_fast-1 (commit 696511a) as its first
+record, which has no record file, since its reports were lost with the
+development build folder.
+

@@ -54,27 +54,27 @@ dates (`tests/release/`).
 
 ## Status
 
-**Release 1.1 is not yet complete: three of its four release runs passed
-at commit f0ac51f.** Both builds were made there from a clean checkout with
-an empty build folder, `make check-release` showed the one-lane build equal
-to release 1.0 and the two-lane build equal to the build of commit 6b537ad,
-where the recorded runs detector-6, detector_l2-1, pusch-9 and pusch_l2-2
-were made, and every level's release run (`--release`) followed, each top
-after its partition. `detector`, `detector_l2` and `pusch` gave SIGNOFF
-PASS. `pusch_l2` gave SIGNOFF FAIL on power, ir, levels and record, with its
-other 27 checks passed and its slacks equal to the record: its
-configuration reads the partition's report from
-`build/signoff/detector_l2/report.json`, the recorded run's folder, and the
-release run of `detector_l2` had written its report under
-`build/signoff/release/`. Its release run is to be made again with the
-partition's release run in that folder.
+**Release 1.2 is commit 3b6d9fe, and release 1.1 is complete at the same
+commit.** From a clean checkout of 3b6d9fe with an empty build folder, the
+three builds were made side by side (`make LANES=1 build`, `make LANES=2
+build`, `make -k GRADE=fast build`). `make check-release` showed the
+one-lane build equal to release 1.0 and the two-lane build equal to the
+build of commit 6b537ad, where release 1.1's recorded runs were made. The
+speed grade was then signed off whole with `--record` at both levels
+(detector_fast-2, pusch_fast-2: SIGNOFF PASS, the same figures as the
+first recorded runs of commit 696511a), and every one of the six levels
+gave SIGNOFF PASS in its release run (`--release`) on the same build, the
+tops after all partitions' runs had ended: `detector`, `detector_l2` and
+`detector_fast` with 30 checks passed, `pusch`, `pusch_l2` and `pusch_fast`
+with 31 (run table rows 31 to 38; `doc/release.rst`). Each release run
+compared the lock and matched the recorded figures within the record's
+2%. Release 1.1's four levels thereby pass at one commit; its recorded runs
+remain those of 6b537ad (detector-6, detector_l2-1, pusch-9, pusch_l2-2).
 
-**Release 1.2, with the speed grade `pusch_fast`, is not made.** The grade
-closes timing at 0.888 ns at both levels with the release's outline and
-pins, and its recorded runs at commit 696511a gave SIGNOFF PASS at both levels (`detector_fast` 29 passed; `pusch_fast` 30 passed, +13.0 ps setup, +6.5 ps hold, 168.7 mW, 1.64% VDD drop, its figures in `runs/signoff.csv` without a run record file yet), on the
-development build folder rather than a clean one. `make grade` ends with
-one failing check of the project's own (`check-views`, the two timers 2.6
-ps apart on one top port path; Closed and open). `tb/pending` is empty.
+The grade's build ends with one failing check of the project's own
+(`check-views`: the two timers read the top's flat SDC views up to 4.4 ps
+apart on one port path; Closed and open), so `make grade` and `make` end
+with an error. `tb/pending` is empty.
 
 ## Targets and results
 
@@ -82,35 +82,37 @@ Figures of the release and the derivative come from the release 1.1 build,
 made from an empty build folder at commit 6b537ad: runs detector-6, pusch-9,
 detector_l2-1 and pusch_l2-2 for sign-off (`runs/`), and `make release` and
 `make derivative` of the same build for the project's own checks; the
-builds of 1feaac1 and f0ac51f gave the same. The one-lane figures equal
-those of release 1.0 (runs detector-5 and pusch-8). The speed grade's come
-from its build of commit 696511a on the development build folder: runs
-detector_fast-1 for the partition, the top's layout flow report, and `make -k GRADE=fast build` for the
-project's own checks.
+builds of 1feaac1, f0ac51f and 3b6d9fe gave the same. The one-lane
+figures equal those of release 1.0 (runs detector-5 and pusch-8). The
+speed grade's come from release 1.2's build, made from an empty build
+folder at commit 3b6d9fe: runs detector_fast-2 and pusch_fast-2 for
+sign-off, and `make -k GRADE=fast build` of the same build for the
+project's own checks; the earlier build of 696511a (runs detector_fast-1
+and pusch_fast-1) gave the same.
 
 | target | specification | release (1 lane) | derivative (2 lanes) | speed grade (0.888 ns) | run |
 |---|---|---|---|---|---|
-| setup at SS, partition | >= 0 ps | +40.6 ps | +39.0 ps | +26.9 ps | detector-6, detector_l2-1, detector_fast-1 |
-| hold, partition | >= 0 ps | +12.2 ps (FF) | +5.0 ps (FF) | +8.1 ps (FF) | detector-6, detector_l2-1, detector_fast-1 |
-| setup at SS, top | >= 0 ps | +60.4 ps | +44.3 ps | +10.0 ps (flow) | pusch-9, pusch_l2-2, detector_fast-1, 6_final.log |
-| hold, top | >= 0 ps | +7.5 ps (FF) | +6.8 ps (FF) | +8.7 ps (FF) | pusch-9, pusch_l2-2, detector_fast-1, 6_final.log |
+| setup at SS, partition | >= 0 ps | +40.6 ps | +39.0 ps | +26.9 ps | detector-6, detector_l2-1, detector_fast-2 |
+| hold, partition | >= 0 ps | +12.2 ps (FF) | +5.0 ps (FF) | +8.1 ps (FF) | detector-6, detector_l2-1, detector_fast-2 |
+| setup at SS, top | >= 0 ps | +60.4 ps | +44.3 ps | +13.0 ps | pusch-9, pusch_l2-2, pusch_fast-2 |
+| hold, top | >= 0 ps | +7.5 ps (FF) | +6.8 ps (FF) | +6.5 ps (FF) | pusch-9, pusch_l2-2, pusch_fast-2 |
 | flat setup / hold across both levels | >= 0 ps | +34.8 ps SS / +8.5 ps FF | +29.7 ps SS / +8.2 ps FF (+4.0 ps at SS) | +11.2 ps SS / +8.1 ps FF | check-flat-timing |
-| throughput | >= 240 REs per 1,000 cycles per lane; derivative >= 275 in all, speed grade >= 245 | 248.2 | 496.3 (248.2 per lane) | 248.2 (bench at 0.888 ns, detector_fast-1) | bench test=workload |
+| throughput | >= 240 REs per 1,000 cycles per lane; derivative >= 275 in all, speed grade >= 245 | 248.2 | 496.3 (248.2 per lane) | 248.2 (bench at 0.888 ns, detector_fast-2, pusch_fast-2) | bench test=workload |
 | lanes | derivative 2 | 1 | 2 | 1 | goals |
 | estimate read latency | 7 cycles, every pair | 7 for all 32 pairs | 7 for all 32 pairs | 7 for all 32 pairs | xbar_latency_tb, check-latency-gates |
-| partition cells | at most 1.5 x `cells` synthesized (81,000; 106,500) | 28,604 synthesized, 33,496 routed | 35,076 synthesized, 40,343 routed | 29,757 synthesized, 33,845 routed | detector-6, detector_l2-1 |
-| top cells | at most 1.5 x `cells` synthesized (51,000; 78,000) | 26,030 synthesized, 33,633 routed | 26,070 synthesized, 32,918 routed | 26,688 synthesized, 34,351 routed | pusch-9, pusch_l2-2 |
+| partition cells | at most 1.5 x `cells` synthesized (81,000; 106,500) | 28,604 synthesized, 33,496 routed | 35,076 synthesized, 40,343 routed | 29,748 synthesized, 33,845 routed | detector-6, detector_l2-1, detector_fast-2 |
+| top cells | at most 1.5 x `cells` synthesized (51,000; 78,000) | 26,030 synthesized, 33,633 routed | 26,070 synthesized, 32,918 routed | 26,663 synthesized, 34,351 routed | pusch-9, pusch_l2-2, pusch_fast-2 |
 | partition utilization | 53 to 55% routed | 54.1% | 54.1% | 54.4% | check-targets |
 | die area | release: partition 16,350 to 16,400 um2, top 113,100 to 113,200 um2 | 16,379 and 113,164 um2 | 18,371 and 126,398 um2 | 16,379 and 113,164 um2 | runs above |
 | plain channel | <= 10 um | 9.98 um | 9.98 um | 9.98 um | check-targets |
 | SLVT | <= 28% per level | partition 0.4%, top 5.4% | partition 0.3%, top 4.1% | partition 10.2%, top 8.1% | check-targets |
 | clock arrival at partition ports | <= 30 ps | 25.4 ps SS, 11.5 ps FF | 28.1 ps SS, 9.4 ps FF | 18.1 ps SS, 19.3 ps FF | check-targets |
 | axil_clk to clk crossings | <= 30 ps | 19.5 ps SS | 13.1 ps SS | 8.6 ps SS | check-targets |
-| power (workload, TT) | -- | partition 25.6 mW, top 155.1 mW | partition 30.8 mW, top 177.7 mW | partition 28.1 mW, top not measured | runs above, detector_fast-1 |
-| static IR drop | partition 1.0%, top 2.0% | partition 0.33%, top 1.49% (VDD) | partition 0.74%, top 1.33% (VDD) | partition 0.37%, top not measured | runs above, detector_fast-1 |
-| coverage | 90% lines and branches | 98.9% lines, 98.1% branches | 98.9% lines, 98.1% branches | 98.8% lines, 98.2% branches (partition) | pusch-9, pusch_l2-2, detector_fast-1, 6_final.log |
-| mutants | 85% all, 70% control | 97% all, 85% control | 100% all, 90% control | 93% all, 100% control (partition) | pusch-9, pusch_l2-2, detector_fast-1, 6_final.log |
-| DRC / router violations | 0 | 0 at both levels | 0 at both levels | 0 at the partition, top not judged | runs above |
+| power (workload, TT) | -- | partition 25.6 mW, top 155.1 mW | partition 30.8 mW, top 177.7 mW | partition 28.1 mW, top 168.7 mW | runs above |
+| static IR drop | partition 1.0%, top 2.0% | partition 0.33%, top 1.49% (VDD) | partition 0.74%, top 1.33% (VDD) | partition 0.37%, top 1.64% (VDD) | runs above |
+| coverage | 90% lines and branches | 98.9% lines, 98.1% branches | 98.9% lines, 98.1% branches | 98.9% lines, 98.1% branches | pusch-9, pusch_l2-2, pusch_fast-2 |
+| mutants | 85% all, 70% control | 97% all, 85% control | 100% all, 90% control | 97% all, 85% control | pusch-9, pusch_l2-2, pusch_fast-2 |
+| DRC / router violations | 0 | 0 at both levels | 0 at both levels | 0 at both levels | runs above |
 
 The sign-off's size check counts synthesized cells, buffers and ties aside,
 and allows 1.5 times the level's `cells` setting. Routed cells are not
@@ -124,9 +126,12 @@ estimates.
 
 ## Closed and open
 
-Closed for the speed grade (not yet released): its build (`make
+Closed in release 1.2, the speed grade: its build (`make
 GRADE=fast`, own constraints, settings, sign-off configurations and
-folders), layouts of both levels at 0.888 ns with the release's outline and
+folders), its recorded and release runs at both levels (SIGNOFF PASS,
+runs detector_fast-2 and pusch_fast-2), the top's power and IR drop at the
+new clock with its drop map compared with the release's (pusch_fast-2),
+layouts of both levels at 0.888 ns with the release's outline and
 the frozen pins of `flow/pins.tsv`, SLVT freed for the partition's setup
 repair with threshold swaps first and a utilization ceiling (review
 findings DR-19 to DR-21), the re-split partition budgets, the utilization
@@ -179,14 +184,17 @@ Open, with their reasons:
   products are thereby proved through what they drive, not register by
   register. The sign-off's equivalence check proves the synthesized netlist
   equal to the routed one register by register.
-- Release 1.2 is not made: the release runs of all six levels at one
-  commit from a clean build are still to come, and the speed grade's
-  partition's recorded run (detector_fast-1) was made on the
-  development build folder at commit 696511a.
+- Release 1.2's first release runs on the build of 3b6d9fe ran in a
+  checkout whose locked limits were not at hand, so the partitions' runs
+  gave SIGNOFF PASS with the lock check not applicable; and the four top
+  runs, started together, ran out of memory (two were killed, the other
+  two were stopped). All were made again with the lock compared, three
+  top runs at a time (run table, rows 31 to 38).
 - `make grade`, and so `make`, end with a failing check of the project's
   own: `check-views` reads the speed grade top's flat SDC views in both
-  timers, and they differ by up to 2.6 ps at SS on `s_est_tlast` (layout
-  tool 111.7 ps, OpenROAD's timer 114.3 ps), over the check's 1 ps. On the
+  timers, and they differ on `s_est_tlast` by 2.6 ps at SS (layout tool
+  111.7 ps, OpenROAD's timer 114.3 ps), 4.4 ps at TT and 3.7 ps at FF
+  (build of 3b6d9fe), over the check's 1 ps. On the
   grade's earlier layout (commit f0ac51f) the difference was 8.7 ps on
   `s_est_tvalid`, and lay in one cell, `AO33x2_ASAP7_75t_L`, which the
   layout tool timed at 66.4 ps and OpenROAD's timer at 58.2 ps with the
@@ -197,8 +205,12 @@ Open, with their reasons:
   55%, and its flat setup across both levels has +11.2 ps at SS.
 - Release 1.1's first release runs, at commit 1feaac1, started the tops
   beside their partitions, so `pusch` failed `levels` and `record` and
-  `pusch_l2` was stopped; the release runs at commit f0ac51f ran each top
-  after its partition.
+  `pusch_l2` was stopped. The release runs at commit f0ac51f ran each top
+  after its partition, and `pusch_l2` failed there because its
+  configuration reads the partition's report from
+  `build/signoff/detector_l2`, where that run had not written it. At
+  3b6d9fe each partition's release run wrote to `build/signoff/NAME`, and
+  all four levels passed.
 - `pusch_l2`'s recorded run ran at commit bbd9e2c, after the build's
   commit 6b537ad: its configuration had taken `related_clocks` into its
   `[vars]` table, so the first run failed crossings (339 unlisted clk to
@@ -270,7 +282,7 @@ grade's partition flow through placement, and its floorplan checks against
 | `make signoff` | the whole sign-off of each build's partition, then its top (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make ci` | the test command above |
 
-`doc/release.rst` gives the steps that rebuilt releases 1.0 and 1.1.
+`doc/release.rst` gives the steps that rebuilt releases 1.0, 1.1 and 1.2.
 
 ## Tools
 
