@@ -253,8 +253,10 @@ On the speed grade's build of commit 3b6d9fe the partition's views agree
 within 0.12 ps in ``func``, and the top's do not: on ``s_est_tlast``
 (setup) the layout tool's timer gives 111.73 ps at SS, 202.03 ps at TT and
 246.26 ps at FF, and OpenROAD's 114.32, 206.40 and 249.92 ps, 2.59 to 4.37
-ps apart, while every other port agrees within 1 ps. The check fails
-there, and the grade's build ends with that failure (README, Closed and
+ps apart, while every other port agrees within 1 ps. The difference lies
+in two AND-OR cells of that path (``AO32x1`` and ``AO332x1``, 1.9 and 2.4
+ps at TT), which the two timers time apart with the same slews and loads.
+The check fails there, and the grade's build ends with that failure (README, Closed and
 open).
 ``make check-views-bad`` shows that both comparisons fail on a wrong file:
 one with an output budget moved by 5 ps, and one with every output budget

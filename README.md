@@ -194,13 +194,17 @@ Open, with their reasons:
   own: `check-views` reads the speed grade top's flat SDC views in both
   timers, and they differ on `s_est_tlast` by 2.6 ps at SS (layout tool
   111.7 ps, OpenROAD's timer 114.3 ps), 4.4 ps at TT and 3.7 ps at FF
-  (build of 3b6d9fe), over the check's 1 ps. On the
-  grade's earlier layout (commit f0ac51f) the difference was 8.7 ps on
-  `s_est_tvalid`, and lay in one cell, `AO33x2_ASAP7_75t_L`, which the
-  layout tool timed at 66.4 ps and OpenROAD's timer at 58.2 ps with the
-  same input slew and load. The layout tool's reading is the more
-  pessimistic in both. It was not mended, and the check stays in as a
-  failure.
+  (build of 3b6d9fe), over the check's 1 ps. The path's report at TT in
+  both timers (the view `pusch_func_tt.sdc`, from `s_est_tlast` to
+  `u_est.u_offset.head`) puts the difference in two AND-OR cells on
+  lightly loaded nets: `AO32x1_ASAP7_75t_SL` (19.8 ps in the layout tool,
+  18.0 ps in OpenROAD's timer) and `AO332x1_ASAP7_75t_SL` (24.7 and 22.3
+  ps), with input slews within 0.02 ps and the same loads; every other
+  cell agrees within 0.6 ps. On the grade's earlier layout (commit
+  f0ac51f) the difference was 8.7 ps on `s_est_tvalid`, and lay in one
+  cell, `AO33x2_ASAP7_75t_L` (66.4 and 58.2 ps). The layout tool's
+  reading is the more pessimistic each time. It was not mended, and the
+  check stays in as a failure.
 - The speed grade's partition is routed at 54.4% against the ceiling of
   55%, and its flat setup across both levels has +11.2 ps at SS.
 - Release 1.1's first release runs, at commit 1feaac1, started the tops
