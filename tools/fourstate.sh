@@ -19,6 +19,7 @@ fi
 rm -rf "$out"
 mkdir -p "$out"
 for file in "$@" macros/fakeram_256x128.sv macros/fakeram7_256x32.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
+    tb/cells/TIEHIx1_ASAP7_75t_R.sv tb/cells/TIELOx1_ASAP7_75t_R.sv \
     scripts/fourstate_tb.sv; do
   path=$file
   [ "${path#/}" = "$path" ] && path=$root/$file

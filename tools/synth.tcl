@@ -76,6 +76,14 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# The revision field's tie cells stay, read or not, and their nets stay
+# unfolded, so that a metal change can move a bit between them.
+set ties [get_cells -quiet -hierarchical *u_revision.g_bit*]
+if {[llength $ties]} {
+  set_dont_touch $ties
+  set_dont_touch [get_nets -quiet -hierarchical *u_revision.tie_*]
+}
+
 synthesize -stages $out/stages
 
 # reports

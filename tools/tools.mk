@@ -12,6 +12,9 @@ export EQUIV ?= eqcheck
 synthesize = SYNTH_SDC=$(or $(4),constraints/$(1).sdc) $(SYNTH) tools/synth.tcl $(1) $(2) $(THREADS) \
   $(addprefix define:,$(3)) $(RTL)
 
+# Settings of the layout tool's timer when it reads views back
+LAYOUT_TIMING_SETUP := tools/view_timing.tcl
+
 # Run a layout script: $(call pnr,SCRIPT)
 pnr = $(PNR) -no_init -exit -threads $(LAYOUT_THREADS) $(1)
 
