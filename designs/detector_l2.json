@@ -53,6 +53,7 @@
       "rtl/fifo_sync.sv",
       "rtl/merge.sv",
       "rtl/pusch.sv",
+      "rtl/revision_field.sv",
       "rtl/status_counters.sv",
       "rtl/xbar.sv",
       "rtl/xbar_arbiter.sv",

@@ -31,6 +31,7 @@
     "rtl/merge.sv",
     "rtl/pusch.sv",
     "rtl/reset_stage.sv",
+    "rtl/revision_field.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x32.sv",
     "rtl/status_counters.sv",

@@ -42,7 +42,7 @@ define run_layout
 	@mkdir -p $(dir $(2))
 	@echo "Running $(1), log in $(2)"
 	@$(3) $(call pnr,$(1)) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
-	@grep -E '^(Floorplan|Scan|Area|Timing|Checks|Place|Clock|Route|Final):' $(2) || true
+	@grep -E '^(Floorplan|Scan|Spares|Area|Timing|Checks|Place|Clock|Route|Final):' $(2) || true
 endef
 
 .PHONY: layout-images check-images check-images-bad detector-floorplan detector-place detector-cts detector-groute detector-droute detector-eco detector-final \
@@ -123,8 +123,8 @@ $(PUSCH_DIR)/1_floorplan.odb $(PUSCH_DIR)/1_floorplan.def &: $(PUSCH_DIR)/synth.
 	$(call run_layout,flow/pusch/floorplan.tcl,$(PUSCH_DIR)/logs/1_floorplan.log,$(PUSCH_ENV))
 
 $(PUSCH_DIR)/2_place.odb $(PUSCH_DIR)/2_place.def $(PUSCH_DIR)/2_place.v &: $(PUSCH_DIR)/1_floorplan.odb \
-    $(PUSCH_SDC_DEPS) flow/common/place.tcl $(PUSCH_SETTINGS) $(COMMON_TCL)
-	$(call run_layout,flow/common/place.tcl,$(PUSCH_DIR)/logs/2_place.log,$(PUSCH_ENV))
+    $(PUSCH_SDC_DEPS) flow/pusch/place.tcl flow/pusch/spares.tcl $(PUSCH_SETTINGS) $(COMMON_TCL)
+	$(call run_layout,flow/pusch/place.tcl,$(PUSCH_DIR)/logs/2_place.log,$(PUSCH_ENV))
 
 # Top clock tree and repair, routing and final views at both corners, each
 # corner with its own partition view
@@ -162,10 +162,15 @@ $(PUSCH_DIR)/5_hold.odb $(PUSCH_DIR)/5_hold.def &: $(PUSCH_DIR)/5_eco.odb $(PUSC
     flow/pusch/hold.tcl $(PUSCH_STAGE_TCL)
 	$(call run_layout,flow/pusch/hold.tcl,$(PUSCH_DIR)/logs/5_hold.log,$(PUSCH_STAGE_ENV))
 
+# The final stage reads the hold repair's database, unless a build names
+# another
+PUSCH_FINAL_SOURCE ?= $(PUSCH_DIR)/5_hold.odb
+
 $(PUSCH_FINAL_DIR)/pusch.odb $(PUSCH_FINAL_DIR)/pusch.def $(PUSCH_FINAL_DIR)/pusch.v \
-    $(PUSCH_FINAL_DIR)/pusch_ss.spef $(PUSCH_FINAL_DIR)/pusch_ff.spef &: $(PUSCH_DIR)/5_hold.odb \
+    $(PUSCH_FINAL_DIR)/pusch_ss.spef $(PUSCH_FINAL_DIR)/pusch_ff.spef &: $(PUSCH_FINAL_SOURCE) \
     flow/pusch/final.tcl $(PUSCH_STAGE_TCL)
-	$(call run_layout,flow/pusch/final.tcl,$(PUSCH_DIR)/logs/6_final.log,$(PUSCH_STAGE_ENV))
+	$(call run_layout,flow/pusch/final.tcl,$(PUSCH_DIR)/logs/6_final.log,$(PUSCH_STAGE_ENV) \
+	  FINAL_SOURCE=$(PUSCH_FINAL_SOURCE))
 
 $(PUSCH_FINAL_DIR)/pusch.gds: $(PUSCH_FINAL_DIR)/pusch.def flow/pusch/gds.py $(DETECTOR_FINAL_DIR)/detector.gds
 	$(KLAYOUT) -zz -r flow/pusch/gds.py -rd def_file=$< -rd gds_file=$@ -rd platform_dir=$(PLATFORM_DIR) \

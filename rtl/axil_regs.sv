@@ -67,7 +67,8 @@ module axil_regs (
   logic        write_mapped;
   logic        read_mapped;
   logic [31:0] read_value;
-  logic [31:0] lanes;
+  logic [1:0]  lanes;
+  logic [7:0]  revision;
   logic        unused_write_bits;
 
   // Open the channels one cycle after reset, one transfer of each kind at a time
@@ -167,8 +168,13 @@ module axil_regs (
     end
   end
 
+  // Revision, from tie cells that a metal change can swap
+  revision_field u_revision (
+    .revision (revision)
+  );
+
   // Read the held address in the next cycle
-  assign lanes = 32'(pusch_pkg::DET_LANES);
+  assign lanes = 2'(pusch_pkg::DET_LANES);
 
   always_comb begin
     read_mapped = 1'b1;
@@ -185,7 +191,7 @@ module axil_regs (
       ERRORS: read_value = {29'd0, status_errors};
       CLEAR: read_value = '0;
       STATUS: read_value = {24'd0, status_slot, 2'd0, status_state};
-      INFO: read_value = lanes;
+      INFO: read_value = {16'd0, revision, 6'd0, lanes};
       default: begin
         read_value = '0;
         read_mapped = 1'b0;

@@ -4,10 +4,10 @@
 
 CHECKS_DIR ?= build/checks
 
-.PHONY: checks check-flat-timing check-scan check-scan-detector check-scan-pusch check-fourstate check-targets \
+.PHONY: checks check-revision check-revision-bad check-flat-timing check-scan check-scan-detector check-scan-pusch check-fourstate check-targets \
   check-targets-bad check-targets-crowded check-views check-views-bad check-latency-gates check-latency-gates-bad
 
-checks: check-flat-timing check-scan check-fourstate check-latency-gates check-targets check-views
+checks: check-flat-timing check-scan check-fourstate check-latency-gates check-targets check-views check-revision
 
 # Flat timing of both levels on the routed netlists and each corner's
 # extracted SPEF. The placed levels can be timed instead, with parasitics
@@ -190,7 +190,8 @@ endef
 $(foreach level,detector pusch,$(eval $(call view_abstract_check,$(level))))
 
 # Time one SDC in one timer: $(call view_timer,TIMER,SCRIPT)
-view_timer = $(if $(filter openroad,$(1)),$(OPENROAD) -no_init -exit -threads $(LAYOUT_THREADS) $(2),$(call pnr,$(2)))
+view_timer = $(if $(filter openroad,$(1)),$(OPENROAD) -no_init -exit -threads $(LAYOUT_THREADS) $(2),\
+  TIMER_SETUP=$(LAYOUT_TIMING_SETUP) $(call pnr,$(2)))
 # Time one SDC in a session of its own and write its slacks:
 # $(call view_sdc_slacks,LEVEL,MODE,CORNER,TIMER,SDC,SLACKS)
 view_sdc_slacks = DESIGN_NAME=$(1) SDC_MODE=$(2) CORNER=$(call uppercase,$(3)) NETLIST=$(call level_dir,$(1))/final/$(1).v \
@@ -309,3 +310,23 @@ check-views-bad: $(VIEW_BAD_REPORT).txt $(VIEW_BAD_TIMERS_REPORT).txt
 	  > $(VIEW_BAD_DIR)/referenced_layout.log 2>&1 || { tail -20 $(VIEW_BAD_DIR)/referenced_layout.log; exit 1; }
 	$(call view_bad_run,referenced,openroad,layout,$(VIEW_BAD_DIR)/referenced.layout,openroad)
 	@echo "check-views-bad: the comparisons rejected the moved budget and the kept reference pin, as they must"
+
+# Each bit of the revision field from the tie cell of its level to the read
+# data register, on the routed top. The bad case ties the loads of one bit's
+# net to a constant, as folding in synthesis would: the trace must fail.
+REVISION ?= 0x00
+REVISION_BAD_DIR := $(CHECKS_DIR)/revision_bad
+
+check-revision: check-revision-bad $(PUSCH_FINAL_DIR)/pusch.v scripts/trace_revision.py
+	$(PYTHON) scripts/trace_revision.py $(PUSCH_FINAL_DIR)/pusch.v --revision $(REVISION)
+
+check-revision-bad: $(PUSCH_FINAL_DIR)/pusch.v scripts/trace_revision.py tests/faults/plant.py
+	@mkdir -p $(REVISION_BAD_DIR)
+	@cp $(PUSCH_FINAL_DIR)/pusch.v $(REVISION_BAD_DIR)/pusch.v
+	@$(PYTHON) tests/faults/plant.py fold-tie $(REVISION_BAD_DIR)/pusch.v 'u_regs.u_revision.tie_low[3]'
+	@status=0; $(PYTHON) scripts/trace_revision.py $(REVISION_BAD_DIR)/pusch.v --revision $(REVISION) \
+	  > $(REVISION_BAD_DIR)/trace.log || status=$$?; tail -2 $(REVISION_BAD_DIR)/trace.log; \
+	test $$status -eq 1 || { echo "check-revision-bad: the trace ended with $$status, not 1"; exit 1; }; \
+	grep -q '^revision bit 3: FAIL' $(REVISION_BAD_DIR)/trace.log || \
+	  { echo "check-revision-bad: the trace missed the folded bit 3"; exit 1; }; \
+	echo "check-revision-bad: the trace rejected the folded bit, as it must"

@@ -51,6 +51,11 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Apply the timer's own settings, where the build names a file of them
+if {[info exists ::env(TIMER_SETUP)] && $::env(TIMER_SETUP) ne ""} {
+  source $::env(TIMER_SETUP)
+}
+
 # Return the worst slack of the design on one side, or "none"
 proc worst {side} {
   set paths [find_timing_paths -path_delay $side]

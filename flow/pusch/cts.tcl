@@ -66,6 +66,17 @@ foreach {name net} $banks {
   $input connect [[$leaf_buffer findITerm A] getNet]
 }
 
+# Delay the clock pins of the partitions that the settings name by one
+# buffer, which brings their inside nearer the top's port registers
+foreach {name cell} $partition_clock_delays {
+  set box [[[$block findInst $name] findITerm clk] getBBox]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/clk] \
+    -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
+    -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+  set_dont_touch [list $buffer]
+  puts "Clock: $name clock pin delayed by a $cell"
+}
+
 # Order the inner flops of each run of a scan chain by their clock leaf,
 # keeping the run's first and last flop, the leaves in the order that the
 # run reaches them, and the flops of a leaf in their own order. Shift paths
@@ -169,11 +180,12 @@ report_partition_arrivals cts $corners $views
 report_crossing_arrivals cts $corners $views
 report_corner_figures tree $corners
 
-# Give the partitions' scan enables a branch of their own from the port.
-# They have only the port path's share of the period outside, and on the
-# flops' tree they came last.
-insert_buffer -buffer_cell $scan_enable_buffer -load_pins [get_pins u_det*/scan_en] -load_pins_on_diff_nets \
-  -location [port_location scan_en] -buffer_name scan_en_partitions -net_name scan_en_partitions
+# Give the partitions' scan enables a branch of their own from the port
+# here, unless placement gave them one. On the flops' tree they came last.
+if {$scan_enable_branch eq "cts"} {
+  insert_buffer -buffer_cell $scan_enable_buffer -load_pins [get_pins u_det*/scan_en] -load_pins_on_diff_nets \
+    -location [port_location scan_en] -buffer_name scan_en_partitions -net_name scan_en_partitions
+}
 
 # Repair setup, then hold at both corners. SLVT is freed for setup, within
 # its share of the cells.

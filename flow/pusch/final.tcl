@@ -2,8 +2,9 @@
 
 source [file dirname [file dirname [file normalize [info script]]]]/pusch/stage.tcl
 
-# Read the routed layout with its hold repair and constraints
-read_stage $results/5_hold.odb
+# Read the routed layout with its hold repair, or with a metal change, and
+# the constraints
+read_stage $::env(FINAL_SOURCE)
 
 # Save the database, its DEF and the netlist ahead of extraction, which
 # drops the router's patches

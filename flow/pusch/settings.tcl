@@ -49,10 +49,21 @@ set scan_chains 9
 # Placement
 set place_density 0.60
 
+# Spare cells, a cluster on every grid point of the column and four more
+# around each unit that a change is most likely to touch
+set spare_pitch 50.0
+set spare_units {u_regs u_status u_disp u_merge}
+set spare_unit_offset 12.0
+set spare_cluster {SDFHx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R
+  OAI21x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx3_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+  TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
+
 # Clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 30
+# Partitions whose clock pin gets one delay buffer after the tree, with the cell
+set partition_clock_delays {}
 # axil_clk drives only the register block, so its tree is delayed at the
 # root by a chain of small buffers until it meets clk at the crossings
 set axil_delay_buffer BUFx2_ASAP7_75t_L
@@ -65,6 +76,9 @@ set hold_margin 10
 # room for extraction, which took a shift path 4 ps below a margin of 4 ps.
 set routed_hold_margin 8
 set scan_enable_buffer BUFx12f_ASAP7_75t_L
+# The partitions' scan enables get their branch from the port after the
+# tree (cts), or ahead of all repair (place)
+set scan_enable_branch cts
 # SLVT, freed for setup repair only, without the smallest drives
 set setup_cells {*/*_ASAP7_75t_SL}
 set small_cells {*/*x1p*_ASAP7_75t_SL */*xp*_ASAP7_75t_SL}

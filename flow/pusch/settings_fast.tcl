@@ -6,3 +6,10 @@
 # The grade's netlist differs from the release's, so the pin placer would
 # put the pins elsewhere: each pin takes its place from the frozen table.
 set frozen_pin_table flow/pins.tsv
+
+# Repair
+# With the spare flops on the scan enable, the branch that the tree step
+# hung deep in the placed enable tree missed the partitions' flops by
+# 15.7 ps at SS (40% of 888 ps outside). The branch now leaves the port
+# ahead of repair.
+set scan_enable_branch place

@@ -8,3 +8,13 @@
 set m7_strap_pitch 2.7
 set upper_strap_width 2.0
 set upper_strap_spacing 3.0
+
+# Clock tree and repair
+# With the spare flops on the tree, the top's port registers beside the
+# northern partitions were clocked up to 27.8 ps after their inside at SS on
+# the routes (35.9 ps timed flat, 30 allowed). One buffer on those
+# partitions' clock pins takes them later. The partitions' scan enables
+# then missed by 115.6 ps at SS on a branch from deep in the enable tree,
+# so their branch leaves the port ahead of repair, as in the speed grade.
+set partition_clock_delays {u_det1 BUFx2_ASAP7_75t_L u_det3 BUFx2_ASAP7_75t_L}
+set scan_enable_branch place

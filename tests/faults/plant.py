@@ -92,6 +92,18 @@ def clone_cells(args):
     print(f"plant: placed copies of {len(clones)} of {logic} logic cells in {args.file}")
 
 
+def fold_tie(args):
+    """Give every load of a tie cell's net a constant, as if synthesis had folded it."""
+    text = Path(args.file).read_text()
+    net = re.escape(args.net).replace(r"\\", r"\\?")
+    pattern = re.compile(r"\.(?!H\b|L\b)(\w+)\(\s*\\?" + net + r"\s*\)")
+    folded, count = pattern.subn(r".\1(1'b0)", text)
+    if count == 0:
+        sys.exit(f"plant: no load of {args.net} in {args.file}")
+    Path(args.file).write_text(folded)
+    print(f"plant: tied {count} loads of {args.net} to 0 in {args.file}")
+
+
 parser = argparse.ArgumentParser(description="Plant one bad input in a built file.")
 commands = parser.add_subparsers(required=True)
 
@@ -117,6 +129,11 @@ clone = commands.add_parser("clone-cells", help="place a copy of every Nth logic
 clone.add_argument("file")
 clone.add_argument("every", type=int)
 clone.set_defaults(run=clone_cells)
+
+fold = commands.add_parser("fold-tie", help="replace a tie cell's net by a constant at its loads in a netlist")
+fold.add_argument("file")
+fold.add_argument("net")
+fold.set_defaults(run=fold_tie)
 
 arguments = parser.parse_args()
 arguments.run(arguments)
