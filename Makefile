@@ -65,20 +65,20 @@ DETECTOR_PLACED_NETLIST ?= $(DETECTOR_DIR)/2_place.v
 DETECTOR_FINAL ?= $(DETECTOR_DIR)/final/detector.def $(DETECTOR_DIR)/final/detector.gds
 PUSCH_FINAL ?= $(PUSCH_DIR)/final/pusch.def $(PUSCH_DIR)/final/pusch.gds
 
-.PHONY: all release derivative grade ci-grade build cases synth-detector synth-pusch unit equiv-detector equiv-pusch \
-  signoff signoff-levels signoff-detector signoff-pusch ci ci-derivative ci-function ci-early ci-floorplan FORCE
+.PHONY: all release derivative grade ci-grade ci-eco build cases synth-detector synth-pusch unit equiv-detector equiv-pusch \
+  signoff signoff-levels signoff-detector signoff-pusch signoff-eco ci ci-derivative ci-function ci-early ci-floorplan FORCE
 
 # The three builds, each from synthesis to GDS with its views, checks and pictures
 all: release derivative grade
 
 release:
-	$(MAKE) LANES=1 build
+	$(MAKE) LANES=1 build eco
 
 derivative:
-	$(MAKE) LANES=2 build
+	$(MAKE) LANES=2 build eco
 
 grade:
-	$(MAKE) GRADE=fast build
+	$(MAKE) GRADE=fast build eco
 
 build: synth-detector synth-pusch detector-abstract detector-gds pusch-gds views checks layout-images check-images \
   check-release check-release-bad
@@ -172,6 +172,21 @@ base-sums: $(PUSCH_DIR)/synth/pusch.v $(PUSCH_DIR)/final/pusch.def $(PUSCH_DIR)/
 	sha256sum $(PUSCH_DIR)/synth/pusch.v $(PUSCH_DIR)/final/pusch.def $(PUSCH_DIR)/final/pusch.v > $(BASE_FILES)
 	$(PYTHON) scripts/gds_digest.py $(PUSCH_DIR)/final/pusch.gds > $(BASE_GDS)
 
+# The metal-only change on the build's frozen base: the patched sources and
+# their synthesis, then the layout from the base's routed database, in a
+# folder of its own, with its final views and a report of the changed nets
+CHANGED_NAME := pusch$(VARIANT)_eco
+CHANGED_DIR := build/$(CHANGED_NAME)
+ECO_LAYOUT = $(MAKE) PUSCH_DIR=$(CHANGED_DIR) PUSCH_NAME=$(CHANGED_NAME) PUSCH_BASE_DIR=$(PUSCH_DIR) \
+  PUSCH_FINAL_SOURCE=$(CHANGED_DIR)/5_change.odb CHECKS_DIR=build/checks$(VARIANT)_eco REVISION=0x01
+.PHONY: eco eco-layout
+eco: eco-sources synth-eco pusch-gds detector-abstract
+	$(ECO_LAYOUT) RTL="$(ECO_RTL)" eco-layout
+
+# The changed top's layout, views and the build's own checks, on the
+# patched RTL
+eco-layout: pusch-gds views $(PUSCH_DIR)/change_nets_func.rpt $(PUSCH_DIR)/change_nets_shift.rpt checks
+
 # unit tests
 unit: cases
 	scripts/run_unit.sh
@@ -208,7 +223,7 @@ signoff:
 	$(MAKE) LANES=2 signoff-levels
 	$(MAKE) GRADE=fast signoff-levels
 
-signoff-levels: signoff-detector signoff-pusch
+signoff-levels: signoff-detector signoff-pusch signoff-eco
 
 signoff-detector: cases synth-detector $(DETECTOR_FINAL)
 	signoff run signoff/$(DETECTOR_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DETECTOR_NAME)
@@ -216,15 +231,26 @@ signoff-detector: cases synth-detector $(DETECTOR_FINAL)
 signoff-pusch: cases synth-pusch $(PUSCH_FINAL) signoff-detector
 	signoff run signoff/$(PUSCH_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(PUSCH_NAME)
 
+signoff-eco: cases eco signoff-detector
+	signoff run signoff/$(CHANGED_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(CHANGED_NAME)
+
 # continuous integration: the release's checks, then the derivative's
 # sources, bench and frozen floorplan, then the speed grade's configurations
-# and floorplan
+# and floorplan, then the metal-only change's patched sources, unit test,
+# bench with its new run, and the configurations of the changed tops
 ci: ci-function ci-early equiv-detector equiv-pusch ci-floorplan
 	$(MAKE) LANES=2 ci-derivative
 	$(MAKE) GRADE=fast ci-grade
+	$(MAKE) ci-eco
 
 ci-derivative: cases ci-floorplan equiv-detector equiv-pusch
+	signoff run signoff/detector_l2.toml --only lock,design -j $(THREADS) --out build/signoff/ci/detector_l2
 	signoff run signoff/pusch_l2.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci/pusch_l2
+
+ci-eco: cases eco-sources eco-unit
+	signoff run signoff/pusch_eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci/pusch_eco
+	signoff run signoff/pusch_l2_eco.toml --only lock,design -j $(THREADS) --out build/signoff/ci/pusch_l2_eco
+	signoff run signoff/pusch_fast_eco.toml --only lock,design -j $(THREADS) --out build/signoff/ci/pusch_fast_eco
 
 ci-grade: cases ci-floorplan
 	signoff run signoff/detector_fast.toml --only lock,design -j $(THREADS) --out build/signoff/ci/detector_fast
@@ -242,3 +268,6 @@ ci-early: $(DETECTOR_PLACED) synth-pusch
 ci-floorplan: check-floorplan check-floorplan-pins
 
 FORCE:
+
+# The metal-only change's patched sources and their synthesis
+include eco/eco.mk

@@ -42,7 +42,7 @@ define run_layout
 	@mkdir -p $(dir $(2))
 	@echo "Running $(1), log in $(2)"
 	@$(3) $(call pnr,$(1)) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
-	@grep -E '^(Floorplan|Scan|Spares|Area|Timing|Checks|Place|Clock|Route|Final):' $(2) || true
+	@grep -E '^(Floorplan|Scan|Spares|Change|Area|Timing|Checks|Place|Clock|Route|Final):' $(2) || true
 endef
 
 .PHONY: layout-images check-images check-images-bad detector-floorplan detector-place detector-cts detector-groute detector-droute detector-eco detector-final \
@@ -162,9 +162,21 @@ $(PUSCH_DIR)/5_hold.odb $(PUSCH_DIR)/5_hold.def &: $(PUSCH_DIR)/5_eco.odb $(PUSC
     flow/pusch/hold.tcl $(PUSCH_STAGE_TCL)
 	$(call run_layout,flow/pusch/hold.tcl,$(PUSCH_DIR)/logs/5_hold.log,$(PUSCH_STAGE_ENV))
 
-# The final stage reads the hold repair's database, unless a build names
-# another
+# Metal-only change on a frozen base. The change stage reads the base's
+# routed database, and the final stage, GDS and views follow from it as from
+# the hold repair of a top. A changed top's make sets both variables.
+PUSCH_BASE_DIR ?= $(PUSCH_DIR)
 PUSCH_FINAL_SOURCE ?= $(PUSCH_DIR)/5_hold.odb
+
+$(PUSCH_DIR)/5_change.odb $(PUSCH_DIR)/5_change.def &: $(PUSCH_BASE_DIR)/final/pusch.odb flow/pusch/change.tcl \
+    $(PUSCH_STAGE_TCL)
+	$(call run_layout,flow/pusch/change.tcl,$(PUSCH_DIR)/logs/5_change.log,$(PUSCH_STAGE_ENV) \
+	  BASE_ODB=$(PUSCH_BASE_DIR)/final/pusch.odb)
+
+# Cells, wires and slack of the changed nets, one mode at a time
+$(PUSCH_DIR)/change_nets_%.rpt: $(PUSCH_FINAL_DIR)/pusch.odb $(PUSCH_FINAL_DIR)/pusch_ss.spef \
+    $(PUSCH_FINAL_DIR)/pusch_ff.spef $(PUSCH_DIR)/5_change.odb flow/pusch/change_report.tcl $(PUSCH_STAGE_TCL)
+	$(call run_layout,flow/pusch/change_report.tcl,$(PUSCH_DIR)/logs/change_nets_$*.log,$(PUSCH_STAGE_ENV) SDC_MODE=$*)
 
 $(PUSCH_FINAL_DIR)/pusch.odb $(PUSCH_FINAL_DIR)/pusch.def $(PUSCH_FINAL_DIR)/pusch.v \
     $(PUSCH_FINAL_DIR)/pusch_ss.spef $(PUSCH_FINAL_DIR)/pusch_ff.spef &: $(PUSCH_FINAL_SOURCE) \

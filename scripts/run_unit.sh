@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# Unit tests of the memory models and the crossbar
+# Unit tests of the memory models, the crossbar and the status flags
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 macros=${MACRO_DIR:-$root/macros}
+benches=${TB_DIR:-$root/tb/unit}
 build=${BUILD_DIR:-$root/build/unit}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
@@ -22,6 +23,8 @@ sources() {
     est_load_tb)
       echo "$rtl/pusch_pkg.sv $rtl/pusch_tables_pkg.sv $rtl/clock_gate.sv $rtl/sram_256x128.sv $rtl/xbar*.sv" \
            "$rtl/estimator.sv $rtl/est_*.sv $macros/fakeram_256x128.sv $root/tb/cells/ICGx1_ASAP7_75t_R.sv" ;;
+    status_flags_tb)
+      echo "$rtl/clock_gate.sv $rtl/status_counters.sv $root/tb/cells/ICGx1_ASAP7_75t_R.sv" ;;
     *)
       return 1 ;;
   esac
@@ -46,7 +49,7 @@ for test in "${tests[@]}"; do
   fi
   # shellcheck disable=SC2086
   if ! verilator --binary --timing -Wno-fatal --x-assign unique --x-initial unique --timescale 1ns/1ps -j 4 \
-      --top-module "$test" --Mdir "$folder/obj" -o sim $files "$root/tb/unit/$test.sv" > "$folder/build.log" 2>&1; then
+      --top-module "$test" --Mdir "$folder/obj" -o sim $files "$benches/$test.sv" > "$folder/build.log" 2>&1; then
     echo "[$number/$count] $test: FAIL, does not build (see $folder/build.log)"
     tail -5 "$folder/build.log"
     failed+=("$test")
