@@ -248,3 +248,81 @@ budgets with release 1.0's recorded figures. Its findings:
        and register placement near the pins.
      - Flat timing of ``pusch_fast`` per mode at SS and FF, with the worst
        partition-boundary path (``make GRADE=fast check-flat-timing``)
+
+Metal-only change
+-----------------
+
+The plan's section on the spare-cell bases and the metal-only change was
+read against the requirements, the interface and the testbench as built,
+the top's RTL and layout flow, and the sign-off's rules for frozen designs,
+equivalence and levels. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-22
+     - Two bench expectations contradict the change. The bench's start
+       fails every run when INFO[31:2] is not zero, and a changed one-lane
+       top reads INFO as 0x101, so all eleven runs fail. The slot-sequence
+       run's step with samples seven ahead of the held slot is a stale
+       release and expects ERRORS 0 and then 0x5, where the change gives
+       0x8 and then 0xD. The sign-off allows twelve runs, and eleven are
+       used.
+     - serious
+     - The change's bench patch alters these two expectations, each with
+       its reason, and nothing else that exists. Its new tests (a stale
+       release sets ERRORS[3], write 1 to clear, a set and a clear at one
+       edge, each reset alone in mid-traffic, an access in the first cycle
+       after each reset, REVISION) form one new run. The base keeps the
+       bench as it is.
+     - The patch's two changed expectations (INFO at the bench's start,
+       and the stale step of ``test=slot_sequence``, whose flag then stays
+       set through the run's later reads of ERRORS, four reads in all) and
+       ``test=errors_stale``, twelve runs in all on each changed top; the
+       bench of each base unchanged
+   * - DR-23
+     - The base changes the top's RTL in sources that the partitions'
+       bench reads, so the sign-off finds the partitions' recorded runs
+       stale, and the release comparison fails the one-lane and two-lane
+       tops against releases 1.0 and 1.1.
+     - serious
+     - The bases supersede the tops of releases 1.0 to 1.2, which stay
+       buildable from their release commits. ``make check-release`` holds
+       each partition to its release and each top to its frozen base's
+       sums. The partitions' sign-off runs are made again at the base's
+       commit.
+     - The partitions' sign-off runs at the base's commit; ``make
+       check-release`` with its bad case (``check-release-bad``)
+   * - DR-24
+     - The changed tops took the release names and folders. ``build/pusch``
+       is held to the base's sums, so it cannot also hold the change, and a
+       ``[frozen]`` table in the release configuration fails that
+       configuration's own run. An ECO needs its own configuration with the
+       same limits.
+     - serious
+     - The changed tops are ``pusch_eco``, ``pusch_l2_eco`` and
+       ``pusch_fast_eco``, each with its own configuration and folder, and
+       the bases keep the release names.
+     - The changed tops' own names, configurations
+       (``signoff/pusch_eco.toml`` and the two others) and folders
+       (``build/pusch_eco`` and the two others), and their recorded runs
+   * - DR-25
+     - Keeping the revision tie cells does not keep the logic that reads
+       them. Synthesis can fold a tie's constant into the read
+       multiplexer, which leaves a tie that drives nothing live, and
+       equivalence passes on the base either way. A single tie cell cannot
+       change level in metal.
+     - moderate
+     - A wrapper with a tie-high and a tie-low cell for each bit, placed
+       side by side beside the register block. Synthesis keeps the cells
+       and their nets, and each bit's path from its tie cell to the read
+       data register is traced on the routed base.
+     - ``make check-revision`` on each routed base, with its bad case
+       (``check-revision-bad``, one bit tied to a constant); the REVISION
+       test at gate level on each changed top

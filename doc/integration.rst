@@ -88,6 +88,28 @@ partition SPEF, SS TT FF             ``build/detector_fast/final/detector_{ss,tt
 partition SDC, each mode and corner  ``build/detector_fast/views/detector_{func,shift}_{ss,tt,ff}.sdc``
 ===================================  =====================================================================
 
+The changed tops (ERRORS[3] and REVISION 0x01, made in metal on each frozen
+base, see the specification's Metal-only change) have their own views, with
+the partition views of their base. ``make eco`` (with ``LANES=2`` or
+``GRADE=fast`` for the others) builds them from the base's routed database
+and reads them back with every other check of the build. Their outline,
+pins and pin order are the base's, and only the metal and via layers of the
+top differ, so each takes its base's place in the chip's floorplan.
+
+=====================================  ===================================================================
+view                                   file, for ``pusch_eco``; ``pusch_l2_eco`` and ``pusch_fast_eco`` alike
+=====================================  ===================================================================
+top GDS                                ``build/pusch_eco/final/pusch.gds``
+top LEF                                ``build/pusch_eco/views/pusch.lef``
+top Liberty, SS TT FF                  ``build/pusch_eco/views/pusch_{ss,tt,ff}.lib``
+top netlist with scan                  ``build/pusch_eco/final/pusch.v``
+top SPEF, SS and FF                    ``build/pusch_eco/final/pusch_{ss,ff}.spef``
+top SPEF, TT                           ``build/pusch_eco/views/pusch_tt.spef``
+top SDC, each mode and corner          ``build/pusch_eco/views/pusch_{func,shift}_{ss,tt,ff}.sdc``
+changed nets, cells, wires and slack   ``build/pusch_eco/change_nets_{func,shift}.rpt``
+partition views                        the base's: ``build/detector``, ``build/detector_l2``, ``build/detector_fast``
+=====================================  ===================================================================
+
 The derivative's cells, module and port names are those of the release, so
 its views replace the release's one for one. Its die is 449.71 x 281.06 um,
 its partition 135.54 um square, and its frozen outline and pins are in
@@ -249,15 +271,31 @@ clock edge through a clock gate whose test enable is held at 1, so it times
 none of the registers behind the gates with either file; the comparison of
 the timers is reported there but not judged. The agreement of 0.83 ps at the
 top's SS corner is close to the 1 ps tolerance.
-On the speed grade's build of commit 3b6d9fe the partition's views agree
-within 0.12 ps in ``func``, and the top's do not: on ``s_est_tlast``
-(setup) the layout tool's timer gives 111.73 ps at SS, 202.03 ps at TT and
-246.26 ps at FF, and OpenROAD's 114.32, 206.40 and 249.92 ps, 2.59 to 4.37
-ps apart, while every other port agrees within 1 ps. The difference lies
-in two AND-OR cells of that path (``AO32x1`` and ``AO332x1``, 1.9 and 2.4
-ps at TT), which the two timers time apart with the same slews and loads.
-The check fails there, and the grade's build ends with that failure (README, Closed and
-open).
+On the speed grade's build of commit 3b6d9fe the partition's views agreed
+within 0.12 ps in ``func``, and the top's did not: on ``s_est_tlast``
+(setup) the layout tool's timer gave 111.73 ps at SS, 202.03 ps at TT and
+246.26 ps at FF, and OpenROAD's 114.32, 206.40 and 249.92 ps. Both timers
+take the same Liberty arc of the two AND-OR cells on that path. For
+``AO32x1_ASAP7_75t_SL`` (B2 to Y) that is the worst of its arcs, whose
+condition is ``A1 * A2 * !A3 * B1``. For ``AO332x1_ASAP7_75t_SL`` (A2 to Y)
+it is the arc without a condition, whose rising table repeats that of
+``A1 * A3 * B1 * !B2 * !B3 * !C1 * !C2``. At TT the path's slews and loads
+give 17.12 and 21.28 ps from these tables, 17.98 and 22.35 ps with the 5%
+derate, which is OpenROAD's reading. In each cell one net drives two input
+pins (A3 and B2 of the AO32, A2 and A3 of the AO332). By default the layout
+tool's timer times such inputs as switching together and adds 1.78 and
+2.28 ps at TT, which no Liberty table carries. The tables' worst arc is the
+right reading for static timing, since no case analysis fixes the side
+inputs. A circuit simulation of the kit's extracted cells at TT (an
+estimate, with a linear input ramp) found the shared pair on the AO32 0.8
+ps faster than its worst arc and that on the AO332 1.4 ps slower, so
+neither timer is exact for these pairs. Sign-off reads the tables alone
+and keeps 114 ps of setup slack on the path at SS. The read-back now times
+shared-net inputs one at a time in the layout tool too (``tools/``,
+View read-back), which brings every port of the grade's views within
+0.28 ps of OpenROAD's at the three corners of that build, and within 1 ps
+on the bases. The 1 ps tolerance is unchanged. The two-lane base had failed
+in the same way (2.46 ps at TT) before this setting.
 ``make check-views-bad`` shows that both comparisons fail on a wrong file:
 one with an output budget moved by 5 ps, and one with every output budget
 counted from the reference pin again.

@@ -257,9 +257,9 @@ unmapped addresses return SLVERR and change nothing. Write strobes act per
 byte. The write address and data channels may arrive in either order; the
 block answers once it has both. One read and one write are handled at a time.
 
-======  ============  ====  ========  ==================================================
+======  ============  ====  ========  ==========================================================================
 offset  name          type  reset     fields
-======  ============  ====  ========  ==================================================
+======  ============  ====  ========  ==========================================================================
 0x000   CTRL          rw    0x0       [0] enable: accept new slots
 0x004   CARRIERS      rw    0x1       [1:0] carriers per slot, 1 to 3 (0 is read by the core as 1)
 0x008   QAM           rw    0x1       [1:0] bits per dimension minus one
@@ -269,16 +269,31 @@ offset  name          type  reset     fields
 0x024   STEP_B        ro    0x0       [15:0] head B phase step
 0x028   SLOTS         ro    0x0       slots detected since the last clear
 0x02C   SYMBOLS       ro    0x0       soft symbols sent since the last clear
-0x030   ERRORS        w1c   0x0       [0] estimate count wrong, [1] sample order wrong, [2] samples discarded
+0x030   ERRORS        w1c   0x0       [0] estimate count wrong, [1] sample order wrong, [2] samples discarded,
+                                      [3] held slot released as stale (revision 0x01 and later, reads 0 on revision 0x00)
 0x034   CLEAR         wo    \-        [0] write 1 to clear SLOTS and SYMBOLS
 0x038   STATUS        ro    0x0       [1:0] slot state (0 load, 1 ready, 2 detect, 3 drain), [7:4] slot number
-0x03C   INFO          ro    \-        [1:0] branch lanes per partition (LANES)
-======  ============  ====  ========  ==================================================
+0x03C   INFO          ro    \-        [1:0] branch lanes per partition (LANES), [15:8] REVISION (0x00 base, 0x01 after the change)
+======  ============  ====  ========  ==========================================================================
 
 STEP_A and STEP_B sign-extend to 32 bits. They change when a slot's offsets
 become ready. SLOTS counts slots whose samples were detected and whose last
 soft symbol has left. SYMBOLS counts ``m_sym_`` transfers. The counters wrap at
 2^32.
+
+Each ERRORS bit is set by its event on ``clk`` and stays set until a write
+or an ``axil_rst_n`` reset clears it. A write of 1 to a bit clears it at the
+first rising edge of ``clk`` after the ``axil_clk`` edge at which
+``s_axil_bvalid`` rises for that write, and a write of 0 changes nothing
+(Where requests meet gives a set at that edge). ERRORS[3] is set at the
+rising edge of ``clk`` after the one at which the slot state (STATUS[1:0])
+turns from ready (1) to load (0).
+
+REVISION tells the metal versions of the block apart. The base layout of
+every build (``pusch``, ``pusch_l2``, ``pusch_fast``) reads 0x00, and the
+metal change that adds ERRORS[3] (``pusch_eco``, ``pusch_l2_eco``,
+``pusch_fast_eco``) reads 0x01. On revision 0x00 a write of 1 to ERRORS[3]
+is answered with OKAY and ignored. The other bits of INFO read 0.
 
 The core snapshots CTRL, CARRIERS, QAM, DMRS and SCALE when it accepts a slot's
 first estimate word, and uses the snapshot until that slot is released. A
@@ -302,7 +317,9 @@ The core holds one slot at a time and moves it through four states.
    * Equal, dropped: the slot's samples are accepted and discarded up to and
      including their ``s_smp_tlast`` beat (ERRORS[2]), then drain.
    * The samples' number is 1 to 7 ahead (modulo 16): the held slot is stale.
-     It is released without detection and its samples are not taken.
+     It is released without detection and its samples are not taken. From
+     revision 0x01 the release sets ERRORS[3]. No other step of the sequence
+     sets it.
    * The samples' number is 8 to 15 ahead, that is behind: that slot's samples
      are accepted and discarded up to and including their ``s_smp_tlast``
      (ERRORS[2]), and the core waits for the next slot-start beat.
@@ -333,6 +350,12 @@ next slot's configuration                             snapshot only at the next 
 sample write and a pass read in one cycle             the write goes first and the read follows; a write to slot ``i`` also waits until pass 2 of the previous chunk has read slot ``i``
 output order across chunks                            free; within a chunk RE order
 output order across slots                             every word of slot N leaves before any of slot N+1
+stale release and a clear of ERRORS[3] at one edge    ERRORS[3] stays set (revision 0x01)
+clear of ERRORS[3] at an edge without a release       ERRORS[3] is cleared
+clear of ERRORS[3] and of other ERRORS bits           each bit written 1 is cleared at the same edge, unless its own event comes then
+read of ERRORS against a set or a clear               the read returns the flags as they stood just before the ``axil_clk`` edge at which ``s_axil_rvalid`` rises; a set or clear at that edge or later is seen by the next read
+stale release while ``axil_rst_n`` resets the flags   the reset wins, and the release is not recorded
+core reset while a slot is held in ready              the slot is dropped, not released as stale, and ERRORS[3] keeps its value
 ====================================================  ==================================================
 
 Resets
@@ -348,17 +371,25 @@ holds from the first cycle after release is transferred then, and is handled
 as a first beat after reset.
 
 A core reset alone empties the datapath, the partitions and the merge, and
-drops the slot in flight. The register block, the counters SLOTS and SYMBOLS,
-the flags in ERRORS and the offsets STEP_A and STEP_B keep their values. After
-a core reset the estimator discards estimate words up to and including the
-next ``s_est_tlast``, and the dispatcher discards sample beats until a
-slot-start beat of a slot whose offsets are ready. The estimate stream has no
-start marker, so this holds for the first reset after power-up too: the first
-slot of estimates after any core reset is discarded, and the first slot that
-can be detected is the second one.
+drops the slot in flight. The register block, the counters SLOTS and
+SYMBOLS, the flags in ERRORS (ERRORS[3] included) and the offsets STEP_A and
+STEP_B keep their values. The register block is not reset by ``rst_n``, so
+it answers accesses during a core reset and from the first ``axil_clk``
+cycle after it as at any other time: a read returns the kept values, and a
+write of 1 to an ERRORS bit clears it. After a core reset the estimator
+discards estimate words up to and including the next ``s_est_tlast``, and
+the dispatcher discards sample beats until a slot-start beat of a slot whose
+offsets are ready. The estimate stream has no start marker, so this holds
+for the first reset after power-up too: the first slot of estimates after
+any core reset is discarded, and the first slot that can be detected is the
+second one.
 
 ``axil_rst_n`` is sampled at its pin on ``axil_clk`` and pipelined through one
 more stage. An ``axil_rst_n`` reset alone returns the registers to their reset
-values, clears the counters and the error flags, and holds ``awready``,
-``wready`` and ``arready`` low until the second ``axil_clk`` edge after it is
-sampled high. The core keeps running: a slot in flight uses its snapshot.
+values, clears the counters and the error flags (ERRORS[3] included), and
+holds ``awready``, ``wready`` and ``arready`` low until the second
+``axil_clk`` edge after it is sampled high. The core keeps running: a slot in
+flight uses its snapshot. An access presented from the first ``axil_clk``
+cycle after the reset ends is taken when the channels open and is answered
+as the first access after power-up: a read returns the reset values (ERRORS
+0, INFO unchanged), and a write takes effect as at any other time.

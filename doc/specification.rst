@@ -695,3 +695,212 @@ the same two paths.
 Every pin of both levels takes its place from ``flow/pins.tsv``. The pin
 placer, which the release's flow runs, put the grade's stream pins
 elsewhere, since the grade's netlist differs from the release's.
+
+Spare cells and revision field
+------------------------------
+
+Releases 1.0 to 1.2 have no spare cells, so no change to their tops can be
+made in metal alone. Each top therefore has a new base with spare cells and
+a revision field that metal can set: ``pusch``, ``pusch_l2`` and
+``pusch_fast``, built and signed off under the release names. The bases
+supersede the tops of releases 1.0 to 1.2, which you can still build from
+their release commits. The partitions are unchanged, but their bench reads
+the top's RTL, so their sign-off runs are made again at the base's commit.
+``make check-release`` holds each build's partition to its release (1.0,
+1.1 or 1.2) and each top to the sums of its frozen base (netlist, routed DEF
+and GDS), and ``make check-release-bad`` must see that comparison reject a
+changed netlist and a changed GDS.
+
+Revision field
+~~~~~~~~~~~~~~
+
+REVISION (INFO[15:8], interface page, Registers) comes from the module
+``revision_field``, placed in the register block as ``u_regs.u_revision``.
+This is the only RTL change of the base. Each of its eight bits has a
+tie-high cell (``TIEHIx1``, ``g_bit[i].u_high``) and a tie-low cell
+(``TIELOx1``, ``g_bit[i].u_low``), and the base reads every bit from its
+tie-low cell. The spare stage places the two cells of a bit side by side
+beside the register block and fixes them, so that a metal change moves the
+bit from one cell to the other by moving one net.
+
+Synthesis must not fold the constant into the read multiplexer. A folded tie
+drives nothing that reaches the read data, and moving it in metal would
+change nothing. Equivalence cannot catch this, since the base reads 0x00
+either way. Synthesis therefore keeps the tie cells and their nets as they
+are, and each bit reaches the read data register through the read
+multiplexer. ``make check-revision`` (``scripts/trace_revision.py``, one of
+``make checks``) follows every bit on the routed top's netlist from the tie
+cell that gives its value (tie-low on the base) to
+``u_regs.s_axil_rdata[8+i]`` and fails when a bit ends anywhere else. Its
+bad case, ``make check-revision-bad``, ties the loads of bit 3 to a
+constant, as folding would, and the trace must fail on that bit.
+
+Spare cells
+~~~~~~~~~~~
+
+A stage of the top's placement (``flow/pusch/spares.tcl``) adds the spare
+cells after the first global placement, ahead of the scan stitch and the
+clock tree. They stand in clusters of 11 RVT cells, side by side on one
+row:
+
+==============================  =====  ==============================================
+cells                           count  use
+==============================  =====  ==============================================
+``SDFHx1``                      1      scan flop
+``NAND2x1``, ``NOR2x1``         1 ea.  two-input gates
+``AOI21x1``, ``OAI21x1``        1 ea.  AND-OR and OR-AND inverters
+``INVx1``, ``INVx3``            1 ea.  inverters of two drives
+``BUFx2``, ``BUFx4``            1 ea.  buffers and repeaters
+``TIEHIx1``, ``TIELOx1``        1 ea.  constants, and the tie-low cell holds the cluster's unused inputs
+==============================  =====  ==============================================
+
+===========================================================  ========  ==================
+place                                                        clusters  spare flops on
+===========================================================  ========  ==================
+50 um grid over the column between the partitions, centred   15        ``clk``
+around the register block (``u_regs``)                       4         ``axil_clk``
+around the status counters (``u_status``)                    4         ``clk``
+around the dispatcher (``u_disp``)                           4         ``clk``
+around the merge (``u_merge``)                               4         ``clk``
+total                                                        31        27 ``clk``, 4 ``axil_clk``
+===========================================================  ========  ==================
+
+The 31 clusters hold 341 cells, about 1.3% of the top's own cells in the
+development build. The grid covers the whole column, since a change can
+touch any of the top's logic. The four units get four more clusters each,
+at 12 um east or west and 12 um north or south of the mean place of their
+cells after global placement, because a late change most likely touches a
+register field, a status flag, the slot sequence or the output order.
+
+Every input of a spare gate is tied to its cluster's tie-low cell, and
+every output is left open. All spares are fixed in place, and the gates and
+tie cells are kept out of repair, resizing and removal (don't touch). A
+spare flop has its data input tied low and its scan enable on ``scan_en``.
+The scan stitch takes it into the chains, and the clock tree clocks it by
+``clk`` from the nearest ungated leaf. The four flops around the register
+block are clocked by ``axil_clk`` instead, so that a change can add a
+register bit there. A change that uses a spare flop therefore finds it
+tested in shift and its clock already balanced.
+
+Layout settings
+~~~~~~~~~~~~~~~
+
+The spare flops add loads to ``scan_en`` and to the tree of ``clk``, which
+moved two kinds of path at the partition pins. On the two-lane and
+speed-grade tops, the branch that the clock tree step gives the partitions'
+scan enables hung deep in the placed enable tree and missed the top's share
+of the port path (Partition port budgets). On these two tops the branch
+leaves the ``scan_en`` port ahead of placement repair instead. On the
+two-lane top, the top's port registers beside the northern partitions came
+more than 30 ps after the partitions' inside (Clock structure), so the clock
+pins of ``u_det1`` and ``u_det3`` get one delay buffer each.
+
+Metal-only change
+-----------------
+
+The first change after the bases are frozen is made in metal only, on each
+of the three tops. ERRORS[3] records a held slot that the core releases as
+stale, and REVISION reads 0x01. The interface page gives the behaviour
+(Registers, Slot sequence, Where requests meet, Resets).
+
+RTL change
+~~~~~~~~~~
+
+The frozen base's RTL and scripts stay as they are, so that ``make``
+rebuilds the base's database. The change is a patch in ``eco/``, which
+``make`` applies to a copy of ``rtl/``, ``tb/`` and ``model/`` in
+``build/eco/src``, and only if every hunk applies exactly.
+
+===================  ==========================================================================
+module               change
+===================  ==========================================================================
+``dispatcher``       registers ``stale_release`` (state ready and next state load), cleared by the core reset
+``status_counters``  the flags widen to four bits, bit 3 set by ``err_stale`` and cleared as bits 0 to 2
+``axil_regs``        ``errors_clear`` widens to four bits, and ERRORS reads ``{28'd0, flags}``
+``revision_field``   bit 0 comes from its tie-high cell
+===================  ==========================================================================
+
+The top carries ``stale_release`` from the dispatcher to the status
+counters as ``err_stale``. The same patch changes the two bench
+expectations that the change alters and adds one run (Design review,
+DR-22).
+
+Layout change
+~~~~~~~~~~~~~
+
+``flow/pusch/change.tcl`` reads the base's routed database and makes the
+change with spare cells alone. It finds the registers that the change reads
+by their RTL names (``u_disp.state``, ``u_status.status_errors``,
+``u_regs.errors_clear``, ``u_regs.s_axil_rdata[3]``) and, for each gate,
+takes the free spare of its kind nearest to where it is needed. A spare is
+free while its inputs hang on its cluster's tie.
+
+==========================  ====================================  ==============================================
+place                       spare cells                           function
+==========================  ====================================  ==============================================
+dispatcher                  gates, a flop on ``clk``              ``stale_release`` from the state register's value and next value, out of reset
+column, south to north      two or three ``BUFx4``                repeat the event north to the status flags, one buffer about every 60 um
+register block              an inverter, a NOR, a flop on         the clear of bit 3, from the ERRORS write select and write data bit 3
+                            ``axil_clk``
+status counters             gates, a ``BUFx2``, two flops on      the clear's first cycle on ``clk`` (the buffer pads its path from ``axil_clk``), and the sticky flag
+                            ``clk``
+read data register          a NOR, an AOI21, an inverter          the flag ORed into bit 3 of the register's input, with the register block's own ERRORS read select
+revision field              none                                  the net of bit 0 moves from ``g_bit[0].u_low`` to ``g_bit[0].u_high``
+==========================  ====================================  ==============================================
+
+A spare flop that the change uses keeps its clock, its scan enable and its
+place on its chain, so the chains and the clock tree stay as they are. No
+base cell is added, moved, removed or resized, and the stage fails if the
+count of spare cells has changed. Only the changed nets are routed again,
+incrementally. In the development builds the event runs 186 um north over
+three repeaters on ``pusch`` and 172 and 176 um over two on ``pusch_l2``
+and ``pusch_fast``, and the change uses 23, 22 and 22 spare cells and
+routes 46, 44 and 44 nets again, with no routing violation. A change that cannot close in metal is reported
+as such and is not made in other layers.
+
+Timing
+~~~~~~
+
+The stale event starts in the dispatcher, south of the bank rows, and the
+flags stand north of them. The event is registered in a spare flop at the
+dispatcher, so the path north starts at a register and holds only wire and
+the repeaters before the flag's flop. The clear's short path from
+``axil_clk`` held by only 3.3 ps at FF on the speed grade, so a spare
+``BUFx2`` pads it on every top. The clear of bit 3 crosses from
+``axil_clk`` to ``clk`` as the clears of bits 0 to 2 do. The changed tops are
+timed at SS and FF with extracted parasitics in both modes, as every top is,
+and the change's build also reports the cells, wire length and slack of each
+changed net per mode. The run table carries the figures.
+
+Changed tops
+~~~~~~~~~~~~
+
+``make eco`` builds the change on the build's frozen base (``make LANES=2
+eco`` and ``make GRADE=fast eco`` for the other two), in a folder of its
+own.
+
+===========  ==============  ====================  ==================  ===============================  ========================
+build        base (frozen)   base folder           changed top         configuration                    changed folder
+===========  ==============  ====================  ==================  ===============================  ========================
+release      ``pusch``       ``build/pusch``       ``pusch_eco``       ``signoff/pusch_eco.toml``       ``build/pusch_eco``
+derivative   ``pusch_l2``    ``build/pusch_l2``    ``pusch_l2_eco``    ``signoff/pusch_l2_eco.toml``    ``build/pusch_l2_eco``
+speed grade  ``pusch_fast``  ``build/pusch_fast``  ``pusch_fast_eco``  ``signoff/pusch_fast_eco.toml``  ``build/pusch_fast_eco``
+===========  ==============  ====================  ==================  ===============================  ========================
+
+Each configuration includes its top's locked limits, and its clocks, modes,
+budgets, routing layers, IR shares, 7-cycle estimate read, SLVT cap and
+pins are the base's. Its ``[frozen]`` table starts from the base's routed
+DEF and keeps the base layers, the pins, the pin order and the outline, and
+its own targets allow no cell added, removed, resized or moved. Equivalence
+compares the changed layout with the patched RTL, synthesized into the
+changed folder, and the bench runs on the patched RTL. The new tests also
+run at gate level on each changed routed netlist.
+
+Taking the change on a chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip that holds a base takes the change as new metal and via masks of the
+top alone. The partitions and every base layer of the top stay, and so do
+the outline and every pin. Software tells the two apart by REVISION
+(INFO[15:8]), and on the base ERRORS[3] reads 0 and ignores writes, so
+software written for the change also runs on the base.
