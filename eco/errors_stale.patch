@@ -190,7 +190,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  
  =====================  =========================================================================
  test                   what it checks
-@@ -178,6 +194,13 @@
+@@ -178,12 +194,19 @@
                         the latency of each request and the sustained rate of each pattern.
  ``est_load_tb``        The estimator and crossbar loading three carriers of estimates: cycles
                         per word in each DMRS symbol, bank reads and writes, and the offsets.
@@ -204,7 +204,22 @@ diff -ru a/tb/README.rst b/tb/README.rst
  =====================  =========================================================================
  
  Results
-@@ -216,6 +239,14 @@
+ -------
+ 
+-All eleven runs pass on the RTL at one lane per partition. The workload run
++All twelve runs pass on the patched RTL at one lane per partition. The workload run
+ measures 248.2 soft symbols per 1,000 cycles, 248.2 per lane against the
+ specification's 240. The times are the simulator's processor time in the
+ bench check of sign-off, while other jobs shared the machine, so they vary
+@@ -205,6 +228,7 @@
+ ``+test=registers``                 21,909   0.6
+ ``+test=slot_sequence``             80,605   3.0
+ ``+test=qam``                       55,885   1.2
++``+test=errors_stale``              56,261   1.1
+ ==================================  =======  ========
+ 
+ The five unit tests pass. Each was also run on a broken copy, and each
+@@ -216,6 +240,14 @@
  (latencies 7, 8, 8, 8 for a burst that changes bank, and two cycles a word in
  the second DMRS symbol) and failed on it.
  
