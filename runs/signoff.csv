@@ -75,21 +75,21 @@ pusch_fast,bench_lanes,1
 pusch_fast,bench_re_per_kcycle,248.2
 pusch_fast,bench_sustained_from_ns,27313
 pusch_fast,bench_sustained_to_ns,62477
-pusch_fast,cell_area_um2,5391.2
+pusch_fast,cell_area_um2,5428.13
 pusch_fast,core_area_um2,43243.6
 pusch_fast,die_area_um2,113164
 pusch_fast,excepted_endpoints,0
 pusch_fast,exceptions,1
-pusch_fast,hold_slack_ns,0.006453
+pusch_fast,hold_slack_ns,0.00632
 pusch_fast,lanes,1
 pusch_fast,period_ns,0.888
-pusch_fast,power_mw,168.727
+pusch_fast,power_mw,168.841
 pusch_fast,re_per_kcycle,248.2
 pusch_fast,re_per_lane_kcycle,248.2
-pusch_fast,setup_slack_ns,0.013039
-pusch_fast,synth_cells,26676
-pusch_fast,timed_endpoints,42189
-pusch_fast,wire_length_um,525025
+pusch_fast,setup_slack_ns,0.018446
+pusch_fast,synth_cells,26734
+pusch_fast,timed_endpoints,42282
+pusch_fast,wire_length_um,518331
 pusch_l2,bench_cycles,51733
 pusch_l2,bench_lanes,2
 pusch_l2,bench_re_per_kcycle,496.3

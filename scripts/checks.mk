@@ -7,7 +7,8 @@ CHECKS_DIR ?= build/checks
 .PHONY: checks check-revision check-revision-bad check-flat-timing check-scan check-scan-detector check-scan-pusch check-fourstate check-targets \
   check-targets-bad check-targets-crowded check-views check-views-bad check-latency-gates check-latency-gates-bad
 
-checks: check-flat-timing check-scan check-fourstate check-latency-gates check-targets check-views check-revision
+checks: check-flat-timing check-scan check-fourstate check-latency-gates check-targets check-views check-revision \
+  check-floorplan-pins-routed
 
 # Flat timing of both levels on the routed netlists and each corner's
 # extracted SPEF. The placed levels can be timed instead, with parasitics

@@ -34,6 +34,10 @@ set south_ports {s_smp_tvalid s_smp_tready s_smp_tdata s_smp_tuser s_smp_tlast
   s_est_tvalid s_est_tready s_est_tdata s_est_tuser s_est_tlast
   m_sym_tvalid m_sym_tready m_sym_tdata m_sym_tid m_sym_tlast}
 set north_ports {clk rst_n axil_clk axil_rst_n s_axil_* scan_en scan_in scan_out}
+# Every pin takes its place from the frozen table. The placer would put
+# them elsewhere for another netlist: with the revision field's tie cells it
+# moved 125 of the north pins.
+set frozen_pin_table flow/pins.tsv
 
 # Routing
 set min_routing_layer M2

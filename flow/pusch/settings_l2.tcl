@@ -1,5 +1,8 @@
 # Top settings of the two-lane derivative, over the release's
 
+# Pins
+set frozen_pin_table flow/pins_l2.tsv
+
 # Power grid above the partitions' M6
 # A two-lane partition draws 30.8 mW, which the drop analysis takes at its
 # own node. M7 straps every 2.7 um and M8 and M9 straps of 2.0 um, the
