@@ -102,7 +102,7 @@ sources.VSS = [
 
 [files]
 synth = "build/pusch_l2_eco/synth/pusch.v"
-def = "build/pusch_l2/$layout.def"
+def = "build/pusch_l2_eco/$layout.def"
 gds = "build/pusch_l2_eco/final/pusch.gds"
 
 # The change is made in metal on the base's routed layout: every cell of the
