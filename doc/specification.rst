@@ -839,7 +839,7 @@ free while its inputs hang on its cluster's tie.
 place                       spare cells                           function
 ==========================  ====================================  ==============================================
 dispatcher                  gates, a flop on ``clk``              ``stale_release`` from the state register's value and next value, out of reset
-column, south to north      two or three ``BUFx4``                repeat the event north to the status flags, one buffer about every 60 um
+column, south to north      ``BUFx4`` (two on each top)           repeat the event north to the status flags, one buffer about every 60 um
 register block              an inverter, a NOR, a flop on         the clear of bit 3, from the ERRORS write select and write data bit 3
                             ``axil_clk``
 status counters             gates, a ``BUFx2``, two flops on      the clear's first cycle on ``clk`` (the buffer pads its path from ``axil_clk``), and the sticky flag
@@ -852,10 +852,11 @@ A spare flop that the change uses keeps its clock, its scan enable and its
 place on its chain, so the chains and the clock tree stay as they are. No
 base cell is added, moved, removed or resized, and the stage fails if the
 count of spare cells has changed. Only the changed nets are routed again,
-incrementally. In the development builds the event runs 186 um north over
-three repeaters on ``pusch`` and 172 and 176 um over two on ``pusch_l2``
-and ``pusch_fast``, and the change uses 23, 22 and 22 spare cells and
-routes 46, 44 and 44 nets again, with no routing violation. A change that cannot close in metal is reported
+incrementally. In the development builds of the changed tops (commit
+22fe81e) the event runs 159, 130 and 176 um north on ``pusch``,
+``pusch_l2`` and ``pusch_fast``, over two repeaters each, and the change
+uses 22 spare cells and routes 45 nets again on each, with no routing
+violation. A change that cannot close in metal is reported
 as such and is not made in other layers.
 
 Timing
