@@ -1,6 +1,113 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 gives each top a new base with spare cells and a revision field
+that metal can set, and makes the first functional change on each base in
+metal only (specification, Spare cells and revision field, and Metal-only
+change). The bases keep the release names (``pusch``, ``pusch_l2``,
+``pusch_fast``); the changed tops are ``pusch_eco``, ``pusch_l2_eco`` and
+``pusch_fast_eco``. The partitions are those of releases 1.0 to 1.2. Release
+1.3 is not complete: its runs at one commit from a clean build were not
+made (Open items).
+
+What 1.3 adds
+~~~~~~~~~~~~~
+
+* The revision field (``rtl/revision_field.sv``): a tie-high and a tie-low
+  cell for each bit of INFO[15:8], kept through synthesis, placed side by
+  side beside the register block, and traced on each routed top from its
+  tie cell to the read data register (``make check-revision``, with a bad
+  case).
+* 31 clusters of 341 spare cells in each top's column (``flow/pusch/spares.tcl``),
+  their flops on the scan chains and the clock trees.
+* Pins of every top from its frozen table, and the routed pins checked
+  against it in ``make checks``; the partitions' scan-enable branch from the
+  port ahead of repair on the derivative and the grade; a delay buffer on
+  the derivative's northern partition clock pins.
+* ``make check-release`` holds each partition to its release (1.0, 1.1 and
+  1.2) and each top to its frozen base.
+* The change: ``eco/errors_stale.patch`` (RTL, bench, unit test),
+  ``make eco``, ``flow/pusch/change.tcl`` and ``change_report.tcl``, and
+  ``signoff/*_eco.toml`` with a frozen table and zero-cell targets.
+* The view read-back times shared-net inputs one at a time in the layout
+  tool, as OpenROAD's timer does (tools/README.rst, View read-back).
+* ``make ci`` runs the change's patch, unit test and bench, and the lock and
+  design checks of every configuration.
+
+Sign-off
+~~~~~~~~
+
+The bases and the changed tops were built and signed off on the
+development build folder, each run in a clean checkout of its commit that
+read that folder, with its locked limits beside it. The partitions' runs
+at the bases' first commit (0af26f4) stood for the tops' ``levels``, since
+the partitions' GDS and the RTL did not change after it.
+
+=================  ===================  ======================================  ========
+level              run                  verdict                                 commit
+=================  ===================  ======================================  ========
+detector           row 39               SIGNOFF PASS, 30 passed                 0af26f4
+detector_l2        row 40               SIGNOFF PASS, 30 passed                 0af26f4
+detector_fast      row 41               SIGNOFF PASS, 30 passed                 0af26f4
+pusch              pusch-11             SIGNOFF PASS, 30 passed (record)        675bae3
+pusch_l2           pusch_l2-4           SIGNOFF PASS, 30 passed (record)        675bae3
+pusch_fast         pusch_fast-3         SIGNOFF PASS, 30 passed (record)        0af26f4
+pusch_eco          pusch_eco-1          SIGNOFF PASS, 30 passed (record)        675bae3
+pusch_l2_eco       pusch_l2_eco-1       SIGNOFF PASS, 30 passed (record)        db4216f
+pusch_fast_eco     pusch_fast_eco-1     SIGNOFF PASS, 30 passed (record)        675bae3
+=================  ===================  ======================================  ========
+
+The bases are frozen by their sums in ``tests/release`` from these builds.
+Each changed top's ``[frozen]`` table kept its base's base layers, pins,
+pin order and outline, and its targets of no cell added, removed, resized
+or moved passed; ``equiv`` and ``rtl`` compared it with the patched RTL,
+and every bench run, the new one included, passed on its routed netlist.
+The figures:
+
+=========================  ================  ================  ================
+figure                     pusch_eco         pusch_l2_eco      pusch_fast_eco
+=========================  ================  ================  ================
+setup slack (SS)           +56.7 ps          +51.9 ps          +17.3 ps
+hold slack (FF)            +2.9 ps           +6.7 ps           +6.3 ps
+spare cells used           22 of 341         22 of 341         22 of 341
+nets routed again          45                46                46
+power (workload, TT)       155.6 mW          178.0 mW          168.8 mW
+=========================  ================  ================  ================
+
+Open items
+~~~~~~~~~~
+
+* The clock arrival at the partition ports misses its 30 ps on the
+  release's base (34.8 ps at SS, ``u_disp.bus_valid`` to ``u_det1``) and
+  the derivative's (34.0 ps, ``u_det0`` to ``u_merge.held[0]``), and on
+  their changed tops, which keep the bases' trees (``tb/pending``). Placing
+  the pins from the frozen tables moved the trees; a tree skew bound of
+  20 ps gave 34.5 and 35.2 ps. Sign-off's port-skew checks pass on all
+  six tops.
+* No run of release 1.3 was made from a clean checkout with an empty build
+  folder at one commit, and no ``--release`` run was made at any of the
+  nine levels. The bases' and changed tops' records ran on the development
+  folder at the commits named above; ``make check-release`` showed that
+  folder's partitions equal to their releases and its bases to their sums.
+* The open items of release 1.2 stand (Notes at release 1.2).
+
+Rebuilding it
+~~~~~~~~~~~~~
+
+Check out the release commit with its locked limits beside it, point
+``build/`` at an empty folder, and run ``make release``, ``make
+derivative`` and ``make grade`` (each builds its base, checks it against
+its sums, then makes its changed top with ``make eco``). ``make release``
+and ``make derivative`` end with the listed clock-arrival misses of
+``check-targets``; ``make -k`` builds the rest. Then run ``signoff run
+signoff/NAME.toml -j 4 --out build/signoff/NAME`` for the three partitions,
+and after those the three bases and the three changed tops, three at a
+time: a top's run holds about 10 GB at its peak, and three top runs beside
+three builds ran the machine's 47 GB out of memory once.
+
 Release 1.2
 -----------
 
@@ -354,3 +461,172 @@ Check out commit 68f28ae, point ``build/`` at an empty folder, and run the
 four commands above. On this machine ``make all`` took about 25 minutes
 with eight layout threads, the partition's sign-off about 40 minutes and
 the top's about an hour, of which the DRC deck is most.
+
+Notes at release 1.2
+--------------------
+
+These are the README's status, closed and open items, and RTL freeze notes
+as they stood at release 1.2, before the spare-cell bases. They keep the
+history of earlier runs: first attempts, runs made again and configuration
+fixes.
+
+Status at release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is commit 3b6d9fe, and release 1.1 is complete at the same
+commit. From a clean checkout of 3b6d9fe with an empty build folder, the
+three builds were made side by side (``make LANES=1 build``, `make LANES=2
+build``, ``make -k GRADE=fast build``). ``make check-release` showed the
+one-lane build equal to release 1.0 and the two-lane build equal to the
+build of commit 6b537ad, where release 1.1's recorded runs were made. The
+speed grade was then signed off whole with ``--record`` at both levels
+(detector_fast-2, pusch_fast-2: SIGNOFF PASS, the same figures as the
+first recorded runs of commit 696511a), and every one of the six levels
+gave SIGNOFF PASS in its release run (``--release``) on the same build, the
+tops after all partitions' runs had ended: ``detector``, ``detector_l2`` and
+``detector_fast`` with 30 checks passed, ``pusch``, ``pusch_l2`` and ``pusch_fast``
+with 31 (run table rows 31 to 38; ``doc/release.rst``). Each release run
+compared the lock and matched the recorded figures within the record's
+2%. Release 1.1's four levels thereby pass at one commit; its recorded runs
+remain those of 6b537ad (detector-6, detector_l2-1, pusch-9, pusch_l2-2).
+
+The grade's build ends with one failing check of the project's own
+(``check-views``: the two timers read the top's flat SDC views up to 4.4 ps
+apart on one port path; Closed and open), so ``make grade`` and ``make`` end
+with an error. ``tb/pending`` is empty.
+
+Closed and open at release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed in release 1.2, the speed grade: its build (`make
+GRADE=fast`, own constraints, settings, sign-off configurations and
+folders), its recorded and release runs at both levels (SIGNOFF PASS,
+runs detector_fast-2 and pusch_fast-2), the top's power and IR drop at the
+new clock with its drop map compared with the release's (pusch_fast-2),
+layouts of both levels at 0.888 ns with the release's outline and
+the frozen pins of ``flow/pins.tsv``, SLVT freed for the partition's setup
+repair with threshold swaps first and a utilization ceiling (review
+findings DR-19 to DR-21), the re-split partition budgets, the utilization
+ceiling in both utilization checks with a crowded bad case, its views,
+flat timing, scan shift, four-state, targets and gate-level read latency,
+and its lock, design and floorplan checks in CI. ``make check-release`` now
+holds the two-lane build to release 1.1 too.
+
+Closed in release 1.1: the two-lane derivative at both levels (recorded and
+release runs, SIGNOFF PASS), its grid sized for the two-lane partition's
+current (review finding DR-18, run pusch_l2-1), its frozen outline and pins
+with their CI check, its hand-off views and the project's own checks on
+it, the check that the one-lane build equals release 1.0, faults planted
+in every whole sign-off run for the frozen table and the view read-back,
+the comparison of the flat SDC views in OpenROAD's timer, the equivalence
+run of the synthesized top, and the corrected cell figures. Closed in
+release 1.0: equivalence and the RTL comparison at the top, the top's
+power and IR drop (run pusch-7), the frozen pin table, the hand-off views,
+the gate-level read latency and the surviving mutants' reasons.
+
+Open, with their reasons:
+
+- The SRAM macros are empty cells in every GDS file, since the kit has no
+  drawn memory layout, and their timing views are typical only.
+- The kit has one set of extraction rules, so the SS, TT and FF parasitics
+  of each level are the same; none is extracted on maximum or minimum RC.
+- The flat SDC views follow the layout tool's reading of the project's
+  reference-pin output budgets. OpenROAD's timer reads the project's SDC up
+  to 26 ps (partition) and 29 ps (top) less pessimistically on the output
+  ports at SS, and 53 to 55 ps on the top's ``scan_out[8]``, and passes no
+  clock edge through a clock gate whose test enable is held at 1, so
+  ``shift`` is compared but not judged there (integration notes, Limits of
+  the views). The two timers agree on the views within 0.90 ps in ``func``,
+  close to the 1 ps tolerance.
+- Four mutants survive in the release for reasons worked by hand, not
+  proved.
+- The sign-off's RTL comparison is not a full proof at any level. At the
+  top, 211 of 24,933 compare points rest on 64 random runs of 20,000 cycles:
+  the estimator's multiplier registers (``u_est.u_correlator.product_i`` and
+  ``product_q``, 160 bits), the correlator's ``sum`` (25 bits) and the offset
+  unit's ``mul_p`` (26 bits). In the one-lane partition 669 of 20,134 points
+  rest on the same runs, and in the two-lane partition 941 of 23,086, mostly
+  products and sums in the lanes, the derotator and the estimate unit. The
+  comparison's prover gives no answer on arithmetic that synthesis
+  restructured. The project's own equivalence runs do not pair these
+  registers either: ``make equiv-detector`` proves the placed partition, and
+  ``make equiv-pusch`` (in CI for both builds) proves the synthesized top
+  equal to the RTL from reset at its outputs and the pins of the partitions
+  and SRAMs, with registers free rather than paired (about 20 s). The
+  products are thereby proved through what they drive, not register by
+  register. The sign-off's equivalence check proves the synthesized netlist
+  equal to the routed one register by register.
+- Release 1.2's first release runs on the build of 3b6d9fe ran in a
+  checkout whose locked limits were not at hand, so the partitions' runs
+  gave SIGNOFF PASS with the lock check not applicable; and the four top
+  runs, started together, ran out of memory (two were killed, the other
+  two were stopped). All were made again with the lock compared, three
+  top runs at a time (run table, rows 31 to 38).
+- ``make grade``, and so ``make``, end with a failing check of the project's
+  own: ``check-views`` reads the speed grade top's flat SDC views in both
+  timers, and they differ on ``s_est_tlast`` by 2.6 ps at SS (layout tool
+  111.7 ps, OpenROAD's timer 114.3 ps), 4.4 ps at TT and 3.7 ps at FF
+  (build of 3b6d9fe), over the check's 1 ps. The path's report at TT in
+  both timers (the view ``pusch_func_tt.sdc``, from ``s_est_tlast`` to
+  ``u_est.u_offset.head``) puts the difference in two AND-OR cells on
+  lightly loaded nets: ``AO32x1_ASAP7_75t_SL`` (19.8 ps in the layout tool,
+  18.0 ps in OpenROAD's timer) and ``AO332x1_ASAP7_75t_SL`` (24.7 and 22.3
+  ps), with input slews within 0.02 ps and the same loads; every other
+  cell agrees within 0.6 ps. On the grade's earlier layout (commit
+  f0ac51f) the difference was 8.7 ps on ``s_est_tvalid``, and lay in one
+  cell, ``AO33x2_ASAP7_75t_L`` (66.4 and 58.2 ps). The layout tool's
+  reading is the more pessimistic each time. It was not mended, and the
+  check stays in as a failure.
+- The speed grade's partition is routed at 54.4% against the ceiling of
+  55%, and its flat setup across both levels has +11.2 ps at SS.
+- Release 1.1's first release runs, at commit 1feaac1, started the tops
+  beside their partitions, so ``pusch`` failed ``levels`` and ``record`` and
+  ``pusch_l2`` was stopped. The release runs at commit f0ac51f ran each top
+  after its partition, and ``pusch_l2`` failed there because its
+  configuration reads the partition's report from
+  ``build/signoff/detector_l2``, where that run had not written it. At
+  3b6d9fe each partition's release run wrote to ``build/signoff/NAME``, and
+  all four levels passed.
+- ``pusch_l2``'s recorded run ran at commit bbd9e2c, after the build's
+  commit 6b537ad: its configuration had taken ``related_clocks`` into its
+  ``[vars]`` table, so the first run failed crossings (339 unlisted clk to
+  axil_clk crossings) and was stopped. No build input changed.
+- Hold margins are thin: the release top has +7.5 ps at sign-off, on a
+  scan hop between two gated clock branches, and the two-lane partition
+  +5.0 ps at an input port, whose minimum input delay the budget sets at 0
+  (flat timing gives +8.2 ps at FF and +4.0 ps at SS across both levels).
+- The clock arrival across the derivative's partition ports spreads by
+  28.1 ps at SS, against 30 ps.
+- The derivative's partition power (30.8 mW) was measured on its first
+  routed layout, not its placement, since the power check needs routed
+  nets. The grid runs of pusch_l2-1 gave each partition that power by the
+  configuration, since the top takes a partition's own run only when it has
+  judged the partition's GDS.
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 5505f83. One change followed, with a reason from
+a sign-off report: the top's RTL comparison found 192 unmatched registers
+because the correlator's product registers were assigned as whole arrays,
+which the sign-off's RTL reader keeps as one flat vector. They are now
+written element by element (commit 4842f3c). Synthesis writes the same
+netlist as before. The comparison now pairs these registers, but it does
+not prove their next states, which rest on its random runs (Closed and
+open).
+
+The partition outline is fixed at a 125.82 um core with 1.08 um margins, a
+die of 127.98 x 127.98 um (16,379 um2), which puts the routed partition at
+54.1%. The top's die is 425.52 x 265.94 um (113,164 um2): twice the
+partition height plus a 9.98 um channel, rounded to the pin tracks, and 1.6
+times as wide. ``flow/pins.tsv`` holds both outlines and every pin, and the
+floorplan check in CI fails on any pin that moves, appears, disappears or
+changes order. The top's supply pins, its M9 straps, changed with the grid
+fix of run pusch-7; no signal pin moved.
+
+The derivative's outline was sized by the same rules at its own freeze:
+its first layout routed at 53.7% on a 133.92 um core, so the core is
+133.38 um, a die of 135.54 x 135.54 um (18,371 um2), routed at 54.1%. Its
+top's die is 449.71 x 281.06 um. ``flow/pins_l2.tsv`` (from `make LANES=2
+pin-table`) holds both outlines and every pin, and CI checks the
+derivative's placed partition and top floorplan against it.

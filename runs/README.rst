@@ -116,3 +116,51 @@ Row 37's top, pusch_fast, has pusch_fast-1 (commit 696511a) as its first
 record, which has no record file, since its reports were lost with the
 development build folder.
 
+Release 1.3 rows (the spare-cell bases and the metal-only change, on the
+development build folder; no run of release 1.3 was made from a clean
+build, see ``doc/release.rst``):
+
+====  ===========================  ============  ========  ====  ========  ========  ====  ======  ===========
+Run   Name                         Stage         WNS       TNS   Hold      Overflow  DRC   Area    Commit
+====  ===========================  ============  ========  ====  ========  ========  ====  ======  ===========
+39    detector (base commit)       sign-off      +40.6 ps  0     +12.2 ps  0         0     54.1%   0af26f4
+40    detector_l2 (base commit)    sign-off      +39.0 ps  0     +5.0 ps   0         0     54.1%   0af26f4
+41    detector_fast (base commit)  sign-off      +26.9 ps  0     +8.1 ps   0         0     54.4%   0af26f4
+42    pusch-10 (record)            sign-off      +39.7 ps  0     +6.3 ps   0         0     --      0af26f4
+43    pusch_l2 (record, stopped)   sign-off      --        --    --        --        --    --      0af26f4
+44    pusch_fast-3 (record)        sign-off      +18.4 ps  0     +6.3 ps   0         0     --      0af26f4
+45    pusch_fast_eco (partial)     frozen        --        --    --        --        --    --      f7a8ca4
+46    pusch_eco (partial)          equiv, rtl    --        --    --        --        --    --      f7a8ca4
+47    pusch-11 (record)            sign-off      +56.7 ps  0     +7.2 ps   0         0     --      675bae3
+48    pusch_l2-4 (record)          sign-off      +51.9 ps  0     +6.7 ps   0         0     --      675bae3
+49    pusch_eco-1 (record)         sign-off      +56.7 ps  0     +2.9 ps   0         0     --      675bae3
+50    pusch_fast_eco (record)      sign-off      --        --    --        --        --    --      675bae3
+51    pusch_fast_eco-1 (record)    sign-off      +17.3 ps  0     +6.3 ps   0         0     --      675bae3
+52    pusch_l2_eco (record)        sign-off      --        --    --        --        --    --      675bae3
+53    pusch_l2_eco-1 (record)      sign-off      +51.9 ps  0     +6.7 ps   0         0     --      db4216f
+====  ===========================  ============  ========  ====  ========  ========  ====  ======  ===========
+
+Rows 39 to 41 are the partitions' runs at the bases' first commit, which
+the bases' bench reads; all three gave SIGNOFF PASS with 30 checks, and
+their figures equal those of their releases. Row 42 failed one item, the
+pin check of the hand-off faults, since the pin placer had moved 125 north
+pins of the base (pusch-10.rst). Row 43 ran twice: the first run ran out
+of memory beside three development builds and two other top runs, and the
+second was stopped when row 42 showed that its pins had moved too. Row 44
+gave SIGNOFF PASS and wrote the grade base's record (pusch_fast-3.rst).
+Rows 45 and 46 were partial runs of the development change: row 45's
+``frozen`` check passed but its target counted one cell removed, the
+tie-low cell of REVISION bit 0, which the first change left with no net
+(the change now moves the readers to the tie-high cell's net and leaves
+the tie-low cell its own); row 46's ``equiv``, ``rtl`` and ``frozen``
+passed. Rows 47 and 48 are the bases of the release and the derivative
+with their pins from the frozen tables (pusch-11.rst, pusch_l2-4.rst),
+with the partition runs of rows 39 and 40 for ``levels``.
+Rows 49 to 53 are the changed tops. Row 50 ran out of memory (exit 137)
+beside two top runs and two development builds, and was made again as row
+51. Row 52 read the base's routed DEF through a wrong path in its
+configuration and was stopped (pusch_l2_eco-1.rst); row 53 is the run after
+the path was mended. Rows 49, 51 and 53 gave SIGNOFF PASS with 30 checks
+and wrote the changed tops' rows of ``runs/signoff.csv``
+(pusch_eco-1.rst, pusch_fast_eco-1.rst, pusch_l2_eco-1.rst).
+

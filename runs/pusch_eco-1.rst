@@ -1,5 +1,5 @@
 Changed top run 1: recorded sign-off of pusch_eco
-================================================
+=================================================
 
 The metal-only change (ERRORS[3], REVISION 0x01) was made on the routed
 database of the frozen base ``pusch`` by ``make eco`` on the
@@ -34,8 +34,8 @@ power (workload, TT)               155.6 mW
 
 The change's nets, their cells, wires and slack in each mode are in
 ``build/pusch_eco/change_nets_func.rpt`` and ``change_nets_shift.rpt``
-(``flow/pusch/change_report.tcl``); the figures of the last two rows but
-one are the flow's, on its own extraction of the final database.
+(``flow/pusch/change_report.tcl``); the rows on changed nets come from
+that report, on the flow's own extraction of the final database.
 
 
 The top's worst hold is now on the change: +2.9 ps at FF from the register

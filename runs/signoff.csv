@@ -108,6 +108,26 @@ pusch_fast,setup_slack_ns,0.018446
 pusch_fast,synth_cells,26734
 pusch_fast,timed_endpoints,42282
 pusch_fast,wire_length_um,518331
+pusch_fast_eco,bench_cycles,92301
+pusch_fast_eco,bench_lanes,1
+pusch_fast_eco,bench_re_per_kcycle,248.2
+pusch_fast_eco,bench_sustained_from_ns,27313
+pusch_fast_eco,bench_sustained_to_ns,62477
+pusch_fast_eco,cell_area_um2,5428.13
+pusch_fast_eco,core_area_um2,43243.6
+pusch_fast_eco,die_area_um2,113164
+pusch_fast_eco,excepted_endpoints,0
+pusch_fast_eco,exceptions,1
+pusch_fast_eco,hold_slack_ns,0.00632
+pusch_fast_eco,lanes,1
+pusch_fast_eco,period_ns,0.888
+pusch_fast_eco,power_mw,168.841
+pusch_fast_eco,re_per_kcycle,248.2
+pusch_fast_eco,re_per_lane_kcycle,248.2
+pusch_fast_eco,setup_slack_ns,0.017284
+pusch_fast_eco,synth_cells,26959
+pusch_fast_eco,timed_endpoints,42290
+pusch_fast_eco,wire_length_um,519165
 pusch_l2,bench_cycles,51733
 pusch_l2,bench_lanes,2
 pusch_l2,bench_re_per_kcycle,496.3
@@ -128,3 +148,23 @@ pusch_l2,setup_slack_ns,0.051945
 pusch_l2,synth_cells,26086
 pusch_l2,timed_endpoints,42282
 pusch_l2,wire_length_um,540500
+pusch_l2_eco,bench_cycles,51733
+pusch_l2_eco,bench_lanes,2
+pusch_l2_eco,bench_re_per_kcycle,496.3
+pusch_l2_eco,bench_sustained_from_ns,20850
+pusch_l2_eco,bench_sustained_to_ns,40653
+pusch_l2_eco,cell_area_um2,5405.94
+pusch_l2_eco,core_area_um2,48253.5
+pusch_l2_eco,die_area_um2,126398
+pusch_l2_eco,excepted_endpoints,0
+pusch_l2_eco,exceptions,1
+pusch_l2_eco,hold_slack_ns,0.006683
+pusch_l2_eco,lanes,2
+pusch_l2_eco,period_ns,1
+pusch_l2_eco,power_mw,177.992
+pusch_l2_eco,re_per_kcycle,496.3
+pusch_l2_eco,re_per_lane_kcycle,248.15
+pusch_l2_eco,setup_slack_ns,0.051945
+pusch_l2_eco,synth_cells,26115
+pusch_l2_eco,timed_endpoints,42290
+pusch_l2_eco,wire_length_um,541093
