@@ -66,8 +66,15 @@ set spare_cluster {SDFHx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 30
-# Partitions whose clock pin gets one delay buffer after the tree, with the cell
-set partition_clock_delays {}
+# Partitions whose clock pin gets one delay buffer after the tree, with the cell.
+# Timed flat at SS on the base with the spare flops (run pusch-11), the top's
+# registers on the ports of u_det1 and u_det2 were clocked 8.7 to 34.8 and
+# 10.3 to 34.0 ps after the partitions' own, those of u_det0 and u_det3
+# -1.7 to 22.9 ps: every partition stood early, by more than the layout
+# tool's reading from the views gave (up to 25.0 ps). One buffer on each
+# clock pin, about 10 ps at SS, takes every partition later alike.
+set partition_clock_delays {u_det0 BUFx2_ASAP7_75t_L u_det1 BUFx2_ASAP7_75t_L
+  u_det2 BUFx2_ASAP7_75t_L u_det3 BUFx2_ASAP7_75t_L}
 # axil_clk drives only the register block, so its tree is delayed at the
 # root by a chain of small buffers until it meets clk at the crossings
 set axil_delay_buffer BUFx2_ASAP7_75t_L

@@ -13,3 +13,9 @@ set frozen_pin_table flow/pins.tsv
 # 15.7 ps at SS (40% of 888 ps outside). The branch now leaves the port
 # ahead of repair.
 set scan_enable_branch place
+
+# Clock tree
+# The grade's top registers stood within 19.9 ps of the partitions' at SS
+# (run pusch_fast-3) with no delay on the partitions' clock pins, and keep
+# the release's tree of that run.
+set partition_clock_delays {}

@@ -19,5 +19,11 @@ set upper_strap_spacing 3.0
 # partitions' clock pins takes them later. The partitions' scan enables
 # then missed by 115.6 ps at SS on a branch from deep in the enable tree,
 # so their branch leaves the port ahead of repair, as in the speed grade.
-set partition_clock_delays {u_det1 BUFx2_ASAP7_75t_L u_det3 BUFx2_ASAP7_75t_L}
-set scan_enable_branch place
+# Timed flat at SS with those two buffers (run pusch_l2-4), the top's
+# registers on u_det0's ports were still clocked 5.2 to 34.0 ps after the
+# partition's own, and on u_det2's -2.7 to 26.0 ps, while the delayed
+# partitions stood at -11.3 to 25.4 ps. u_det0 takes the buffer too. With
+# a buffer on all four, u_det2's outputs were launched 32.3 ps after the
+# top's registers (flat at SS): it keeps its pin undelayed.
+set partition_clock_delays {u_det0 BUFx2_ASAP7_75t_L u_det1 BUFx2_ASAP7_75t_L
+  u_det3 BUFx2_ASAP7_75t_L}
