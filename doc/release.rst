@@ -26,7 +26,9 @@ What 1.3 adds
 * Pins of every top from its frozen table, and the routed pins checked
   against it in ``make checks``; the partitions' scan-enable branch from the
   port ahead of repair on the derivative and the grade; a delay buffer on
-  the derivative's northern partition clock pins.
+  the partition clock pins that came early against the top's port
+  registers when timed flat (all four on the release, three on the
+  derivative).
 * ``make check-release`` holds each partition to its release (1.0, 1.1 and
   1.2) and each top to its frozen base.
 * The change: ``eco/errors_stale.patch`` (RTL, bench, unit test),

@@ -790,10 +790,15 @@ moved two kinds of path at the partition pins. On the two-lane and
 speed-grade tops, the branch that the clock tree step gives the partitions'
 scan enables hung deep in the placed enable tree and missed the top's share
 of the port path (Partition port budgets). On these two tops the branch
-leaves the ``scan_en`` port ahead of placement repair instead. On the
-two-lane top, the top's port registers beside the northern partitions came
-more than 30 ps after the partitions' inside (Clock structure), so the clock
-pins of ``u_det1`` and ``u_det3`` get one delay buffer each.
+leaves the ``scan_en`` port ahead of placement repair instead. The top's port registers
+also came more than 30 ps after the registers inside some partitions (Clock
+structure) when timed flat across both levels: by up to 34.8 ps beside
+``u_det1`` and ``u_det2`` on the release's top, and by up to 34.0 ps beside
+``u_det0`` on the two-lane top. The layout tool's reading from the
+partitions' views gave less (up to 25.0 ps). Each such partition's clock pin
+gets one delay buffer (BUFx2, LVT) after the tree: all four on the release's
+top, ``u_det0``, ``u_det1`` and ``u_det3`` on the two-lane top, whose
+``u_det2`` came late once delayed, and none on the speed grade's.
 
 Metal-only change
 -----------------
