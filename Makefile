@@ -215,7 +215,9 @@ $(PUSCH_DIR)/equiv/passed: $(PUSCH_DIR)/equiv/inputs.sha256 $(PUSCH_DIR)/synth/p
 	touch $@
 
 # sign-off, partition first since the top's run reads its report; a
-# recorded release run is make signoff SIGNOFF_FLAGS="--release --record"
+# recorded run is make signoff SIGNOFF_FLAGS=--record, and a release run
+# SIGNOFF_FLAGS=--release at a commit that holds that record (sign-off
+# takes the two flags only in separate runs)
 SIGNOFF_FLAGS ?=
 
 signoff:

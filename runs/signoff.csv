@@ -57,37 +57,37 @@ pusch,bench_lanes,1
 pusch,bench_re_per_kcycle,248.2
 pusch,bench_sustained_from_ns,30758
 pusch,bench_sustained_to_ns,70357
-pusch,cell_area_um2,5311.41
+pusch,cell_area_um2,5322.36
 pusch,core_area_um2,43243.6
 pusch,die_area_um2,113164
 pusch,excepted_endpoints,0
 pusch,exceptions,1
-pusch,hold_slack_ns,0.007223
+pusch,hold_slack_ns,0.00509
 pusch,period_ns,1
-pusch,power_mw,155.555
+pusch,power_mw,155.58
 pusch,re_per_lane_kcycle,248.2
-pusch,setup_slack_ns,0.056668
+pusch,setup_slack_ns,0.07639
 pusch,synth_cells,26177
 pusch,timed_endpoints,42282
-pusch,wire_length_um,524933
+pusch,wire_length_um,526271
 pusch_eco,bench_cycles,92301
 pusch_eco,bench_lanes,1
 pusch_eco,bench_re_per_kcycle,248.2
 pusch_eco,bench_sustained_from_ns,30758
 pusch_eco,bench_sustained_to_ns,70357
-pusch_eco,cell_area_um2,5311.41
+pusch_eco,cell_area_um2,5322.36
 pusch_eco,core_area_um2,43243.6
 pusch_eco,die_area_um2,113164
 pusch_eco,excepted_endpoints,0
 pusch_eco,exceptions,1
-pusch_eco,hold_slack_ns,0.002866
+pusch_eco,hold_slack_ns,0.001815
 pusch_eco,period_ns,1
-pusch_eco,power_mw,155.555
+pusch_eco,power_mw,155.58
 pusch_eco,re_per_lane_kcycle,248.2
-pusch_eco,setup_slack_ns,0.056668
+pusch_eco,setup_slack_ns,0.075823
 pusch_eco,synth_cells,26179
 pusch_eco,timed_endpoints,42290
-pusch_eco,wire_length_um,525656
+pusch_eco,wire_length_um,526992
 pusch_fast,bench_cycles,92301
 pusch_fast,bench_lanes,1
 pusch_fast,bench_re_per_kcycle,248.2
@@ -133,21 +133,21 @@ pusch_l2,bench_lanes,2
 pusch_l2,bench_re_per_kcycle,496.3
 pusch_l2,bench_sustained_from_ns,20850
 pusch_l2,bench_sustained_to_ns,40653
-pusch_l2,cell_area_um2,5405.94
+pusch_l2,cell_area_um2,5364.42
 pusch_l2,core_area_um2,48253.5
 pusch_l2,die_area_um2,126398
 pusch_l2,excepted_endpoints,0
 pusch_l2,exceptions,1
-pusch_l2,hold_slack_ns,0.006682
+pusch_l2,hold_slack_ns,0.006557
 pusch_l2,lanes,2
 pusch_l2,period_ns,1
-pusch_l2,power_mw,177.992
+pusch_l2,power_mw,177.689
 pusch_l2,re_per_kcycle,496.3
 pusch_l2,re_per_lane_kcycle,248.15
-pusch_l2,setup_slack_ns,0.051945
+pusch_l2,setup_slack_ns,0.01068
 pusch_l2,synth_cells,26086
 pusch_l2,timed_endpoints,42282
-pusch_l2,wire_length_um,540500
+pusch_l2,wire_length_um,536141
 pusch_l2_eco,bench_cycles,51733
 pusch_l2_eco,bench_lanes,2
 pusch_l2_eco,bench_re_per_kcycle,496.3

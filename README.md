@@ -138,7 +138,7 @@ lock and design checks of the other two changed tops.
 | `make LANES=2 TARGET`, `make GRADE=fast TARGET` | a target for the derivative (`build/*_l2`) or the speed grade (`build/*_fast`) |
 | `make eco` | the change's patched sources and synthesis, the change on the base's routed database, the changed top's views and checks |
 | `make checks` | flat timing, scan shift, four-state, targets, view read-back, gate-level read latency, revision trace |
-| `make signoff` | the whole sign-off of every level, partitions first (`SIGNOFF_FLAGS="--release --record"` for a recorded release run) |
+| `make signoff` | the whole sign-off of every level, partitions first (`SIGNOFF_FLAGS=--record` for a recorded run, then `SIGNOFF_FLAGS=--release` at the commit that holds the record) |
 | `make ci` | the test command above |
 
 `doc/release.rst` says how to rebuild each release and keeps the history
