@@ -9,9 +9,13 @@ that metal can set, and makes the first functional change on each base in
 metal only (specification, Spare cells and revision field, and Metal-only
 change). The bases keep the release names (``pusch``, ``pusch_l2``,
 ``pusch_fast``); the changed tops are ``pusch_eco``, ``pusch_l2_eco`` and
-``pusch_fast_eco``. The partitions are those of releases 1.0 to 1.2. Release
-1.3 is not complete: its runs at one commit from a clean build were not
-made (Open items).
+``pusch_fast_eco``. The partitions are those of releases 1.0 to 1.2.
+Release 1.3 is commit 30dc2b7, built as commit 41f5924 (the two differ
+only in the records, the open-items list and notes). It is not complete:
+the changed derivative ``pusch_l2_eco`` failed its recorded run on slew
+(Open items), and the release runs of five tops (``pusch``, ``pusch_l2``,
+``pusch_eco``, ``pusch_fast_eco`` and ``pusch_l2_eco``) had not ended at
+this commit; no result of theirs is claimed here.
 
 What 1.3 adds
 ~~~~~~~~~~~~~
@@ -42,58 +46,94 @@ What 1.3 adds
 Sign-off
 ~~~~~~~~
 
-The bases and the changed tops were built and signed off on the
-development build folder, each run in a clean checkout of its commit that
-read that folder, with its locked limits beside it. The partitions' runs
-at the bases' first commit (0af26f4) stood for the tops' ``levels``, since
-the partitions' GDS and the RTL did not change after it.
+From a clean checkout of 41f5924 with an empty build folder and the locked
+limits beside it, the three builds were made side by side (``make
+release``, ``make derivative``, ``make grade``, 51 minutes); each built its
+base, held its partition to its release and its base to the frozen sums
+(``check-release``), made its changed top (``make eco``) and ran every check
+of both, and each exited 0. The partitions' release runs followed on that
+build, then the recorded runs of the two bases whose layouts changed at
+ac7d34e and of the three changed tops, each in a checkout of 41f5924 of its
+own that read the same build folder, and last the tops' release runs:
+``pusch_fast``'s in the first checkout, and the other five's in a checkout
+of 30dc2b7, which adds only the records, the open-items list and notes.
+The partitions' release runs were written to ``build/signoff/release/NAME``
+and moved, unchanged, to ``build/signoff/NAME``, where the tops' ``levels``
+check reads them, after two recorded runs had failed on it (rows 61 to 65
+of ``runs/README.rst``). The
+speed grade's base keeps its record pusch_fast-3 (commit 0af26f4): its
+netlist, routed DEF and GDS have the same sums at both commits.
 
-=================  ===================  ======================================  ========
-level              run                  verdict                                 commit
-=================  ===================  ======================================  ========
-detector           row 39               SIGNOFF PASS, 30 passed                 0af26f4
-detector_l2        row 40               SIGNOFF PASS, 30 passed                 0af26f4
-detector_fast      row 41               SIGNOFF PASS, 30 passed                 0af26f4
-pusch              pusch-11             SIGNOFF PASS, 30 passed (record)        675bae3
-pusch_l2           pusch_l2-4           SIGNOFF PASS, 30 passed (record)        675bae3
-pusch_fast         pusch_fast-3         SIGNOFF PASS, 30 passed (record)        0af26f4
-pusch_eco          pusch_eco-1          SIGNOFF PASS, 30 passed (record)        675bae3
-pusch_l2_eco       pusch_l2_eco-1       SIGNOFF PASS, 30 passed (record)        db4216f
-pusch_fast_eco     pusch_fast_eco-1     SIGNOFF PASS, 30 passed (record)        675bae3
-=================  ===================  ======================================  ========
+==============  ======================  ======================================  ========
+level           run                     verdict                                 commit
+==============  ======================  ======================================  ========
+detector        release (row 58)        SIGNOFF PASS, 30 passed                 41f5924
+detector_l2     release (row 59)        SIGNOFF PASS, 30 passed                 41f5924
+detector_fast   release (row 60)        SIGNOFF PASS, 30 passed                 41f5924
+pusch           pusch-12 (row 66)       SIGNOFF PASS, 30 passed (record)        41f5924
+pusch_l2        pusch_l2-5 (row 68)     SIGNOFF PASS, 30 passed (record)        41f5924
+pusch_eco       pusch_eco-2 (row 67)    SIGNOFF PASS, 30 passed (record)        41f5924
+pusch_fast_eco  pusch_fast_eco-2 (70)   SIGNOFF PASS, 30 passed (record)        41f5924
+pusch_l2_eco    pusch_l2_eco-2 (69)     SIGNOFF FAIL, 29 passed (record),       41f5924
+                                        ``electrical`` failed
+pusch_fast      release (row 71)        SIGNOFF PASS, 31 passed                 41f5924
+pusch           release                 not ended at this commit                30dc2b7
+pusch_l2        release                 not ended at this commit                30dc2b7
+pusch_eco       release                 not ended at this commit                30dc2b7
+pusch_fast_eco  release                 not started at this commit              30dc2b7
+pusch_l2_eco    release                 not started at this commit              30dc2b7
+==============  ======================  ======================================  ========
 
-The bases are frozen by their sums in ``tests/release`` from these builds.
-Each changed top's ``[frozen]`` table kept its base's base layers, pins,
-pin order and outline, and its targets of no cell added, removed, resized
-or moved passed; ``equiv`` and ``rtl`` compared it with the patched RTL,
-and every bench run, the new one included, passed on its routed netlist.
-The figures:
+The partitions' figures equal their releases'. Each changed top's
+``[frozen]`` table kept its base's base layers, pins, pin order and
+outline with 0 changes each, and its targets of no cell added, removed,
+resized or moved passed; ``equiv`` and ``rtl`` compared it with the patched
+RTL, and every bench run, the new one included, passed on its routed
+netlist. The figures, from the recorded runs and the build's own checks:
 
-=========================  ================  ================  ================
-figure                     pusch_eco         pusch_l2_eco      pusch_fast_eco
-=========================  ================  ================  ================
-setup slack (SS)           +56.7 ps          +51.9 ps          +17.3 ps
-hold slack (FF)            +2.9 ps           +6.7 ps           +6.3 ps
-spare cells used           22 of 341         22 of 341         22 of 341
-nets routed again          45                46                46
-power (workload, TT)       155.6 mW          178.0 mW          168.8 mW
-=========================  ================  ================  ================
+=========================  ================  ================  ================  ================  ================  ================
+figure                     pusch             pusch_eco         pusch_l2          pusch_l2_eco      pusch_fast        pusch_fast_eco
+=========================  ================  ================  ================  ================  ================  ================
+setup slack (SS)           +76.4 ps          +75.8 ps          +10.7 ps          +9.3 ps (fail)    +18.4 ps          +17.3 ps
+hold slack (FF)            +5.1 ps           +1.8 ps           +6.6 ps           +6.6 ps           +6.3 ps           +6.3 ps
+flat setup / hold          +34.8 / +8.3 ps   +34.8 / +5.3 ps   +10.1 / +8.4 ps   +9.9 / +8.4 ps    +21.8 / +8.1 ps   +21.8 / +8.1 ps
+clock arrival, ports (SS)  -23.3 ps          -23.3 ps          +22.2 ps          +22.2 ps          -19.9 ps          -19.9 ps
+spare cells used           --                22 of 341         --                22 of 341         --                22 of 341
+nets routed again          --                46                --                45                --                46
+power (workload, TT)       155.6 mW          155.6 mW          177.7 mW          177.7 mW          168.8 mW          168.8 mW
+=========================  ================  ================  ================  ================  ================  ================
+
+Setup and hold are sign-off's; the flat figures and the clock arrival at
+the partition ports (the largest difference over the 1,480 port paths,
+limit 30 ps) are ``check-flat-timing`` and ``check-targets`` of the build;
+``pusch_fast``'s setup, hold and power are those of pusch_fast-3.
+
+A first series of these runs, at ac7d34e on a clean build of its own, was
+cut off when the machine shut down, and its build folder and reports were
+lost; its verdicts are not counted here.
 
 Open items
 ~~~~~~~~~~
 
-* The clock arrival at the partition ports misses its 30 ps on the
-  release's base (34.8 ps at SS, ``u_disp.bus_valid`` to ``u_det1``) and
-  the derivative's (34.0 ps, ``u_det0`` to ``u_merge.held[0]``), and on
-  their changed tops, which keep the bases' trees (``tb/pending``). Placing
-  the pins from the frozen tables moved the trees; a tree skew bound of
-  20 ps gave 34.5 and 35.2 ps. Sign-off's port-skew checks pass on all
-  six tops.
-* No run of release 1.3 was made from a clean checkout with an empty build
-  folder at one commit, and no ``--release`` run was made at any of the
-  nine levels. The bases' and changed tops' records ran on the development
-  folder at the commits named above; ``make check-release`` showed that
-  folder's partitions equal to their releases and its bases to their sums.
+* ``pusch_l2_eco`` fails ``electrical`` in its recorded run
+  (pusch_l2_eco-2, ``tb/pending``): the new flag's flop
+  (``status_errors_3``, the smallest spare flop, ``spare_06_sdfhx1_0``)
+  drives its readers in two other clusters over 149.9 um of wire, with
+  0.346 ns of slew at SS against 0.32 ns at four pins. The change stage
+  takes the nearest free spare for each gate and flop and does not bound
+  the slew of the nets it builds; on the earlier derivative base
+  (pusch_l2_eco-1) the check passed. A spare buffer beside the flop when a
+  reader lies more than 60 um away, as the stage puts repeaters on the
+  released slot's line, would leave the release's and the grade's changed
+  tops as they are (their readers lie 35 and 20 um from the flop); it was
+  written and then left out of this release, since it could not be built
+  and signed off within the session, and no attempt of it was run.
+* The release runs of five tops at 30dc2b7 had not ended at this commit.
+* Thin margins: hold +1.8 ps at FF on ``pusch_eco``, on the new flag's
+  reset path (pusch_eco-2); setup +10.7 ps at SS on ``pusch_l2``, on
+  ``s_est_tvalid`` to ``u_est.slot_scale[3]`` (pusch_l2-5), whose cause was
+  not traced; hold 5.1 to 6.6 ps at the bases' SRAM inputs, and 5.0 ps at
+  the derivative's partition inputs.
 * The open items of release 1.2 stand (Notes at release 1.2).
 
 Rebuilding it
@@ -102,13 +142,17 @@ Rebuilding it
 Check out the release commit with its locked limits beside it, point
 ``build/`` at an empty folder, and run ``make release``, ``make
 derivative`` and ``make grade`` (each builds its base, checks it against
-its sums, then makes its changed top with ``make eco``). ``make release``
-and ``make derivative`` end with the listed clock-arrival misses of
-``check-targets``; ``make -k`` builds the rest. Then run ``signoff run
-signoff/NAME.toml -j 4 --out build/signoff/NAME`` for the three partitions,
-and after those the three bases and the three changed tops, three at a
-time: a top's run holds about 10 GB at its peak, and three top runs beside
-three builds ran the machine's 47 GB out of memory once.
+its sums, then makes its changed top with ``make eco``). Then run
+``signoff run signoff/NAME.toml -j 4 --release --out build/signoff/NAME``
+for the three partitions; the tops' ``levels`` check reads those reports
+from ``build/signoff/NAME`` and from nowhere else. After those, run the
+bases and the changed tops with ``--release`` and an ``--out`` of their
+own, three at a time: three top runs held up to 44.8 GB of the machine's
+47 GB. A recorded run (``--record``) writes ``runs/signoff.csv`` and goes
+in a checkout of its own; sign-off refuses ``--release`` and ``--record``
+in one run, and a release run compares its figures with the committed
+record. The builds took 51 minutes side by side, a partition's run about
+30 minutes, and a top's 50 to 55 minutes, three at once.
 
 Release 1.2
 -----------

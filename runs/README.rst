@@ -164,3 +164,60 @@ the path was mended. Rows 49, 51 and 53 gave SIGNOFF PASS with 30 checks
 and wrote the changed tops' rows of ``runs/signoff.csv``
 (pusch_eco-1.rst, pusch_fast_eco-1.rst, pusch_l2_eco-1.rst).
 
+
+Release 1.3 rows (build of commit 41f5924 from an empty folder, all three
+builds; the release runs of five tops at commit 30dc2b7, which adds only
+the records, the open-items list and notes):
+
+====  ===========================  ============  ========  ====  ========  ========  ====  ======  ===========
+Run   Name                         Stage         WNS       TNS   Hold      Overflow  DRC   Area    Commit
+====  ===========================  ============  ========  ====  ========  ========  ====  ======  ===========
+54    detector (no lock)           sign-off      --        --    --        --        --    --      41f5924
+55    detector_fast (no lock)      sign-off      --        --    --        --        --    --      41f5924
+56    detector_l2 (stopped)        sign-off      --        --    --        --        --    --      41f5924
+57    pusch (record, stopped)      sign-off      --        --    --        --        --    --      41f5924
+58    detector release (1.3)       sign-off      +40.6 ps  0     +12.2 ps  0         0     54.1%   41f5924
+59    detector_l2 release (1.3)    sign-off      +39.0 ps  0     +5.0 ps   0         0     54.1%   41f5924
+60    detector_fast release (1.3)  sign-off      +26.9 ps  0     +8.1 ps   0         0     54.4%   41f5924
+61    pusch (record)               sign-off      --        --    --        --        --    --      41f5924
+62    pusch_eco (record)           sign-off      --        --    --        --        --    --      41f5924
+63    pusch_l2 (record, stopped)   sign-off      --        --    --        --        --    --      41f5924
+64    pusch_l2_eco (stopped)       sign-off      --        --    --        --        --    --      41f5924
+65    pusch_fast_eco (stopped)     sign-off      --        --    --        --        --    --      41f5924
+66    pusch-12 (record)            sign-off      +76.4 ps  0     +5.1 ps   0         0     --      41f5924
+67    pusch_eco-2 (record)         sign-off      +75.8 ps  0     +1.8 ps   0         0     --      41f5924
+68    pusch_l2-5 (record)          sign-off      +10.7 ps  0     +6.6 ps   0         0     --      41f5924
+69    pusch_l2_eco-2 (record)      sign-off      +9.3 ps   0     +6.6 ps   0         0     --      41f5924
+70    pusch_fast_eco-2 (record)    sign-off      +17.3 ps  0     +6.3 ps   0         0     --      41f5924
+71    pusch_fast release (1.3)     sign-off      +18.4 ps  0     +6.3 ps   0         0     --      41f5924
+72    pusch release (1.3)          sign-off      --        --    --        --        --    --      30dc2b7
+73    pusch_l2 release (1.3)       sign-off      --        --    --        --        --    --      30dc2b7
+74    pusch_eco release (1.3)      sign-off      --        --    --        --        --    --      30dc2b7
+75    pusch_fast_eco release       sign-off      --        --    --        --        --    --      30dc2b7
+76    pusch_l2_eco release         sign-off      --        --    --        --        --    --      30dc2b7
+====  ===========================  ============  ========  ====  ========  ========  ====  ======  ===========
+
+Rows 54 to 76 are release 1.3 (``doc/release.rst``): one clean checkout of
+commit 41f5924 with the three builds made side by side in one empty build
+folder (``make release``, ``make derivative``, ``make grade``, each ending
+with ``check-release`` passed), a checkout of its own for each recorded
+run, reading that folder, and the tops' release runs in the first checkout
+moved to the commit that holds the records. Rows 54 to 57 were set aside:
+the first checkout did not have the locked limits beside it, so the
+partitions' release runs passed with the lock check not applicable (rows
+54 and 55); they and the first recorded run were stopped when this was
+seen. Rows 61 to 65 were set aside too: the partitions' release runs of
+rows 58 to 60 had been written to ``build/signoff/release/NAME``, where
+the tops' ``levels`` check does not look, so rows 61 and 62 failed
+``levels`` alone ("no run of its own has judged this GDS") and rows 63 to
+65 were stopped. The three partition runs were then moved, unchanged, to
+``build/signoff/NAME``, where ``levels`` found them, and the recorded runs
+were made again (rows 66 onwards). Every top run ran at most three at a
+time: three top runs held up to 44.8 GB of the machine's 47 GB.
+Rows 66 to 70 are the recorded runs (pusch-12.rst, pusch_eco-2.rst,
+pusch_l2-5.rst, pusch_l2_eco-2.rst, pusch_fast_eco-2.rst): all gave
+SIGNOFF PASS with 30 checks but row 69, which failed ``electrical`` alone
+(0.346 ns of slew at SS on the changed derivative's new flag net, listed in
+``tb/pending``). Row 71 is ``pusch_fast``'s release run (SIGNOFF PASS, 31
+checks, the lock and the record of pusch_fast-3 compared). Rows 72 to 76 are the other tops' release runs at 30dc2b7,
+which had not ended at this commit.

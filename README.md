@@ -28,7 +28,7 @@ frozen, and a changed top made from it in metal only.
 | speed grade (`make grade`) | `pusch_fast`, `detector_fast` | `pusch_fast_eco` | 1.125 GHz (0.888 ns) | 1 | up to three (279 M REs/s) |
 
 The bases read INFO[15:8] REVISION as 0x00. The changed tops add ERRORS[3]
-(a held slot released as stale) and read REVISION 0x01; they use 22 or 23
+(a held slot released as stale) and read REVISION 0x01; they use 22
 of the base's 341 spare cells and change only metal and vias
 (specification, Metal-only change). The partitions are those of releases
 1.0 to 1.2, and `make check-release` holds them to those releases and the
@@ -36,47 +36,53 @@ bases to their frozen sums.
 
 ## Status
 
-**Release 1.3 is not complete.** The three bases and the three changed tops
-have been signed off whole with `--record` on the development build folder:
-the bases `pusch` (pusch-11), `pusch_l2` (pusch_l2-4) and `pusch_fast`
-(pusch_fast-3) with SIGNOFF PASS, after the partitions' runs at the bases'
-commit (SIGNOFF PASS, unchanged figures), and the changed tops `pusch_eco`
-(pusch_eco-1), `pusch_l2_eco` (pusch_l2_eco-1) and `pusch_fast_eco`
-(pusch_fast_eco-1) with SIGNOFF PASS, each with its `[frozen]` table keeping
-its base's base layers, pins, pin order and outline, and no cell added,
-removed, resized or moved. The release runs of the nine levels from a clean
-checkout at one commit were not made. `make release` and `make derivative`
-end with one listed miss of the project's own targets (the clock arrival at
-the partition ports, 34.8 and 34.0 ps against 30); `tb/pending` lists it.
+**Release 1.3 is not complete.** From one clean build of commit 41f5924
+(`make release`, `make derivative` and `make grade`, every check of the
+project's own passed, the clock arrival at the partition ports included):
+
+- the three partitions passed their release runs, with their releases'
+  figures (rows 58 to 60 of `runs/README.rst`);
+- the bases `pusch` and `pusch_l2` passed their recorded runs (pusch-12,
+  pusch_l2-5); `pusch_fast` keeps its record pusch_fast-3 (the same
+  layout) and passed its release run;
+- the changed tops `pusch_eco` and `pusch_fast_eco` passed their recorded
+  runs (pusch_eco-2, pusch_fast_eco-2), each with its `[frozen]` table
+  keeping its base's base layers, pins, pin order and outline, and no cell
+  added, removed, resized or moved;
+- the changed derivative `pusch_l2_eco` failed its recorded run on one
+  check, `electrical`: the new flag's spare flop drives a 150 um net with
+  0.346 ns of slew at SS against 0.32 (pusch_l2_eco-2, `tb/pending`);
+- the release runs of `pusch`, `pusch_l2`, `pusch_eco`, `pusch_fast_eco`
+  and `pusch_l2_eco` at commit 30dc2b7 (which adds only the records, the
+  open-items list and notes) had not ended at this commit; no result of
+  theirs is claimed here.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (`runs/`), and the
+Figures come from the runs named in the last column (`runs/`, rows of
+`runs/README.rst`), all on one clean build of commit 41f5924, and the
 project's own checks from `make release`, `make derivative` and `make
-grade` on the development build folder of commit 675bae3 (the layouts of
-the release's and the derivative's bases from 22fe81e, the grade's from
-0af26f4). The partitions' sign-off figures are those of their runs at
-commit 0af26f4 and equal their releases'.
+grade` on that build. The partitions' figures equal their releases'.
 
 | target | specification | release | derivative | speed grade | runs |
 |---|---|---|---|---|---|
-| setup at SS, partition | >= 0 ps | +40.6 ps | +39.0 ps | +26.9 ps | rows 39 to 41, 0af26f4 |
-| hold, partition | >= 0 ps | +12.2 ps (FF) | +5.0 ps (FF) | +8.1 ps (FF) | rows 39 to 41, 0af26f4 |
-| setup at SS, base top | >= 0 ps | +56.7 ps | +51.9 ps | +18.4 ps | pusch-11, pusch_l2-4 (675bae3), pusch_fast-3 (0af26f4) |
-| hold, base top | >= 0 ps | +7.2 ps (FF) | +6.7 ps (FF) | +6.3 ps (FF) | the same |
-| setup at SS, changed top | >= 0 ps | +56.7 ps | +51.9 ps | +17.3 ps | pusch_eco-1, pusch_fast_eco-1 (675bae3), pusch_l2_eco-1 (db4216f) |
-| hold, changed top | >= 0 ps | +2.9 ps (FF, the new flag's reset path) | +6.7 ps (FF) | +6.3 ps (FF) | the same |
-| changed top against its base | no cell added, removed, resized or moved | 0 of each, 45 nets rerouted | 0 of each, 46 nets | 0 of each, 46 nets | the same (`frozen`, goals) |
-| flat setup / hold across both levels | >= 0 ps | +34.8 / +7.1 ps | +29.7 / +8.2 ps | +21.8 / +8.1 ps | check-flat-timing (changed tops: +34.8 / +5.9, +29.7 / +8.2, +21.8 / +8.1) |
+| setup at SS, partition | >= 0 ps | +40.6 ps | +39.0 ps | +26.9 ps | rows 58 to 60 |
+| hold, partition | >= 0 ps | +12.2 ps (FF) | +5.0 ps (FF) | +8.1 ps (FF) | rows 58 to 60 |
+| setup at SS, base top | >= 0 ps | +76.4 ps | +10.7 ps | +18.4 ps | pusch-12, pusch_l2-5; pusch_fast-3 (0af26f4, same layout) |
+| hold, base top | >= 0 ps | +5.1 ps (FF) | +6.6 ps (FF) | +6.3 ps (FF) | the same |
+| setup at SS, changed top | >= 0 ps | +75.8 ps | +9.3 ps (run failed on slew) | +17.3 ps | pusch_eco-2, pusch_l2_eco-2, pusch_fast_eco-2 |
+| hold, changed top | >= 0 ps | +1.8 ps (FF, the new flag's reset path) | +6.6 ps (FF) | +6.3 ps (FF) | the same |
+| changed top against its base | no cell added, removed, resized or moved | 0 of each, 46 nets rerouted | 0 of each, 45 nets | 0 of each, 46 nets | the same (`frozen`, goals) |
+| flat setup / hold across both levels | >= 0 ps | +34.8 / +8.3 ps | +10.1 / +8.4 ps | +21.8 / +8.1 ps | check-flat-timing (changed tops: +34.8 / +5.3, +9.9 / +8.4, +21.8 / +8.1) |
 | throughput | >= 240 REs per 1,000 cycles per lane | 248.2 | 496.3 (248.2 per lane) | 248.2 | bench test=workload |
 | estimate read latency | 7 cycles, every pair | 7, 32 pairs | 7, 32 pairs | 7, 32 pairs | check-latency-gates, bases and changed tops |
-| top cells | at most 1.5 x `cells` synthesized | 26,177 synthesized | 26,086 | 26,734 | pusch-11, pusch_l2-4, pusch_fast-3 |
+| top cells | at most 1.5 x `cells` synthesized | 26,177 synthesized | 26,086 | 26,734 | pusch-12, pusch_l2-5, pusch_fast-3 |
 | spare cells | about 1% of the top | 341 (31 clusters), 22 used by the change | 341, 22 used | 341, 22 used | make eco |
 | partition utilization | 53 to 55% routed | 54.1% | 54.1% | 54.4% | check-targets |
-| SLVT | <= 28% per level | partition 0.4%, top 4.9% | partition 0.3%, top 8.0% | partition 10.2%, top 10.0% | check-targets |
-| clock arrival at partition ports | <= 30 ps | **34.8 ps SS (missed)** | **34.0 ps SS (missed)** | 19.9 ps SS | check-targets |
-| axil_clk to clk crossings | <= 30 ps | 9.6 ps SS | 11.0 ps SS | 11.2 ps SS | check-targets |
-| power (workload, TT) | -- | partition 25.6 mW, top 155.6 mW | partition 30.8 mW, top 178.0 mW | partition 28.1 mW, top 168.8 mW | base runs |
+| SLVT | <= 28% per level | partition 0.4%, top 8.2% | partition 0.3%, top 3.5% | partition 10.2%, top 10.0% | check-targets |
+| clock arrival at partition ports | <= 30 ps | 23.3 ps SS | 22.2 ps SS | 19.9 ps SS | check-targets, bases and changed tops |
+| axil_clk to clk crossings | <= 30 ps | 15.2 ps SS | 18.3 ps SS | 11.2 ps SS | check-targets |
+| power (workload, TT) | -- | partition 25.6 mW, top 155.6 mW | partition 30.8 mW, top 177.7 mW | partition 28.1 mW, top 168.8 mW | base runs |
 | static IR drop | partition 1.0%, top 2.0% | top 1.49% (VDD) | top 1.33% (VDD) | top 1.64% (VDD) | base runs |
 | coverage | 90% lines and branches | 98.9% / 98.1% | 98.9% / 98.1% | 98.9% / 98.1% | base runs |
 | mutants | 85% all, 70% control | 97% / 90% | 100% / 90% | 97% / 90% | base runs |
@@ -91,31 +97,35 @@ typical-only SRAM views and are estimates.
 Closed in release 1.3: the spare-cell bases of the three tops, signed off
 whole with their records, their pins from the frozen tables, and
 `check-release` holding the partitions to releases 1.0 to 1.2 and the tops
-to their frozen sums; the revision field, traced on every routed top; the
+to their frozen sums; the clock arrival at the partition ports within
+30 ps on every top, by a delay buffer on the partition clock pins that
+came early; the revision field, traced on every routed top; the
 metal-only change (ERRORS[3], REVISION 0x01) as a patch, a unit test and a
-change stage on each base's routed database, with SIGNOFF PASS on all three changed tops, the new tests passing on the RTL and on each routed netlist, a unit test of the flags and mutants of the new logic killed by the bench or that test; the view
-read-back within 1 ps in both timers on every build, the speed grade's
-included (the layout tool's default timing of shared-net input pairs was
-the cause, integration notes); and the change's tests in CI.
+change stage on each base's routed database, with SIGNOFF PASS on the
+release's and the grade's changed tops, the new tests passing on the RTL
+and on each routed netlist, and mutants of the new logic killed by the bench or that test;
+the view read-back within 1 ps in both timers on every build; and the
+change's tests in CI.
 
 Open, with their reasons (`doc/release.rst` gives the detail and the
 history of earlier releases):
 
-- The clock arrival at the partition ports misses 30 ps on the release's
-  base (34.8 ps at SS) and the derivative's (34.0 ps), and so on their
-  changed tops. Pins from the frozen table moved the trees; a skew bound
-  of 20 ps gave 34.5 and 35.2 ps. Sign-off's own port-skew checks pass.
-- Release 1.3's runs from a clean build at one commit (`--release` at nine
-  levels) were not made; the recorded runs used the development folder.
+- `pusch_l2_eco` fails `electrical` (above): the change stage takes the
+  nearest free spare for each gate and does not bound the slew of the nets
+  it builds. A spare buffer beside the flag's flop, as the stage already
+  puts on the released slot's long line, was not made in this release.
+- Release runs at five of the nine levels (the tops but `pusch_fast`) had
+  not ended at this commit.
+- Thin margins: hold +1.8 ps at FF on `pusch_eco`, from the register
+  reset's pipeline flop through one spare NOR to the new flag's flop;
+  setup +10.7 ps at SS on `pusch_l2` (an input port path into the
+  estimator); hold 5.1 to 6.6 ps at the bases' SRAM inputs and 5.0 ps at
+  the derivative's partition inputs.
 - The SRAMs are empty cells in every GDS file with typical-only views, the
   kit has one set of extraction rules, the flat views follow the layout
   tool's reading of the output budgets, four mutants survive for reasons
-  worked by hand, and the RTL comparison rests on random runs for 211
+  worked by hand, and the RTL comparison rests on random runs for 168
   compare points of the top, as in release 1.2.
-- Thin hold margins: +2.9 ps at FF on the changed release top's new flag,
-  from the register reset's pipeline flop through one spare NOR (a spare
-  buffer there would add about 15 ps), 6.3 to 7.2 ps at the bases' SRAM
-  and queue inputs, and 5.0 ps at the derivative's partition inputs.
 
 ## Test command
 
