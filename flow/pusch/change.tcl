@@ -327,6 +327,36 @@ $iterm disconnect
 $iterm connect $read_d
 lappend touched $read_d_old $read_d
 
+# The flag's flop is the free spare flop nearest the status logic, and its
+# output also carries the flop's scan chain. When a reader of the flag lies
+# more than 60 um from the flop, as on the derivative's base, a spare
+# buffer beside the flop drives the readers: the smallest spare flop alone
+# gave 0.346 ns of slew at SS over 150 um (pusch_l2_eco-2).
+set flag_flop [[driver_of $flag_qn] getInst]
+set readers [list [[driver_of $flag_next] getInst] A1 [[driver_of $held_flag] getInst] B]
+lassign [inst_point $flag_flop] flop_x flop_y
+set farthest 0.0
+foreach {reader pin} $readers {
+  if {[[$reader findITerm $pin] getNet] ne $flag_qn} {
+    error "[$reader getName]/$pin does not read the flag"
+  }
+  lassign [inst_point $reader] x y
+  set farthest [expr {max($farthest, (abs($x - $flop_x) + abs($y - $flop_y)) / double($dbu))}]
+}
+if {$farthest > 60.0} {
+  set flag_far [spare_gate BUFx4 $flop_x $flop_y [list A $flag_qn] status_errors_3_n_far]
+  foreach {reader pin} $readers {
+    $reader setDoNotTouch 0
+    set iterm [$reader findITerm $pin]
+    $iterm disconnect
+    $iterm connect $flag_far
+    $reader setDoNotTouch 1
+  }
+  puts [format "Change: the flag's farthest reader lies %.1f um from its flop, through a spare buffer" $farthest]
+} else {
+  puts [format "Change: the flag's farthest reader lies %.1f um from its flop, no buffer" $farthest]
+}
+
 # Revision: bit 0 moves from its tie-low to its tie-high cell. The readers
 # move to the tie-high cell's net, and the tie-low cell keeps its own net
 # with no reader, as the tie-high cell had it on the base.
