@@ -849,9 +849,20 @@ register block              an inverter, a NOR, a flop on         the clear of b
                             ``axil_clk``
 status counters             gates, a ``BUFx2``, two flops on      the clear's first cycle on ``clk`` (the buffer pads its path from ``axil_clk``), and the sticky flag
                             ``clk``
+flag's readers              a ``BUFx4`` beside the flag's flop,   drives the flag to the status logic and the read, off the flop's own output, which also carries its scan chain
+                            only when a reader lies over 60 um
+                            from the flop
 read data register          a NOR, an AOI21, an inverter          the flag ORed into bit 3 of the register's input, with the register block's own ERRORS read select
 revision field              none                                  the net of bit 0 moves from ``g_bit[0].u_low`` to ``g_bit[0].u_high``
 ==========================  ====================================  ==============================================
+
+The flag's flop is the free spare flop nearest the status logic, and its
+output also drives the next flop of its scan chain. Where that spare stands
+far from the flag's readers, the smallest spare flop cannot drive the wire
+within the slew limit: on the derivative's base it drove 150 um with
+0.346 ns at SS against 0.32 ns (pusch_l2_eco-2). So when a reader lies more
+than 60 um from the flop, a spare ``BUFx4`` beside the flop drives the
+readers; the flop's own output keeps only its scan successor.
 
 A spare flop that the change uses keeps its clock, its scan enable and its
 place on its chain, so the chains and the clock tree stay as they are. No
