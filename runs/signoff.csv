@@ -153,18 +153,18 @@ pusch_l2_eco,bench_lanes,2
 pusch_l2_eco,bench_re_per_kcycle,496.3
 pusch_l2_eco,bench_sustained_from_ns,20850
 pusch_l2_eco,bench_sustained_to_ns,40653
-pusch_l2_eco,cell_area_um2,5405.94
+pusch_l2_eco,cell_area_um2,5364.42
 pusch_l2_eco,core_area_um2,48253.5
 pusch_l2_eco,die_area_um2,126398
 pusch_l2_eco,excepted_endpoints,0
 pusch_l2_eco,exceptions,1
-pusch_l2_eco,hold_slack_ns,0.006683
+pusch_l2_eco,hold_slack_ns,0.006557
 pusch_l2_eco,lanes,2
 pusch_l2_eco,period_ns,1
-pusch_l2_eco,power_mw,177.992
+pusch_l2_eco,power_mw,177.689
 pusch_l2_eco,re_per_kcycle,496.3
 pusch_l2_eco,re_per_lane_kcycle,248.15
-pusch_l2_eco,setup_slack_ns,0.051945
+pusch_l2_eco,setup_slack_ns,0.010036
 pusch_l2_eco,synth_cells,26115
 pusch_l2_eco,timed_endpoints,42290
-pusch_l2_eco,wire_length_um,541093
+pusch_l2_eco,wire_length_um,536928
