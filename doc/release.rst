@@ -10,12 +10,12 @@ metal only (specification, Spare cells and revision field, and Metal-only
 change). The bases keep the release names (``pusch``, ``pusch_l2``,
 ``pusch_fast``); the changed tops are ``pusch_eco``, ``pusch_l2_eco`` and
 ``pusch_fast_eco``. The partitions are those of releases 1.0 to 1.2.
-Release 1.3 is commit 30dc2b7, built as commit 41f5924 (the two differ
-only in the records, the open-items list and notes). It is not complete:
-the changed derivative ``pusch_l2_eco`` failed its recorded run on slew
-(Open items), and the release runs of five tops (``pusch``, ``pusch_l2``,
-``pusch_eco``, ``pusch_fast_eco`` and ``pusch_l2_eco``) had not ended at
-this commit; no result of theirs is claimed here.
+Release 1.3 is commit 83ffb16, built as commit 432b4e6; the commits between
+the two add only the records, the open-items list, notes and the
+specification's text. All nine levels passed their release runs: the three partitions at
+432b4e6, the release's and the grade's changed tops at 1585027, and the
+three bases and the derivative's changed top at 83ffb16; the three changed
+tops passed their recorded runs at 9fce998.
 
 What 1.3 adds
 ~~~~~~~~~~~~~
@@ -37,7 +37,14 @@ What 1.3 adds
   1.2) and each top to its frozen base.
 * The change: ``eco/errors_stale.patch`` (RTL, bench, unit test),
   ``make eco``, ``flow/pusch/change.tcl`` and ``change_report.tcl``, and
-  ``signoff/*_eco.toml`` with a frozen table and zero-cell targets.
+  ``signoff/*_eco.toml`` with a frozen table and zero-cell targets. The
+  change stage gives the new flag a spare buffer beside its flop when a
+  reader lies over 60 um from the flop: on the derivative's base the
+  flop's readers lie 125 um away, and without the buffer the smallest spare
+  flop drove them with 0.346 ns of slew at SS against 0.32 (pusch_l2_eco-2,
+  on the first build of this release). The release's and the grade's
+  changed tops, whose readers lie 35 and 20 um from the flop, are made as
+  before.
 * The view read-back times shared-net inputs one at a time in the layout
   tool, as OpenROAD's timer does (tools/README.rst, View read-back).
 * ``make ci`` runs the change's patch, unit test and bench, and the lock and
@@ -46,45 +53,44 @@ What 1.3 adds
 Sign-off
 ~~~~~~~~
 
-From a clean checkout of 41f5924 with an empty build folder and the locked
+From a clean checkout of 432b4e6 with an empty build folder and the locked
 limits beside it, the three builds were made side by side (``make
-release``, ``make derivative``, ``make grade``, 51 minutes); each built its
-base, held its partition to its release and its base to the frozen sums
+release``, ``make derivative``, ``make grade``, 62 to 70 minutes, beside
+the partitions' runs once the partitions were built); each built its base,
+held its partition to its release and its base to the frozen sums
 (``check-release``), made its changed top (``make eco``) and ran every check
-of both, and each exited 0. The partitions' release runs followed on that
-build, then the recorded runs of the two bases whose layouts changed at
-ac7d34e and of the three changed tops, each in a checkout of 41f5924 of its
-own that read the same build folder, and last the tops' release runs:
-``pusch_fast``'s in the first checkout, and the other five's in a checkout
-of 30dc2b7, which adds only the records, the open-items list and notes.
-The partitions' release runs were written to ``build/signoff/release/NAME``
-and moved, unchanged, to ``build/signoff/NAME``, where the tops' ``levels``
-check reads them, after two recorded runs had failed on it (rows 61 to 65
-of ``runs/README.rst``). The
-speed grade's base keeps its record pusch_fast-3 (commit 0af26f4): its
-netlist, routed DEF and GDS have the same sums at both commits.
+of both, and each exited 0. The partitions' release runs were made in that
+checkout, written to ``build/signoff/NAME``, where the tops' ``levels``
+check reads them. The three changed tops were then recorded, each in a
+checkout of 9fce998 of its own that read the same build folder (9fce998
+drops the derivative's slew row from ``tb/pending``), and last the tops'
+release runs followed at most three at a time, 18 minutes apart:
+``pusch_eco``'s and ``pusch_fast_eco``'s in a checkout of 1585027 (their
+records), and those of ``pusch_l2_eco`` and the three bases in a checkout
+of 83ffb16 (the derivative's changed-top record). The bases keep
+their records pusch-12 and pusch_l2-5 (commit 41f5924) and pusch_fast-3
+(0af26f4): their netlists, routed DEF and GDS have the frozen sums at
+every one of these commits.
 
-==============  ======================  ======================================  ========
-level           run                     verdict                                 commit
-==============  ======================  ======================================  ========
-detector        release (row 58)        SIGNOFF PASS, 30 passed                 41f5924
-detector_l2     release (row 59)        SIGNOFF PASS, 30 passed                 41f5924
-detector_fast   release (row 60)        SIGNOFF PASS, 30 passed                 41f5924
-pusch           pusch-12 (row 66)       SIGNOFF PASS, 30 passed (record)        41f5924
-pusch_l2        pusch_l2-5 (row 68)     SIGNOFF PASS, 30 passed (record)        41f5924
-pusch_eco       pusch_eco-2 (row 67)    SIGNOFF PASS, 30 passed (record)        41f5924
-pusch_fast_eco  pusch_fast_eco-2 (70)   SIGNOFF PASS, 30 passed (record)        41f5924
-pusch_l2_eco    pusch_l2_eco-2 (69)     SIGNOFF FAIL, 29 passed (record),       41f5924
-                                        ``electrical`` failed
-pusch_fast      release (row 71)        SIGNOFF PASS, 31 passed                 41f5924
-pusch           release                 not ended at this commit                30dc2b7
-pusch_l2        release                 not ended at this commit                30dc2b7
-pusch_eco       release                 not ended at this commit                30dc2b7
-pusch_fast_eco  release                 not started at this commit              30dc2b7
-pusch_l2_eco    release                 not started at this commit              30dc2b7
-==============  ======================  ======================================  ========
+==============  ==========================  ======================================  ========
+level           run                         verdict                                 commit
+==============  ==========================  ======================================  ========
+detector        release (row 77)            SIGNOFF PASS, 30 passed                 432b4e6
+detector_l2     release (row 78)            SIGNOFF PASS, 30 passed                 432b4e6
+detector_fast   release (row 79)            SIGNOFF PASS, 30 passed                 432b4e6
+pusch_eco       pusch_eco-3 (row 84)        SIGNOFF PASS, 30 passed (record)        9fce998
+pusch_fast_eco  pusch_fast_eco-3 (row 85)   SIGNOFF PASS, 30 passed (record)        9fce998
+pusch_l2_eco    pusch_l2_eco-3 (row 86)     SIGNOFF PASS, 30 passed (record)        9fce998
+pusch_eco       release (row 87)            SIGNOFF PASS, 31 passed                 1585027
+pusch_fast_eco  release (row 88)            SIGNOFF PASS, 31 passed                 1585027
+pusch_l2_eco    release (row 89)            SIGNOFF PASS, 31 passed                 83ffb16
+pusch           release (row 90)            SIGNOFF PASS, 31 passed                 83ffb16
+pusch_l2        release (row 91)            SIGNOFF PASS, 31 passed                 83ffb16
+pusch_fast      release (row 92)            SIGNOFF PASS, 31 passed                 83ffb16
+==============  ==========================  ======================================  ========
 
-The partitions' figures equal their releases'. Each changed top's
+The partitions' figures equal their releases', and each release run
+compared the lock and every recorded figure. Each changed top's
 ``[frozen]`` table kept its base's base layers, pins, pin order and
 outline with 0 changes each, and its targets of no cell added, removed,
 resized or moved passed; ``equiv`` and ``rtl`` compared it with the patched
@@ -94,12 +100,13 @@ netlist. The figures, from the recorded runs and the build's own checks:
 =========================  ================  ================  ================  ================  ================  ================
 figure                     pusch             pusch_eco         pusch_l2          pusch_l2_eco      pusch_fast        pusch_fast_eco
 =========================  ================  ================  ================  ================  ================  ================
-setup slack (SS)           +76.4 ps          +75.8 ps          +10.7 ps          +9.3 ps (fail)    +18.4 ps          +17.3 ps
+setup slack (SS)           +76.4 ps          +75.8 ps          +10.7 ps          +10.0 ps          +18.4 ps          +17.3 ps
 hold slack (FF)            +5.1 ps           +1.8 ps           +6.6 ps           +6.6 ps           +6.3 ps           +6.3 ps
-flat setup / hold          +34.8 / +8.3 ps   +34.8 / +5.3 ps   +10.1 / +8.4 ps   +9.9 / +8.4 ps    +21.8 / +8.1 ps   +21.8 / +8.1 ps
+flat setup / hold          +34.8 / +8.3 ps   +34.8 / +5.3 ps   +10.1 / +8.4 ps   +9.5 / +8.4 ps    +21.8 / +8.1 ps   +21.8 / +8.1 ps
 clock arrival, ports (SS)  -23.3 ps          -23.3 ps          +22.2 ps          +22.2 ps          -19.9 ps          -19.9 ps
-spare cells used           --                22 of 341         --                22 of 341         --                22 of 341
-nets routed again          --                46                --                45                --                46
+spare cells used           --                22 of 341         --                23 of 341         --                22 of 341
+nets routed again          --                46                --                46                --                46
+worst slew at SS           --                0.256 ns          --                0.223 ns          --                0.268 ns
 power (workload, TT)       155.6 mW          155.6 mW          177.7 mW          177.7 mW          168.8 mW          168.8 mW
 =========================  ================  ================  ================  ================  ================  ================
 
@@ -108,32 +115,34 @@ the partition ports (the largest difference over the 1,480 port paths,
 limit 30 ps) are ``check-flat-timing`` and ``check-targets`` of the build;
 ``pusch_fast``'s setup, hold and power are those of pusch_fast-3.
 
-A first series of these runs, at ac7d34e on a clean build of its own, was
-cut off when the machine shut down, and its build folder and reports were
-lost; its verdicts are not counted here.
+Two earlier series of these runs did not give the release. The first, at
+ac7d34e, was cut off when the machine shut down, and its build folder and
+reports were lost. The second, on a clean build of 41f5924 (rows 54 to 76
+of ``runs/README.rst``), signed off the partitions, the bases and the
+release's and grade's changed tops, and ``pusch_fast``'s release run;
+``pusch_l2_eco`` failed ``electrical`` there (pusch_l2_eco-2), and the
+machine shut down again during the other five tops' release runs, taking
+the build folder with it. The change stage's flag buffer (432b4e6) came
+from that failure.
 
 Open items
 ~~~~~~~~~~
 
-* ``pusch_l2_eco`` fails ``electrical`` in its recorded run
-  (pusch_l2_eco-2, ``tb/pending``): the new flag's flop
-  (``status_errors_3``, the smallest spare flop, ``spare_06_sdfhx1_0``)
-  drives its readers in two other clusters over 149.9 um of wire, with
-  0.346 ns of slew at SS against 0.32 ns at four pins. The change stage
-  takes the nearest free spare for each gate and flop and does not bound
-  the slew of the nets it builds; on the earlier derivative base
-  (pusch_l2_eco-1) the check passed. A spare buffer beside the flop when a
-  reader lies more than 60 um away, as the stage puts repeaters on the
-  released slot's line, would leave the release's and the grade's changed
-  tops as they are (their readers lie 35 and 20 um from the flop); it was
-  written and then left out of this release, since it could not be built
-  and signed off within the session, and no attempt of it was run.
-* The release runs of five tops at 30dc2b7 had not ended at this commit.
+* ``pusch_l2_eco``'s flag buffer is the change stage's only bound on the
+  slew of the nets it builds: a reader over 60 um from the flag's flop
+  gets a buffer; the stage does not measure the slew of its other nets,
+  which sign-off's ``electrical`` check judged on all three tops.
 * Thin margins: hold +1.8 ps at FF on ``pusch_eco``, on the new flag's
-  reset path (pusch_eco-2); setup +10.7 ps at SS on ``pusch_l2``, on
-  ``s_est_tvalid`` to ``u_est.slot_scale[3]`` (pusch_l2-5), whose cause was
-  not traced; hold 5.1 to 6.6 ps at the bases' SRAM inputs, and 5.0 ps at
-  the derivative's partition inputs.
+  reset path (pusch_eco-3): a spare buffer in that path, as the clear's
+  path has, would add about 15 ps, and was not made, since the run passes;
+  setup +10.7 ps at SS on ``pusch_l2``, on ``s_est_tvalid`` to
+  ``u_est.slot_scale[3]`` (pusch_l2-5), whose cause was not traced; hold
+  5.1 to 6.6 ps at the bases' SRAM inputs, and 5.0 ps at the derivative's
+  partition inputs.
+* Three top sign-off runs side by side can exhaust the machine's 47 GB: in
+  this series one recorded run was killed out of memory (row 83 of
+  ``runs/README.rst``) and made again, and the release runs were then
+  started 18 minutes apart.
 * The open items of release 1.2 stand (Notes at release 1.2).
 
 Rebuilding it
@@ -147,12 +156,13 @@ its sums, then makes its changed top with ``make eco``). Then run
 for the three partitions; the tops' ``levels`` check reads those reports
 from ``build/signoff/NAME`` and from nowhere else. After those, run the
 bases and the changed tops with ``--release`` and an ``--out`` of their
-own, three at a time: three top runs held up to 44.8 GB of the machine's
-47 GB. A recorded run (``--record``) writes ``runs/signoff.csv`` and goes
-in a checkout of its own; sign-off refuses ``--release`` and ``--record``
-in one run, and a release run compares its figures with the committed
-record. The builds took 51 minutes side by side, a partition's run about
-30 minutes, and a top's 50 to 55 minutes, three at once.
+own, at most three at a time and well apart: three top runs started
+within five minutes of each other ran out of the machine's 47 GB. A
+recorded run (``--record``) writes ``runs/signoff.csv`` and goes in a
+checkout of its own; sign-off refuses ``--release`` and ``--record`` in one
+run, and a release run compares its figures with the committed record.
+The builds took 62 to 70 minutes side by side, a partition's run about 38
+minutes beside them, and a top's 50 to 60 minutes.
 
 Release 1.2
 -----------

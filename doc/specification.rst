@@ -872,7 +872,10 @@ incrementally. In the development builds of the changed tops (commit
 22fe81e) the event runs 159, 130 and 176 um north on ``pusch``,
 ``pusch_l2`` and ``pusch_fast``, over two repeaters each, and the change
 uses 22 spare cells and routes 45 nets again on each, with no routing
-violation. A change that cannot close in metal is reported
+violation. In release 1.3's build (commit 432b4e6) the flag's farthest
+reader lies 35.2, 125.3 and 19.5 um from its flop on the three tops, so
+the derivative's change alone takes the buffer: 23 spare cells and 46 nets
+routed again (change log). A change that cannot close in metal is reported
 as such and is not made in other layers.
 
 Timing

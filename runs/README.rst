@@ -116,9 +116,8 @@ Row 37's top, pusch_fast, has pusch_fast-1 (commit 696511a) as its first
 record, which has no record file, since its reports were lost with the
 development build folder.
 
-Release 1.3 rows (the spare-cell bases and the metal-only change, on the
-development build folder; no run of release 1.3 was made from a clean
-build, see ``doc/release.rst``):
+Release 1.3 development rows (the spare-cell bases and the metal-only
+change, on the development build folder, not from a clean build):
 
 ====  ===========================  ============  ========  ====  ========  ========  ====  ======  ===========
 Run   Name                         Stage         WNS       TNS   Hold      Overflow  DRC   Area    Commit
@@ -165,9 +164,9 @@ and wrote the changed tops' rows of ``runs/signoff.csv``
 (pusch_eco-1.rst, pusch_fast_eco-1.rst, pusch_l2_eco-1.rst).
 
 
-Release 1.3 rows (build of commit 41f5924 from an empty folder, all three
-builds; the release runs of five tops at commit 30dc2b7, which adds only
-the records, the open-items list and notes):
+Release 1.3 rows, first clean build (commit 41f5924 from an empty folder,
+all three builds; the release runs of five tops at commit 30dc2b7, which
+adds only the records, the open-items list and notes):
 
 ====  ===========================  ============  ========  ====  ========  ========  ====  ======  ===========
 Run   Name                         Stage         WNS       TNS   Hold      Overflow  DRC   Area    Commit
@@ -197,7 +196,7 @@ Run   Name                         Stage         WNS       TNS   Hold      Overf
 76    pusch_l2_eco release         sign-off      --        --    --        --        --    --      30dc2b7
 ====  ===========================  ============  ========  ====  ========  ========  ====  ======  ===========
 
-Rows 54 to 76 are release 1.3 (``doc/release.rst``): one clean checkout of
+Rows 54 to 76 are release 1.3's first clean build (``doc/release.rst``): one clean checkout of
 commit 41f5924 with the three builds made side by side in one empty build
 folder (``make release``, ``make derivative``, ``make grade``, each ending
 with ``check-release`` passed), a checkout of its own for each recorded
@@ -219,5 +218,55 @@ pusch_l2-5.rst, pusch_l2_eco-2.rst, pusch_fast_eco-2.rst): all gave
 SIGNOFF PASS with 30 checks but row 69, which failed ``electrical`` alone
 (0.346 ns of slew at SS on the changed derivative's new flag net, listed in
 ``tb/pending``). Row 71 is ``pusch_fast``'s release run (SIGNOFF PASS, 31
-checks, the lock and the record of pusch_fast-3 compared). Rows 72 to 76 are the other tops' release runs at 30dc2b7,
-which had not ended at this commit.
+checks, the lock and the record of pusch_fast-3 compared). Rows 72 to 76 are the other tops' release runs at 30dc2b7:
+the machine shut down while they ran, and they gave no verdict; the build
+folder went with it, and release 1.3 was built again (rows 77 onwards).
+
+Release 1.3 rows, second clean build (commit 432b4e6 from an empty folder,
+all three builds; the records at 9fce998, the release runs at 1585027 and
+83ffb16, which add only records, the open-items list, notes and the
+specification's text):
+
+====  ================================  ============  ========  ====  ========  ========  ====  ======  ===========
+Run   Name                              Stage         WNS       TNS   Hold      Overflow  DRC   Area    Commit
+====  ================================  ============  ========  ====  ========  ========  ====  ======  ===========
+77    detector release (1.3)            sign-off      +40.6 ps  0     +12.2 ps  0         0     54.1%   432b4e6
+78    detector_l2 release (1.3)         sign-off      +39.0 ps  0     +5.0 ps   0         0     54.1%   432b4e6
+79    detector_fast release (1.3)       sign-off      +26.9 ps  0     +8.1 ps   0         0     54.4%   432b4e6
+80    pusch_l2_eco (record, stopped)    sign-off      --        --    --        --        --    --      432b4e6
+81    pusch_eco (record, stopped)       sign-off      --        --    --        --        --    --      432b4e6
+82    pusch_fast_eco (record, stopped)  sign-off      --        --    --        --        --    --      432b4e6
+83    pusch_l2_eco (record, killed)     sign-off      --        --    --        --        --    --      9fce998
+84    pusch_eco-3 (record)              sign-off      +75.8 ps  0     +1.8 ps   0         0     --      9fce998
+85    pusch_fast_eco-3 (record)         sign-off      +17.3 ps  0     +6.3 ps   0         0     --      9fce998
+86    pusch_l2_eco-3 (record)           sign-off      +10.0 ps  0     +6.6 ps   0         0     --      9fce998
+87    pusch_eco release (1.3)           sign-off      +75.8 ps  0     +1.8 ps   0         0     --      1585027
+88    pusch_fast_eco release            sign-off      +17.3 ps  0     +6.3 ps   0         0     --      1585027
+89    pusch_l2_eco release              sign-off      +10.0 ps  0     +6.6 ps   0         0     --      83ffb16
+90    pusch release (1.3)               sign-off      +76.4 ps  0     +5.1 ps   0         0     --      83ffb16
+91    pusch_l2 release (1.3)            sign-off      +10.7 ps  0     +6.6 ps   0         0     --      83ffb16
+92    pusch_fast release (1.3)          sign-off      +18.4 ps  0     +6.3 ps   0         0     --      83ffb16
+====  ================================  ============  ========  ====  ========  ========  ====  ======  ===========
+
+Rows 77 to 92 are release 1.3 as released (``doc/release.rst``): one
+clean checkout of commit 432b4e6, which adds the flag's spare buffer to
+the change stage, with the three builds made side by side in one empty
+build folder (each ending with ``check-release`` passed), the partitions'
+release runs in that checkout, written to ``build/signoff/NAME``, and a
+checkout of its own for each recorded run, reading that folder. Rows 80
+to 82 were stopped: row 80's ``electrical`` check failed because nothing
+failed any more under the open-items row of the derivative's slew miss,
+which sign-off asks to remove, and rows 81 and 82 were stopped with it so
+that all three records would come from one commit; 9fce998 removes the
+row. Row 83 was killed out of memory 15 minutes in, with three top runs
+started within five minutes of each other (the machine's 47 GB), and was
+made again as row 86, beside the other two records. Rows 84 to 86 gave
+SIGNOFF PASS with 30 checks (pusch_eco-3.rst, pusch_fast_eco-3.rst,
+pusch_l2_eco-3.rst); rows 84 and 85 have the figures of rows 67 and 70 to
+the digit. The tops' release runs (rows 87 to 92) were then started at
+most three at a time, 18 minutes apart; memory in use, sampled every 20 s
+from the start of row 86, peaked at 37.7 GB.
+Rows 87 to 92 gave SIGNOFF PASS with 31 checks each, the lock and every
+figure of the committed record compared; their setup and hold slacks
+equal their records' to 0.1 ps (pusch_eco-3, pusch_fast_eco-3,
+pusch_l2_eco-3, and for the bases pusch-12, pusch_l2-5 and pusch_fast-3).

@@ -29,55 +29,48 @@ frozen, and a changed top made from it in metal only.
 
 The bases read INFO[15:8] REVISION as 0x00. The changed tops add ERRORS[3]
 (a held slot released as stale) and read REVISION 0x01; they use 22
-of the base's 341 spare cells and change only metal and vias
+of the base's 341 spare cells (23 on the derivative) and change only metal and vias
 (specification, Metal-only change). The partitions are those of releases
 1.0 to 1.2, and `make check-release` holds them to those releases and the
 bases to their frozen sums.
 
 ## Status
 
-**Release 1.3 is not complete.** From one clean build of commit 41f5924
-(`make release`, `make derivative` and `make grade`, every check of the
-project's own passed, the clock arrival at the partition ports included):
-
-- the three partitions passed their release runs, with their releases'
-  figures (rows 58 to 60 of `runs/README.rst`);
-- the bases `pusch` and `pusch_l2` passed their recorded runs (pusch-12,
-  pusch_l2-5); `pusch_fast` keeps its record pusch_fast-3 (the same
-  layout) and passed its release run;
-- the changed tops `pusch_eco` and `pusch_fast_eco` passed their recorded
-  runs (pusch_eco-2, pusch_fast_eco-2), each with its `[frozen]` table
-  keeping its base's base layers, pins, pin order and outline, and no cell
-  added, removed, resized or moved;
-- the changed derivative `pusch_l2_eco` failed its recorded run on one
-  check, `electrical`: the new flag's spare flop drives a 150 um net with
-  0.346 ns of slew at SS against 0.32 (pusch_l2_eco-2, `tb/pending`);
-- the release runs of `pusch`, `pusch_l2`, `pusch_eco`, `pusch_fast_eco`
-  and `pusch_l2_eco` at commit 30dc2b7 (which adds only the records, the
-  open-items list and notes) had not ended at this commit; no result of
-  theirs is claimed here.
+Release 1.3 is commit 83ffb16, from one clean build of commit 432b4e6
+(`make release`, `make derivative` and `make grade`; every check of the
+project's own passed, the clock arrival at the partition ports included).
+All nine levels gave SIGNOFF PASS in their release runs (rows 77 to 79
+and 87 to 92 of `runs/README.rst`): the three partitions, with their
+releases' figures; the three bases; and the three changed tops, each with
+its `[frozen]` table keeping its base's base layers, pins, pin order and
+outline and no cell added, removed, resized or moved, after their recorded
+runs (pusch_eco-3, pusch_l2_eco-3, pusch_fast_eco-3). The release runs ran
+at three commits, 432b4e6, 1585027 and 83ffb16, which differ only in
+records, the open-items list, notes and the specification's text.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (`runs/`, rows of
-`runs/README.rst`), all on one clean build of commit 41f5924, and the
-project's own checks from `make release`, `make derivative` and `make
-grade` on that build. The partitions' figures equal their releases'.
+`runs/README.rst`) on the clean build of commit 432b4e6, and the project's
+own checks from `make release`, `make derivative` and `make grade` on that
+build. The bases' records (pusch-12, pusch_l2-5 on a clean build of
+41f5924; pusch_fast-3 at 0af26f4) are of the same netlists, routed DEF
+and GDS, by their sums. The partitions' figures equal their releases'.
 
 | target | specification | release | derivative | speed grade | runs |
 |---|---|---|---|---|---|
-| setup at SS, partition | >= 0 ps | +40.6 ps | +39.0 ps | +26.9 ps | rows 58 to 60 |
-| hold, partition | >= 0 ps | +12.2 ps (FF) | +5.0 ps (FF) | +8.1 ps (FF) | rows 58 to 60 |
+| setup at SS, partition | >= 0 ps | +40.6 ps | +39.0 ps | +26.9 ps | rows 77 to 79 |
+| hold, partition | >= 0 ps | +12.2 ps (FF) | +5.0 ps (FF) | +8.1 ps (FF) | rows 77 to 79 |
 | setup at SS, base top | >= 0 ps | +76.4 ps | +10.7 ps | +18.4 ps | pusch-12, pusch_l2-5; pusch_fast-3 (0af26f4, same layout) |
 | hold, base top | >= 0 ps | +5.1 ps (FF) | +6.6 ps (FF) | +6.3 ps (FF) | the same |
-| setup at SS, changed top | >= 0 ps | +75.8 ps | +9.3 ps (run failed on slew) | +17.3 ps | pusch_eco-2, pusch_l2_eco-2, pusch_fast_eco-2 |
+| setup at SS, changed top | >= 0 ps | +75.8 ps | +10.0 ps | +17.3 ps | pusch_eco-3, pusch_l2_eco-3, pusch_fast_eco-3 |
 | hold, changed top | >= 0 ps | +1.8 ps (FF, the new flag's reset path) | +6.6 ps (FF) | +6.3 ps (FF) | the same |
-| changed top against its base | no cell added, removed, resized or moved | 0 of each, 46 nets rerouted | 0 of each, 45 nets | 0 of each, 46 nets | the same (`frozen`, goals) |
-| flat setup / hold across both levels | >= 0 ps | +34.8 / +8.3 ps | +10.1 / +8.4 ps | +21.8 / +8.1 ps | check-flat-timing (changed tops: +34.8 / +5.3, +9.9 / +8.4, +21.8 / +8.1) |
+| changed top against its base | no cell added, removed, resized or moved | 0 of each, 46 nets rerouted | 0 of each, 46 nets | 0 of each, 46 nets | the same (`frozen`, goals) |
+| flat setup / hold across both levels | >= 0 ps | +34.8 / +8.3 ps | +10.1 / +8.4 ps | +21.8 / +8.1 ps | check-flat-timing (changed tops: +34.8 / +5.3, +9.5 / +8.4, +21.8 / +8.1) |
 | throughput | >= 240 REs per 1,000 cycles per lane | 248.2 | 496.3 (248.2 per lane) | 248.2 | bench test=workload |
 | estimate read latency | 7 cycles, every pair | 7, 32 pairs | 7, 32 pairs | 7, 32 pairs | check-latency-gates, bases and changed tops |
 | top cells | at most 1.5 x `cells` synthesized | 26,177 synthesized | 26,086 | 26,734 | pusch-12, pusch_l2-5, pusch_fast-3 |
-| spare cells | about 1% of the top | 341 (31 clusters), 22 used by the change | 341, 22 used | 341, 22 used | make eco |
+| spare cells | about 1% of the top | 341 (31 clusters), 22 used by the change | 341, 23 used (a buffer for the flag) | 341, 22 used | make eco |
 | partition utilization | 53 to 55% routed | 54.1% | 54.1% | 54.4% | check-targets |
 | SLVT | <= 28% per level | partition 0.4%, top 8.2% | partition 0.3%, top 3.5% | partition 10.2%, top 10.0% | check-targets |
 | clock arrival at partition ports | <= 30 ps | 23.3 ps SS | 22.2 ps SS | 19.9 ps SS | check-targets, bases and changed tops |
@@ -101,21 +94,20 @@ to their frozen sums; the clock arrival at the partition ports within
 30 ps on every top, by a delay buffer on the partition clock pins that
 came early; the revision field, traced on every routed top; the
 metal-only change (ERRORS[3], REVISION 0x01) as a patch, a unit test and a
-change stage on each base's routed database, with SIGNOFF PASS on the
-release's and the grade's changed tops, the new tests passing on the RTL
-and on each routed netlist, and mutants of the new logic killed by the bench or that test;
+change stage on each base's routed database, with SIGNOFF PASS on all
+three changed tops (the derivative's with a spare buffer on the new flag,
+whose slew missed without it), the new tests passing on the RTL and on
+each routed netlist, and mutants of the new logic killed by the bench or
+that test;
 the view read-back within 1 ps in both timers on every build; and the
 change's tests in CI.
 
 Open, with their reasons (`doc/release.rst` gives the detail and the
 history of earlier releases):
 
-- `pusch_l2_eco` fails `electrical` (above): the change stage takes the
-  nearest free spare for each gate and does not bound the slew of the nets
-  it builds. A spare buffer beside the flag's flop, as the stage already
-  puts on the released slot's long line, was not made in this release.
-- Release runs at five of the nine levels (the tops but `pusch_fast`) had
-  not ended at this commit.
+- The change stage bounds the slew of one net it builds, the flag's (a
+  spare buffer when a reader lies over 60 um from the flop); sign-off's
+  `electrical` check judged the rest on all three changed tops.
 - Thin margins: hold +1.8 ps at FF on `pusch_eco`, from the register
   reset's pipeline flop through one spare NOR to the new flag's flop;
   setup +10.7 ps at SS on `pusch_l2` (an input port path into the
