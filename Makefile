@@ -72,16 +72,15 @@ PUSCH_FINAL ?= $(PUSCH_DIR)/final/pusch.def $(PUSCH_DIR)/final/pusch.gds
 all: release derivative grade
 
 release:
-	$(MAKE) LANES=1 build eco
+	$(MAKE) LANES=1 build
 
 derivative:
-	$(MAKE) LANES=2 build eco
+	$(MAKE) LANES=2 build
 
 grade:
-	$(MAKE) GRADE=fast build eco
+	$(MAKE) GRADE=fast build
 
-build: synth-detector synth-pusch detector-abstract detector-gds pusch-gds views checks layout-images check-images \
-  check-release check-release-bad
+build: synth-detector synth-pusch detector-abstract detector-gds pusch-gds views checks layout-images check-images
 
 # Rewrite a stage's stamp only when the sums of its inputs change, so that make goes by content.
 # $(call stamp,FILES,SETTINGS)

@@ -29,10 +29,10 @@ module axil_regs (
   input  logic [15:0] status_step_b,
   input  logic [31:0] status_slots,
   input  logic [31:0] status_symbols,
-  input  logic [2:0]  status_errors,
+  input  logic [3:0]  status_errors,
   input  logic [1:0]  status_state,
   input  logic [3:0]  status_slot,
-  output logic [2:0]  errors_clear,
+  output logic [3:0]  errors_clear,
   output logic        counts_clear
 );
 
@@ -151,7 +151,7 @@ module axil_regs (
           QAM: cfg_qam <= w_low[1:0];
           DMRS: cfg_sym1 <= w_low;
           SCALE: cfg_scale <= w_low;
-          ERRORS: errors_clear <= w_low[2:0];
+          ERRORS: errors_clear <= w_low[3:0];
           CLEAR: counts_clear <= w_low[0];
           default: ;
         endcase
@@ -188,7 +188,7 @@ module axil_regs (
       STEP_B: read_value = {{16{status_step_b[15]}}, status_step_b};
       SLOTS: read_value = status_slots;
       SYMBOLS: read_value = status_symbols;
-      ERRORS: read_value = {29'd0, status_errors};
+      ERRORS: read_value = {28'd0, status_errors};
       CLEAR: read_value = '0;
       STATUS: read_value = {24'd0, status_slot, 2'd0, status_state};
       INFO: read_value = {16'd0, revision, 6'd0, lanes};

@@ -25,6 +25,7 @@ module dispatcher (
   output logic [1:0]   slot_state,
   output logic         err_order,
   output logic         err_discard,
+  output logic         stale_release,
   output logic         slot_done
 );
 
@@ -368,6 +369,7 @@ module dispatcher (
       slot_done <= 1'b0;
       err_discard <= 1'b0;
       err_order <= 1'b0;
+      stale_release <= 1'b0;
     end else begin
       state <= state_next;
       discarding <= discarding_next;
@@ -391,6 +393,8 @@ module dispatcher (
       slot_done <= release_slot && detected;
       err_discard <= discard;
       err_order <= order_error || carrier_error || early_last;
+      // A held slot leaves READY for LOAD only when it is released as stale
+      stale_release <= (state == READY) && (state_next == LOAD);
     end
   end
 

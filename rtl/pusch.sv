@@ -107,13 +107,14 @@ module pusch (
   logic        err_count;
   logic        err_order;
   logic        err_discard;
+  logic        stale_release;
   logic        slot_done;
   logic        symbol_sent;
-  logic [2:0]  errors_clear;
+  logic [3:0]  errors_clear;
   logic        counts_clear;
   logic [31:0] status_slots;
   logic [31:0] status_symbols;
-  logic [2:0]  status_errors;
+  logic [3:0]  status_errors;
   logic [15:0] status_step_a;
   logic [15:0] status_step_b;
 
@@ -251,6 +252,7 @@ module pusch (
     .slot_state    (slot_state),
     .err_order     (err_order),
     .err_discard   (err_discard),
+    .stale_release (stale_release),
     .slot_done     (slot_done)
   );
 
@@ -410,6 +412,7 @@ module pusch (
     .err_count      (err_count),
     .err_order      (err_order),
     .err_discard    (err_discard),
+    .err_stale      (stale_release),
     .offsets_update (offsets_update),
     .step_a         (step_a),
     .step_b         (step_b),

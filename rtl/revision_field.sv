@@ -18,8 +18,8 @@ module revision_field (
     );
   end
 
-  // Revision 0x00
-  assign revision = tie_low;
-  assign unused_high = ^tie_high;
+  // Revision 0x02
+  assign revision = {tie_low[7:2], tie_high[1], tie_low[0]};
+  assign unused_high = ^{tie_high[7:2], tie_low[1], tie_high[0]};
 
 endmodule

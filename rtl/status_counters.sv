@@ -8,23 +8,24 @@ module status_counters (
   input  logic        err_count,
   input  logic        err_order,
   input  logic        err_discard,
+  input  logic        err_stale,
   input  logic        offsets_update,
   input  logic [15:0] step_a,
   input  logic [15:0] step_b,
-  input  logic [2:0]  errors_clear,
+  input  logic [3:0]  errors_clear,
   input  logic        counts_clear,
   output logic [31:0] status_slots,
   output logic [31:0] status_symbols,
-  output logic [2:0]  status_errors,
+  output logic [3:0]  status_errors,
   output logic [15:0] status_step_a,
   output logic [15:0] status_step_b
 );
 
-  logic [2:0]  errors_clear_seen;
+  logic [3:0]  errors_clear_seen;
   logic        counts_clear_seen;
-  logic [2:0]  errors_clear_edge;
+  logic [3:0]  errors_clear_edge;
   logic        counts_clear_edge;
-  logic [2:0]  error_set;
+  logic [3:0]  error_set;
   logic [1:0]  count_event;
   logic [31:0] count [2];
   logic        steps_clk;
@@ -44,7 +45,7 @@ module status_counters (
   end
 
   // Keep the flags; an error in the clear cycle stays set
-  assign error_set = {err_discard, err_order, err_count};
+  assign error_set = {err_stale, err_discard, err_order, err_count};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -315,7 +315,7 @@ check-views-bad: $(VIEW_BAD_REPORT).txt $(VIEW_BAD_TIMERS_REPORT).txt
 # Each bit of the revision field from the tie cell of its level to the read
 # data register, on the routed top. The bad case ties the loads of one bit's
 # net to a constant, as folding in synthesis would: the trace must fail.
-REVISION ?= 0x00
+REVISION ?= 0x02
 REVISION_BAD_DIR := $(CHECKS_DIR)/revision_bad
 
 check-revision: check-revision-bad $(PUSCH_FINAL_DIR)/pusch.v scripts/trace_revision.py

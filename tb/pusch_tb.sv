@@ -521,7 +521,7 @@ module pusch_tb;
     symbols_counted = 0;
   endtask
 
-  task automatic check_counts(int slots, logic [2:0] errors);
+  task automatic check_counts(int slots, logic [3:0] errors);
     logic [31:0] value;
     expect_reg("SLOTS", SLOTS, slots);
     expect_reg("SYMBOLS", SYMBOLS, symbols_counted);
@@ -568,7 +568,7 @@ module pusch_tb;
   endtask
 
   // Wait for every slot due, then for stray words, and check the sources ran dry.
-  task automatic drain(int slots, logic [2:0] errors);
+  task automatic drain(int slots, logic [3:0] errors);
     step("draining");
     wait_detected();
     cycles(400);
@@ -613,8 +613,9 @@ module pusch_tb;
     expect_reg("STATUS", STATUS, 32'h0);
     reg_read(INFO, info);
     lanes = int'(info[1:0]);
-    if (lanes < 1 || lanes > 2 || info[31:2] != 0) begin
-      fail($sformatf("INFO reads 0x%08h, expected 1 or 2 lanes", info));
+    // REVISION reads 0x02 in INFO[15:8]
+    if (lanes < 1 || lanes > 2 || info[31:2] != {16'd0, 8'h02, 6'd0}) begin
+      fail($sformatf("INFO reads 0x%08h, expected REVISION 0x02 and 1 or 2 lanes", info));
     end
     note($sformatf("INFO: %0d lanes per partition", lanes));
   endtask
@@ -1058,7 +1059,8 @@ module pusch_tb;
     check_detecting(good, 13, 2 * good.n_smp);
     wait_detected();
     cycles(400);
-    check_counts(2, 0);
+    // The stale release of slot 6 now sets ERRORS[3]
+    check_counts(2, 4'h8);
 
     step("slot_sequence: slot 14 with one estimate word missing, then slot 15");
     queue_estimates(bad, 14);
@@ -1069,11 +1071,281 @@ module pusch_tb;
     check_detecting(good, 15, 3 * good.n_smp + bad.n_smp);
     wait_detected();
     cycles(400);
-    check_counts(3, 3'b101);
+    // ERRORS[3] stays set from the stale release of slot 6
+    check_counts(3, 4'hD);
     reg_write(ERRORS, 32'h1);
-    expect_reg("ERRORS after clearing bit 0", ERRORS, 32'h4);
+    // ERRORS[3] stays set from the stale release of slot 6
+    expect_reg("ERRORS after clearing bit 0", ERRORS, 32'hC);
     reg_write(ERRORS, 32'h4);
-    drain(3, 0);
+    // ERRORS[3] stays set from the stale release of slot 6
+    drain(3, 4'h8);
+  endtask
+
+  // Lane count of the build, which its design description defines for the bench too
+`ifdef PUSCH_LANES
+  localparam int BUILD_LANES = `PUSCH_LANES;
+`else
+  localparam int BUILD_LANES = 1;
+`endif
+
+  // The set and clear sweep: stale beats released 0 to SWEEP_BEATS - 1 cycles after the aligned start, the write of
+  // ERRORS[3] started SWEEP_WRITE cycles after it.
+  localparam int SWEEP_BEATS = 16;
+  localparam int SWEEP_WRITE = 6;
+
+  // Queue a slot of one estimate word with tlast, which the core drops for its count.
+  function automatic void queue_short_slot(tb_case from, int slot);
+    logic [132:0] word = from.est_word(0, slot);
+    word[132] = 1'b1;
+    u_est_source.push(word);
+  endfunction
+
+  // Wait until the core holds the slot with its offsets ready.
+  task automatic wait_held(int slot, int limit = 20000);
+    logic [31:0] status;
+    int waited = 0;
+    do begin
+      reg_read(STATUS, status);
+      waited += 16;
+      if (waited > limit) begin
+        fail($sformatf("STATUS stays 0x%02h, never holding slot %0d ready", status, slot));
+      end
+    end while (status[7:0] != {4'(slot), 4'(STATE_READY)});
+  endtask
+
+  // ERRORS[3] from stale releases: the flag alone, W1C, a set and a clear together, each reset alone, REVISION.
+  task automatic test_errors_stale();
+    tb_case good = load_case("qam256");
+    int cut = good.n_smp / 2 + 1001;
+    int slot;
+    int first_set;
+    int est_base;
+    int smp_base;
+    int release_edge;
+    bit outcome [SWEEP_BEATS];
+    logic [128:0] stale;
+    logic [1:0] resp;
+    logic [31:0] flags;
+    string beat_state;
+    logic [31:0] data;
+    cycle_limit = 120000;
+
+    step("errors_stale: REVISION and lanes in INFO");
+    expect_reg("INFO", INFO, {16'd0, 8'h02, 6'd0, 2'(BUILD_LANES)});
+
+    // stale release of slot 2 by the samples of slot 3, then rst_n alone while slot 3 is detected
+    configure(good);
+    step("errors_stale: estimates of slots 2 and 3, samples of slot 3 (1 ahead of 2)");
+    queue_estimates(good, 2);
+    queue_estimates(good, 3);
+    queue_samples(good, 3, 0, cut);
+    u_score.expect_slot(good, 3);
+    check_detecting(good, 3, 0);
+    expect_reg("ERRORS after the stale release of slot 2", ERRORS, 32'h8);
+    wait_samples(cut);
+    smp_hold = 1'b1;
+    est_hold = 1'b1;
+    cycles(4);
+
+    // A flush word ends the discard after the reset, and the start beat of slot 4 waits for its offsets.
+    step("errors_stale: rst_n low for 6 cycles, then a read and both streams from the first cycle");
+    u_est_source.push({1'b1, 4'd4, 128'd0});
+    queue_estimates(good, 4);
+    queue_samples(good, 4);
+    u_score.expect_slot(good, 4);
+    fork
+      core_reset(6, 1'b1);
+      begin
+        @(posedge rst_n);
+        u_axil.read(ERRORS, data, resp);
+      end
+    join
+    if (resp !== OKAY || data !== 32'h8) begin
+      fail($sformatf("first read after the core reset: ERRORS 0x%08h, response %b, expected 0x8", data, resp));
+    end
+    note($sformatf("first read after the core reset taken at axil_clk edge %0d, ERRORS 0x%0h", u_axil.read_edge, data));
+    wait_estimates(2 * good.n_est + 1);
+    check_first_beat("s_est_", u_est_source.resume_edge);
+    wait_samples(cut + 1);
+    check_first_beat("s_smp_", u_smp_source.resume_edge);
+    step("errors_stale: slot 4 after the reset");
+    check_detecting(good, 4, cut);
+    wait_detected();
+    cycles(400);
+    expect_reg("ERRORS after the core reset and slot 4", ERRORS, 32'h8);
+
+    // write 1 to clear, and only to clear bit 3
+    step("errors_stale: W1C of ERRORS[3]");
+    reg_write(ERRORS, 32'h7);
+    expect_reg("ERRORS after writing 1 to bits 0 to 2", ERRORS, 32'h8);
+    reg_write(ERRORS, 32'hFFFF_FFF7);
+    expect_reg("ERRORS after writing 0 to bit 3 and 1 to every other bit", ERRORS, 32'h8);
+    reg_write(ERRORS, 32'h8, 4'b1110);
+    expect_reg("ERRORS after writing bit 3 without its byte strobe", ERRORS, 32'h8);
+    reg_write(ERRORS, 32'h8);
+    expect_reg("ERRORS after clearing bit 3", ERRORS, 32'h0);
+
+    // A stale release register that the core reset leaves set would keep setting ERRORS[3] against the clear.
+    step("errors_stale: rst_n low from cycle 0 to 16 of a stale release, and a clear of ERRORS[3] in the reset");
+    slot = 5;
+    queue_short_slot(good, slot);
+    for (int delay = 0; delay <= 16; delay++) begin
+      wait_held(slot);
+      reg_write(ERRORS, 32'hF);
+      expect_reg("ERRORS before the stale beat", ERRORS, 32'h0);
+      smp_hold = 1'b1;
+      stale = good.smp_beat(0, (slot + 1) % 16);
+      stale[128] = 1'b1;
+      u_smp_source.push(stale);
+      @(posedge axil_clk);
+      @(negedge clk);
+      fork
+        begin
+          cycles(4);
+          smp_hold = 1'b0;
+        end
+        begin
+          cycles(delay);
+          rst_n = 1'b0;
+        end
+      join
+      cycles(8);
+      reg_read(ERRORS, flags);
+      reg_write(ERRORS, 32'h8);
+      reg_read(ERRORS, data);
+      beat_state = (u_smp_source.pending() != 0) ? "held" : "taken";
+      note($sformatf("rst_n low from cycle %0d, stale beat at 4 %s: ERRORS 0x%0h before the clear, 0x%0h after", delay,
+                     beat_state, flags, data));
+      if (data !== 32'h0) begin
+        fail($sformatf("ERRORS reads 0x%0h after a clear of bit 3 in a reset from cycle %0d, expected 0x0", data,
+                       delay));
+      end
+
+      // End the reset with a flush word. A dropped slot of the beat's number takes a held stale beat, and a beat that
+      // went in before the reset is gone with it.
+      rst_n = 1'b1;
+      u_est_source.push({1'b1, 4'((slot + 1) % 16), 128'd0});
+      if (u_smp_source.pending() != 0) begin
+        queue_short_slot(good, (slot + 1) % 16);
+      end
+      if (delay < 16) begin
+        queue_short_slot(good, (slot + 2) % 16);
+      end
+      slot = (slot + 2) % 16;
+    end
+
+    // Aim a clear of ERRORS[3] at a stale release. The interface gives no latency from a port to the flag, so the
+    // write stays at one place, aligned to axil_clk, and each stale beat comes one cycle later than the one before.
+    // An early beat sets the flag ahead of the clear, which clears it, and a late one sets it after the clear. One
+    // beat meets the clear in the cycle of its set and must leave the flag set, so the flag must read clear and then
+    // set along the beats, changing once. Which beat met the clear does not show at the ports.
+    step($sformatf("errors_stale: a set and a clear in one cycle, %0d stale beats a cycle apart", SWEEP_BEATS));
+    queue_short_slot(good, slot);
+    for (int delay = 0; delay < SWEEP_BEATS; delay++) begin
+      wait_held(slot);
+      reg_write(ERRORS, 32'hF);
+      expect_reg("ERRORS before the stale beat", ERRORS, 32'h0);
+      smp_hold = 1'b1;
+      stale = good.smp_beat(0, (slot + 1) % 16);
+      stale[128] = 1'b1;
+      u_smp_source.push(stale);
+      @(posedge axil_clk);
+      @(negedge clk);
+      fork
+        begin
+          cycles(delay);
+          smp_hold = 1'b0;
+        end
+        begin
+          cycles(SWEEP_WRITE);
+          reg_write(ERRORS, 32'h8);
+        end
+      join
+      cycles(16);
+      reg_read(ERRORS, data);
+      if (data != 32'h0 && data != 32'h8) begin
+        fail($sformatf("ERRORS reads 0x%0h after stale beat %0d beside a clear of bit 3, expected 0x0 or 0x8", data,
+                       delay));
+      end
+      outcome[delay] = data[3];
+      note($sformatf("stale beat %0d cycles after the start, write %0d: ERRORS[3] %0d", delay, SWEEP_WRITE, data[3]));
+
+      // Take the held stale beat with a dropped slot of its own number.
+      queue_short_slot(good, (slot + 1) % 16);
+      if (delay + 1 < SWEEP_BEATS) begin
+        queue_short_slot(good, (slot + 2) % 16);
+      end
+      slot = (slot + 2) % 16;
+    end
+    first_set = -1;
+    foreach (outcome[delay]) begin
+      if (outcome[delay] && first_set < 0) begin
+        first_set = delay;
+      end
+      if (!outcome[delay] && first_set >= 0) begin
+        fail($sformatf("ERRORS[3] is clear after stale beat %0d, but set after the earlier beat %0d", delay,
+                       first_set));
+      end
+    end
+    if (first_set < 0) begin
+      fail("ERRORS[3] is clear after every stale beat of the sweep");
+    end
+    if (first_set == 0) begin
+      fail("ERRORS[3] is set after every stale beat of the sweep, so none came before the clear");
+    end
+    note($sformatf("ERRORS[3] clear up to stale beat %0d and set from beat %0d", first_set - 1, first_set));
+
+    // The last stale beat set ERRORS[3], and the dropped slot that took it set bits 0 and 2.
+    configure(good);
+    step($sformatf("errors_stale: axil_rst_n alone while the estimates of slot %0d load", slot));
+    est_base = u_est_source.sent;
+    queue_estimates(good, slot);
+    wait_estimates(est_base + good.n_est / 4);
+    est_hold = 1'b1;
+    cycles(8);
+    expect_reg("ERRORS before the register reset", ERRORS, 32'hD);
+
+    // Present the next estimate word from the edge that samples axil_rst_n high.
+    axil_reset(4);
+    cycles(1);
+    est_hold = 1'b0;
+    release_edge = edge_count;
+    symbols_counted = 0;
+    u_axil.read(ERRORS, data, resp);
+    if (resp !== OKAY || data !== 32'h0) begin
+      fail($sformatf("first read after the register reset: ERRORS 0x%08h, response %b, expected 0x0", data, resp));
+    end
+    note($sformatf("first read after the register reset taken at axil_clk edge %0d, release at %0d", u_axil.read_edge,
+                   axil_release_edge));
+    if (u_est_source.resume_edge < release_edge + 1 || u_est_source.resume_edge > release_edge + 2) begin
+      fail($sformatf("s_est_: the word presented after the register reset went at edge %0d, expected %0d or %0d",
+                     u_est_source.resume_edge, release_edge + 1, release_edge + 2));
+    end
+    note($sformatf("s_est_: first word after the register reset taken at edge %0d, presented from edge %0d",
+                   u_est_source.resume_edge, release_edge));
+    expect_reg("INFO after the register reset", INFO, {16'd0, 8'h02, 6'd0, 2'(BUILD_LANES)});
+    expect_reg("CTRL after the register reset", CTRL, 32'h0);
+
+    // The slot keeps its own snapshot with CTRL.enable 0.
+    step($sformatf("errors_stale: slot %0d after the register reset", slot));
+    smp_base = u_smp_source.sent;
+    queue_samples(good, slot);
+    u_score.expect_slot(good, slot);
+    check_detecting(good, slot, smp_base);
+    wait_detected();
+    cycles(400);
+    check_counts(1, 0);
+
+    // A stale release after the register reset sets ERRORS[3] again.
+    configure(good);
+    step($sformatf("errors_stale: dropped slot %0d released by a start beat of slot %0d", (slot + 1) % 16,
+                   (slot + 2) % 16));
+    queue_short_slot(good, (slot + 1) % 16);
+    wait_held((slot + 1) % 16);
+    stale = good.smp_beat(0, (slot + 2) % 16);
+    stale[128] = 1'b1;
+    u_smp_source.push(stale);
+    drain(1, 4'h9);
   endtask
 
   initial begin
@@ -1099,6 +1371,7 @@ module pusch_tb;
       "reset_axil": test_reset_axil();
       "registers": test_registers();
       "slot_sequence": test_slot_sequence();
+      "errors_stale": test_errors_stale();
       "qam": test_qam();
       default: fail($sformatf("no test named %s", test_name));
     endcase
