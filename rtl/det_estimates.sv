@@ -57,8 +57,8 @@ module det_estimates (
   logic         e1_valid;
   logic         e1_first;
   logic         e1_last;
-  logic [21:0]  e1_sq_i;
-  logic [21:0]  e1_sq_q;
+  logic [22:0]  e1_sq_i;
+  logic [22:0]  e1_sq_q;
   logic [7:0]   e1_w;
   logic         e2_valid;
   logic         e2_first;
@@ -191,15 +191,16 @@ module det_estimates (
 
   // Square, round and weight
   always_ff @(posedge clk) begin
-    e1_sq_i <= 22'(e0_h_i * e0_h_i);
-    e1_sq_q <= 22'(e0_h_q * e0_h_q);
+    // (-2048)^2 = 2^22 needs all 23 bits
+    e1_sq_i <= 23'(e0_h_i * e0_h_i);
+    e1_sq_q <= 23'(e0_h_q * e0_h_q);
     e1_w <= e0_w;
     e1_first <= e0_first;
     e1_last <= e0_last;
   end
 
   always_ff @(posedge clk) begin
-    e2_energy <= 16'(({1'b0, e1_sq_i} + {1'b0, e1_sq_q} + 23'd128) >> 8);
+    e2_energy <= 16'(({1'b0, e1_sq_i} + {1'b0, e1_sq_q} + 24'd128) >> 8);
     e2_w <= e1_w;
     e2_first <= e1_first;
     e2_last <= e1_last;
