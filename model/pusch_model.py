@@ -787,7 +787,7 @@ def selftest_taps():
     for step in range(-32768, 32768, 7):
         eps = step / 65536 / tables.SYMBOL_TO_USEFUL
         for k, c in zip(TAP_OFFSETS, ici_taps(step)):
-            worst = max(worst, abs(c - 2048 * float_sinc(k + eps)))
+            worst = max(worst, abs(c - 2048 * (-1) ** k * float_sinc(k + eps)))
     check("ICI tap error, Q11", worst, 2.0)
 
 

@@ -29,8 +29,10 @@ def step_recip_table():
 
 
 def ici_coefficient(k, eps):
+    """Leakage of RE i + k into RE i over the own term, (-1)^k sinc(k + eps):
+    the sign of the DFT leakage, eps / (k + eps) to within 1/N."""
     x = k + eps
-    return math.sin(math.pi * x) / (math.pi * x)
+    return (-1) ** k * math.sin(math.pi * x) / (math.pi * x)
 
 
 def tap_table(k):
