@@ -37,6 +37,20 @@ module est_prefetch #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Check the pushes and pops from the first edge after a reset has acted:
+  // before it the state is arbitrary
+  logic reset_acted = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end else if (reset_acted) begin
+      assert (!pop || valid[0]) else $error("est_prefetch: pop from an empty FIFO");
+      assert (!push || !valid[DEPTH-1] || pop) else $error("est_prefetch: push into a full FIFO");
+    end
+  end
+`endif
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic         entry_clk;
     logic [127:0] data;

@@ -99,6 +99,22 @@ module xbar
     end
   end
 
+`ifndef SYNTHESIS
+  // Check the partitions' credit counters from the first edge after a reset
+  // has acted: a request into a full port FIFO would be lost
+  logic reset_acted = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end else if (reset_acted) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        assert (!(part_req_valid[p] && full[p] && !taken[p]))
+          else $error("xbar: partition %0d request into a full port FIFO", p);
+      end
+    end
+  end
+`endif
+
   // partition 0 port
   xbar_port u_port0 (
     .clk           (clk),

@@ -103,6 +103,19 @@ module xbar_port
   assign second_target = target[1];
   assign second = entry[1][WIDTH-1 -: SECOND_WIDTH];
 
+`ifndef SYNTHESIS
+  // Check the pops from the first edge after a reset has acted: before it
+  // the state is arbitrary
+  logic reset_acted = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end else if (reset_acted) begin
+      assert (!pop || valid[0]) else $error("xbar_port: pop from an empty FIFO");
+    end
+  end
+`endif
+
   // return repeat register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
