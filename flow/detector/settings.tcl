@@ -13,6 +13,9 @@ set macro_halo 2.7
 set macro_orientation MY
 
 # Pins
+# Each pin takes its place from the frozen table: the pin placer puts them
+# elsewhere once the netlist changes.
+set frozen_pin_table flow/pins.tsv
 set pin_edge right
 set pin_layer M4
 set estimate_share 0.40

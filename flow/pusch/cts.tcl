@@ -66,15 +66,19 @@ foreach {name net} $banks {
   $input connect [[$leaf_buffer findITerm A] getNet]
 }
 
-# Delay the clock pins of the partitions that the settings name by one
-# buffer, which brings their inside nearer the top's port registers
-foreach {name cell} $partition_clock_delays {
+# Delay the clock pins of the partitions that the settings name by a chain
+# of buffers, which brings their inside nearer the top's port registers
+foreach {name cells} $partition_clock_delays {
   set box [[[$block findInst $name] findITerm clk] getBBox]
-  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/clk] \
-    -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
-    -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
-  set_dont_touch [list $buffer]
-  puts "Clock: $name clock pin delayed by a $cell"
+  set suffix ""
+  foreach cell $cells {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/clk] \
+      -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
+      -buffer_name ${name}_clock_delay$suffix -net_name ${name}_clock_delay$suffix]
+    set_dont_touch [list $buffer]
+    set suffix _[incr stage($name)]
+  }
+  puts "Clock: $name clock pin delayed by [join $cells {, }]"
 }
 
 # Order the inner flops of each run of a scan chain by their clock leaf,

@@ -66,7 +66,7 @@ set spare_cluster {SDFHx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 30
-# Partitions whose clock pin gets one delay buffer after the tree, with the cell.
+# Partitions whose clock pin gets delay buffers after the tree, with their cells.
 # Timed flat at SS on the base with the spare flops (run pusch-11), the top's
 # registers on the ports of u_det1 and u_det2 were clocked 8.7 to 34.8 and
 # 10.3 to 34.0 ps after the partitions' own, those of u_det0 and u_det3

@@ -16,6 +16,11 @@ set scan_enable_branch place
 
 # Clock tree
 # The grade's top registers stood within 19.9 ps of the partitions' at SS
-# (run pusch_fast-3) with no delay on the partitions' clock pins, and keep
-# the release's tree of that run.
-set partition_clock_delays {}
+# (run pusch_fast-3) with no delay on the partitions' clock pins. In the
+# first layout of release 1.4 (commit d82be1e) every partition stood 4.0 to
+# 40.9 ps early, flat at SS, and the early mean arrival that the input
+# budgets follow left s_est_tdata 5.2 ps short of hold. Two buffers on each
+# clock pin, about 20 ps at SS, centre them.
+set partition_clock_delays {u_det0 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+  u_det1 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L} u_det2 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+  u_det3 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}}

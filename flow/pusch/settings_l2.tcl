@@ -24,6 +24,8 @@ set upper_strap_spacing 3.0
 # partition's own, and on u_det2's -2.7 to 26.0 ps, while the delayed
 # partitions stood at -11.3 to 25.4 ps. u_det0 takes the buffer too. With
 # a buffer on all four, u_det2's outputs were launched 32.3 ps after the
-# top's registers (flat at SS): it keeps its pin undelayed.
-set partition_clock_delays {u_det0 BUFx2_ASAP7_75t_L u_det1 BUFx2_ASAP7_75t_L
-  u_det3 BUFx2_ASAP7_75t_L}
+# top's registers (flat at SS). With the buffer on u_det0, u_det1 and u_det3
+# in the first layout of release 1.4 (commit d82be1e), those partitions
+# stood 0.4 to 33.3 ps late against the top's registers, flat at SS, and
+# u_det2 -16.8 to 12.9 ps: the two-lane top keeps every pin undelayed.
+set partition_clock_delays {}
