@@ -71,8 +71,8 @@
     "instance": "dut.u_det0",
     "plusargs": [
       "+test=workload",
-      "+test=small_offset",
-      "+test=large_offset",
+      "+test=offsets",
+      "+test=full_scale",
       "+test=backpressure",
       "+test=stalls",
       "+test=reset_est",
@@ -80,7 +80,8 @@
       "+test=reset_axil",
       "+test=registers",
       "+test=slot_sequence",
-      "+test=qam"
+      "+test=qam",
+      "+test=errors_stale"
     ]
   },
   "spec": "doc/specification.rst",

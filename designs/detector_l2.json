@@ -74,8 +74,8 @@
     "instance": "dut.u_det0",
     "plusargs": [
       "+test=workload",
-      "+test=small_offset",
-      "+test=large_offset",
+      "+test=offsets",
+      "+test=full_scale",
       "+test=backpressure",
       "+test=stalls",
       "+test=reset_est",
@@ -83,7 +83,8 @@
       "+test=reset_axil",
       "+test=registers",
       "+test=slot_sequence",
-      "+test=qam"
+      "+test=qam",
+      "+test=errors_stale"
     ],
     "defines": [
       "PUSCH_LANES=2"

@@ -82,8 +82,8 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=small_offset",
-      "+test=large_offset",
+      "+test=offsets",
+      "+test=full_scale",
       "+test=backpressure +seed=1",
       "+test=stalls +seed=2",
       "+test=reset_est",
@@ -91,7 +91,8 @@
       "+test=reset_axil",
       "+test=registers",
       "+test=slot_sequence",
-      "+test=qam"
+      "+test=qam",
+      "+test=errors_stale"
     ]
   },
   "spec": "doc/specification.rst",

@@ -85,8 +85,8 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=small_offset",
-      "+test=large_offset",
+      "+test=offsets",
+      "+test=full_scale",
       "+test=backpressure +seed=1",
       "+test=stalls +seed=2",
       "+test=reset_est",
@@ -94,7 +94,8 @@
       "+test=reset_axil",
       "+test=registers",
       "+test=slot_sequence",
-      "+test=qam"
+      "+test=qam",
+      "+test=errors_stale"
     ],
     "defines": [
       "PUSCH_LANES=2"

@@ -775,6 +775,11 @@ module pusch_tb;
     two_slots(first, 15, second, 0);
   endtask
 
+  task automatic test_offsets();
+    cycle_limit = 100000;
+    two_slots(load_case("small_offset"), 7, load_case("large_offset"), 8);
+  endtask
+
   task automatic test_qam();
     cycle_limit = 100000;
     two_slots(load_case("qam256"), 9, load_case("qpsk2"), 10);
@@ -1364,6 +1369,8 @@ module pusch_tb;
       "workload": test_workload();
       "small_offset": test_single("small_offset", 7);
       "large_offset": test_single("large_offset", 8);
+      "offsets": test_offsets();
+      "full_scale": test_single("full_scale", 4);
       "backpressure": test_backpressure();
       "stalls": test_stalls();
       "reset_est": test_reset_est();
