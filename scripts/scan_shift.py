@@ -197,7 +197,7 @@ def trace(levels, level, start, end_port, depth=0):
                     if following and following not in seen:
                         seen.add(following)
                         frontier.append((following, parity))
-                elif master.startswith("INV") and pin == "A":
+                elif master.startswith(("INV", "CKINV")) and pin == "A":
                     following = level.output_net(instance, "Y")
                     if following and following not in seen:
                         seen.add(following)
@@ -245,7 +245,7 @@ def clock_ports(levels, level):
                     reached = True
                 elif master in levels and pin in clock_ports(levels, levels[master]):
                     reached = True
-                elif master.startswith(("BUF", "HB", "INV")) and pin == "A":
+                elif master.startswith(("BUF", "HB", "INV", "CKINV")) and pin == "A":
                     following = level.output_net(instance, "Y")
                     if following and following not in seen:
                         seen.add(following)
