@@ -20,7 +20,7 @@ set scan_enable_branch place
 # first layout of release 1.4 (commit d82be1e) every partition stood 4.0 to
 # 40.9 ps early, flat at SS, and the early mean arrival that the input
 # budgets follow left s_est_tdata 5.2 ps short of hold. Two buffers on each
-# clock pin, about 20 ps at SS, centre them.
-set partition_clock_delays {u_det0 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-  u_det1 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L} u_det2 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-  u_det3 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}}
+# clock pin took them 2.9 to 34.5 ps late: each buffer moves a partition
+# by about 20 ps here, and one centres them.
+set partition_clock_delays {u_det0 BUFx2_ASAP7_75t_L u_det1 BUFx2_ASAP7_75t_L
+  u_det2 BUFx2_ASAP7_75t_L u_det3 BUFx2_ASAP7_75t_L}
