@@ -19,8 +19,10 @@ set scan_enable_branch place
 # (run pusch_fast-3) with no delay on the partitions' clock pins. In the
 # first layout of release 1.4 (commit d82be1e) every partition stood 4.0 to
 # 40.9 ps early, flat at SS, and the early mean arrival that the input
-# budgets follow left s_est_tdata 5.2 ps short of hold. Two buffers on each
-# clock pin took them 2.9 to 34.5 ps late: each buffer moves a partition
-# by about 20 ps here, and one centres them.
-set partition_clock_delays {u_det0 BUFx2_ASAP7_75t_L u_det1 BUFx2_ASAP7_75t_L
-  u_det2 BUFx2_ASAP7_75t_L u_det3 BUFx2_ASAP7_75t_L}
+# budgets follow left s_est_tdata 5.2 ps short of hold. Timed flat at SS
+# against the top's registers, two buffers on each clock pin took them -20.0
+# to 23.7 (u_det0), -21.7 to 25.4, -28.3 to 34.5 and -27.1 to 29.4 ps late,
+# and one buffer -31.2 to 5.1, -23.2 to 5.0, -17.5 to 8.9 and -11.0 to
+# 14.2 ps (limit 30). u_det0 takes two, the others one.
+set partition_clock_delays {u_det0 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+  u_det1 BUFx2_ASAP7_75t_L u_det2 BUFx2_ASAP7_75t_L u_det3 BUFx2_ASAP7_75t_L}
