@@ -65,8 +65,8 @@ DETECTOR_PLACED_NETLIST ?= $(DETECTOR_DIR)/2_place.v
 DETECTOR_FINAL ?= $(DETECTOR_DIR)/final/detector.def $(DETECTOR_DIR)/final/detector.gds
 PUSCH_FINAL ?= $(PUSCH_DIR)/final/pusch.def $(PUSCH_DIR)/final/pusch.gds
 
-.PHONY: all release derivative grade ci-grade ci-eco build cases synth-detector synth-pusch unit equiv-detector equiv-pusch \
-  signoff signoff-levels signoff-detector signoff-pusch signoff-eco ci ci-derivative ci-function ci-early ci-floorplan FORCE
+.PHONY: all release derivative grade build cases synth-detector synth-pusch unit equiv-detector equiv-pusch \
+  signoff signoff-levels signoff-detector signoff-pusch ci ci-build ci-function ci-early ci-floorplan FORCE
 
 # The three builds, each from synthesis to GDS with its views, checks and pictures
 all: release derivative grade
@@ -171,21 +171,6 @@ base-sums: $(PUSCH_DIR)/synth/pusch.v $(PUSCH_DIR)/final/pusch.def $(PUSCH_DIR)/
 	sha256sum $(PUSCH_DIR)/synth/pusch.v $(PUSCH_DIR)/final/pusch.def $(PUSCH_DIR)/final/pusch.v > $(BASE_FILES)
 	$(PYTHON) scripts/gds_digest.py $(PUSCH_DIR)/final/pusch.gds > $(BASE_GDS)
 
-# The metal-only change on the build's frozen base: the patched sources and
-# their synthesis, then the layout from the base's routed database, in a
-# folder of its own, with its final views and a report of the changed nets
-CHANGED_NAME := pusch$(VARIANT)_eco
-CHANGED_DIR := build/$(CHANGED_NAME)
-ECO_LAYOUT = $(MAKE) PUSCH_DIR=$(CHANGED_DIR) PUSCH_NAME=$(CHANGED_NAME) PUSCH_BASE_DIR=$(PUSCH_DIR) \
-  PUSCH_FINAL_SOURCE=$(CHANGED_DIR)/5_change.odb CHECKS_DIR=build/checks$(VARIANT)_eco REVISION=0x01
-.PHONY: eco eco-layout
-eco: eco-sources synth-eco pusch-gds detector-abstract
-	$(ECO_LAYOUT) RTL="$(ECO_RTL)" eco-layout
-
-# The changed top's layout, views and the build's own checks, on the
-# patched RTL
-eco-layout: pusch-gds views $(PUSCH_DIR)/change_nets_func.rpt $(PUSCH_DIR)/change_nets_shift.rpt checks
-
 # unit tests
 unit: cases
 	scripts/run_unit.sh
@@ -224,7 +209,7 @@ signoff:
 	$(MAKE) LANES=2 signoff-levels
 	$(MAKE) GRADE=fast signoff-levels
 
-signoff-levels: signoff-detector signoff-pusch signoff-eco
+signoff-levels: signoff-detector signoff-pusch
 
 signoff-detector: cases synth-detector $(DETECTOR_FINAL)
 	signoff run signoff/$(DETECTOR_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DETECTOR_NAME)
@@ -232,43 +217,30 @@ signoff-detector: cases synth-detector $(DETECTOR_FINAL)
 signoff-pusch: cases synth-pusch $(PUSCH_FINAL) signoff-detector
 	signoff run signoff/$(PUSCH_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(PUSCH_NAME)
 
-signoff-eco: cases eco signoff-detector
-	signoff run signoff/$(CHANGED_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(CHANGED_NAME)
+# continuous integration: the unit tests and the assertions' bad case,
+# then the same checks of each build in turn (release, derivative, speed
+# grade)
+ci: unit check-assertions-bad ci-build
+	$(MAKE) LANES=2 ci-build
+	$(MAKE) GRADE=fast ci-build
 
-# continuous integration: the release's checks, then the derivative's
-# sources, bench and frozen floorplan, then the speed grade's configurations
-# and floorplan, then the metal-only change's patched sources, unit test,
-# bench with its new run, and the configurations of the changed tops
-ci: ci-function ci-early equiv-detector equiv-pusch ci-floorplan
-	$(MAKE) LANES=2 ci-derivative
-	$(MAKE) GRADE=fast ci-grade
-	$(MAKE) ci-eco
+ci-build: ci-function ci-early equiv-detector equiv-pusch ci-floorplan
 
-ci-derivative: cases ci-floorplan equiv-detector equiv-pusch
-	signoff run signoff/detector_l2.toml --only lock,design -j $(THREADS) --out build/signoff/ci/detector_l2
-	signoff run signoff/pusch_l2.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci/pusch_l2
+# Coverage and mutants run at the release's top alone, where mutants are
+# drawn over the partition's RTL too, to keep CI short.
+CI_PUSCH_CHECKS := lock,design,bench$(if $(VARIANT),,$(comma)coverage$(comma)mutants)
 
-ci-eco: cases eco-sources eco-unit
-	signoff run signoff/pusch_eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci/pusch_eco
-	signoff run signoff/pusch_l2_eco.toml --only lock,design -j $(THREADS) --out build/signoff/ci/pusch_l2_eco
-	signoff run signoff/pusch_fast_eco.toml --only lock,design -j $(THREADS) --out build/signoff/ci/pusch_fast_eco
-
-ci-grade: cases ci-floorplan
-	signoff run signoff/detector_fast.toml --only lock,design -j $(THREADS) --out build/signoff/ci/detector_fast
-	signoff run signoff/pusch_fast.toml --only lock,design -j $(THREADS) --out build/signoff/ci/pusch_fast
-
-# Mutants run at the top alone, where they are drawn over the partition's RTL too, to keep CI near 20 minutes.
 ci-function: cases
-	signoff run signoff/detector.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci/detector
-	signoff run signoff/pusch.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci/pusch
+	signoff run signoff/$(DETECTOR_NAME).toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci/$(DETECTOR_NAME)
+	signoff run signoff/$(PUSCH_NAME).toml --only $(CI_PUSCH_CHECKS) -j $(THREADS) --out build/signoff/ci/$(PUSCH_NAME)
 
+# The partition on its placed DEF, the top on its synthesized netlist
 ci-early: $(DETECTOR_PLACED) synth-pusch
-	signoff run signoff/detector.toml --early $(DETECTOR_PLACED) -j $(THREADS) --out build/signoff/early/detector
-	signoff run signoff/pusch.toml --early $(PUSCH_DIR)/synth/pusch.v -j $(THREADS) --out build/signoff/early/pusch
+	signoff run signoff/$(DETECTOR_NAME).toml --early $(DETECTOR_PLACED) -j $(THREADS) \
+	  --out build/signoff/early/$(DETECTOR_NAME)
+	signoff run signoff/$(PUSCH_NAME).toml --early $(PUSCH_DIR)/synth/pusch.v -j $(THREADS) \
+	  --out build/signoff/early/$(PUSCH_NAME)
 
 ci-floorplan: check-floorplan check-floorplan-pins
 
 FORCE:
-
-# The metal-only change's patched sources and their synthesis
-include eco/eco.mk

@@ -5,7 +5,7 @@
 CHECKS_DIR ?= build/checks
 
 .PHONY: checks check-revision check-revision-bad check-flat-timing check-scan check-scan-detector check-scan-pusch check-fourstate check-targets \
-  check-targets-bad check-targets-crowded check-views check-views-bad check-latency-gates check-latency-gates-bad
+  check-targets-bad check-targets-crowded check-views check-views-bad check-latency-gates check-latency-gates-bad check-assertions-bad
 
 checks: check-flat-timing check-scan check-fourstate check-latency-gates check-targets check-views check-revision \
   check-floorplan-pins-routed
@@ -104,17 +104,19 @@ check-fourstate:
 
 # Targets that sign-off does not measure. Clock arrival comes from the flat
 # runs in func, and the read latency from the crossbar's unit test, which
-# runs here; the check reads its table whatever the test's own verdict.
+# runs here. A failed unit test fails the target too, after the check has
+# read its table, so that one run reports every target.
 TARGETS_PARTITION_DEF ?= $(DETECTOR_FINAL_DIR)/detector.def
 TARGETS_TOP_DEF ?= $(PUSCH_FINAL_DIR)/pusch.def
 TARGETS_PARTITION_LEF ?= $(DETECTOR_DIR)/detector.lef
 
 check-targets: check-targets-crowded $(TARGETS_PARTITION_DEF) $(TARGETS_TOP_DEF) $(TARGETS_PARTITION_LEF) \
     $(CHECKS_DIR)/flat/func_SS.txt $(CHECKS_DIR)/flat/func_FF.txt
-	BUILD_DIR=$(CHECKS_DIR)/unit scripts/run_unit.sh xbar_latency_tb || true
+	@status=0; BUILD_DIR=$(CHECKS_DIR)/unit scripts/run_unit.sh xbar_latency_tb || status=1; \
 	$(PYTHON) scripts/check_targets.py --partition-def $(TARGETS_PARTITION_DEF) --top-def $(TARGETS_TOP_DEF) \
 	  --lef $(TARGETS_PARTITION_LEF) --flat $(CHECKS_DIR)/flat/func_SS.txt --flat $(CHECKS_DIR)/flat/func_FF.txt \
-	  --latency $(CHECKS_DIR)/unit/xbar_latency_tb/run.log
+	  --latency $(CHECKS_DIR)/unit/xbar_latency_tb/run.log || status=1; \
+	test $$status -eq 0 || { echo "check-targets: FAIL, see the unit test's and the check's lines above"; exit 1; }
 
 # The cases under tests/cases/checks/targets break every target on purpose:
 # the check must end with a failure (not a crash) and name each of them
@@ -331,3 +333,30 @@ check-revision-bad: $(PUSCH_FINAL_DIR)/pusch.v scripts/trace_revision.py tests/f
 	grep -q '^revision bit 3: FAIL' $(REVISION_BAD_DIR)/trace.log || \
 	  { echo "check-revision-bad: the trace missed the folded bit 3"; exit 1; }; \
 	echo "check-revision-bad: the trace rejected the folded bit, as it must"
+
+# Each FIFO and credit assertion of the RTL, broken once after a reset by a
+# fault of the unit test fifo_assertions_tb: the run must stop on that
+# assertion and name its instance. Its run without a fault, in make unit,
+# breaks every rule before the first reset, where no assertion may fire.
+ASSERTIONS_BAD_DIR := build/unit_bad
+ASSERTION_FAULTS := prefetch_pop_empty prefetch_push_full port_pop_empty xbar_request_full
+
+check-assertions-bad:
+	@mkdir -p $(ASSERTIONS_BAD_DIR)
+	@for fault in $(ASSERTION_FAULTS); do \
+	  case $$fault in \
+	    prefetch_pop_empty) expected='u_prefetch: est_prefetch: pop from an empty FIFO';; \
+	    prefetch_push_full) expected='u_prefetch: est_prefetch: push into a full FIFO';; \
+	    port_pop_empty) expected='u_port: xbar_port: pop from an empty FIFO';; \
+	    xbar_request_full) expected='u_xbar[.a-z0-9_]*: xbar: partition 2 request into a full port FIFO';; \
+	  esac; \
+	  echo "check-assertions-bad: fault $$fault"; \
+	  log=$(ASSERTIONS_BAD_DIR)/$$fault.log; status=0; \
+	  RUN_ARGS=+fault=$$fault BUILD_DIR=$(ASSERTIONS_BAD_DIR)/$$fault scripts/run_unit.sh fifo_assertions_tb \
+	    > $$log 2>&1 || status=$$?; \
+	  grep -E 'Assertion|^(PASS|FAIL) fifo_assertions_tb' $$log || true; \
+	  test $$status -eq 1 || { echo "check-assertions-bad: the $$fault run ended with $$status, not 1"; exit 1; }; \
+	  grep -qE "$$expected" $$log || { echo "check-assertions-bad: the $$fault run did not stop on its assertion"; exit 1; }; \
+	  test "$$(grep -c 'Assertion' $$log)" -eq 1 || { echo "check-assertions-bad: the $$fault run fired other assertions"; exit 1; }; \
+	done; \
+	echo "check-assertions-bad: every fault stopped the run on its own assertion, as it must"

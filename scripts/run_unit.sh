@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unit tests of the memory models, the crossbar and the status flags
+# Unit tests of the memory models, the crossbar, the status flags and the FIFO assertions
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -9,8 +9,11 @@ benches=${TB_DIR:-$root/tb/unit}
 build=${BUILD_DIR:-$root/build/unit}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(sram_model_tb xbar_tb xbar_latency_tb xbar_bank_change_tb est_load_tb)
+  tests=(sram_model_tb xbar_tb xbar_latency_tb xbar_bank_change_tb est_load_tb status_flags_tb fifo_assertions_tb)
 fi
+
+# Seed the random start state of every test; SEED=N draws another
+seed=${SEED:-1}
 
 # sources of each test
 sources() {
@@ -25,6 +28,9 @@ sources() {
            "$rtl/estimator.sv $rtl/est_*.sv $macros/fakeram_256x128.sv $root/tb/cells/ICGx1_ASAP7_75t_R.sv" ;;
     status_flags_tb)
       echo "$rtl/clock_gate.sv $rtl/status_counters.sv $root/tb/cells/ICGx1_ASAP7_75t_R.sv" ;;
+    fifo_assertions_tb)
+      echo "$rtl/pusch_pkg.sv $rtl/fifo_sync.sv $rtl/clock_gate.sv $rtl/reset_stage.sv $rtl/sram_256x128.sv" \
+           "$rtl/xbar*.sv $rtl/est_prefetch.sv $macros/fakeram_256x128.sv $root/tb/cells/ICGx1_ASAP7_75t_R.sv" ;;
     *)
       return 1 ;;
   esac
@@ -47,8 +53,9 @@ for test in "${tests[@]}"; do
     failed+=("$test")
     continue
   fi
+  # Enable the assertions explicitly, since a failed one must fail the test.
   # shellcheck disable=SC2086
-  if ! verilator --binary --timing -Wno-fatal --x-assign unique --x-initial unique --timescale 1ns/1ps -j 4 \
+  if ! verilator --binary --timing --assert -Wno-fatal --x-assign unique --x-initial unique --timescale 1ns/1ps -j 4 \
       --top-module "$test" --Mdir "$folder/obj" -o sim $files "$benches/$test.sv" > "$folder/build.log" 2>&1; then
     echo "[$number/$count] $test: FAIL, does not build (see $folder/build.log)"
     tail -5 "$folder/build.log"
@@ -57,8 +64,9 @@ for test in "${tests[@]}"; do
   fi
 
   # run with unknown values randomized
-  echo "[$number/$count] $test: running"
-  timeout 300 "$folder/obj/sim" +verilator+rand+reset+2 > "$folder/run.log" 2>&1
+  echo "[$number/$count] $test: running, seed $seed${RUN_ARGS:+, $RUN_ARGS}"
+  # shellcheck disable=SC2086
+  timeout 300 "$folder/obj/sim" +verilator+rand+reset+2 +verilator+seed+$seed ${RUN_ARGS:-} > "$folder/run.log" 2>&1
   status=$?
   grep -v '^- ' "$folder/run.log"
   if [ $status -eq 0 ] && grep -q "^PASS $test" "$folder/run.log" && ! grep -q "^FAIL" "$folder/run.log"; then
