@@ -40,6 +40,10 @@ foreach inst [$block getInsts] {
 # extraction's wires stay on every other net.
 set_route_layers
 global_route -start_incremental
+if {[info exists routed_setup_margin]} {
+  repair_routed_setup $routed_setup_margin
+  report_corner_figures resized $corners
+}
 repair_hold $routed_hold_margin
 set added {}
 foreach inst [$block getInsts] {
@@ -47,7 +51,7 @@ foreach inst [$block getInsts] {
     lappend added $inst
   }
 }
-puts "Route: [llength $added] hold buffers added on the routes"
+puts "Route: [llength $added] buffers added on the routes"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

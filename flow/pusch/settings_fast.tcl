@@ -26,3 +26,11 @@ set scan_enable_branch place
 # 14.2 ps (limit 30). u_det0 takes two, the others one.
 set partition_clock_delays {u_det0 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
   u_det1 BUFx2_ASAP7_75t_L u_det2 BUFx2_ASAP7_75t_L u_det3 BUFx2_ASAP7_75t_L}
+
+# Routed repair
+# On the extracted routes of the first layouts of release 1.4, paths from the
+# estimator's clock-gated prefetch registers into the correlator missed
+# setup at SS by up to 25.5 ps with 70 ps of skew against them, after the
+# repair behind the tree had met them at global route in other runs. The
+# routed stage swaps threshold voltages on those paths before hold repair.
+set routed_setup_margin 5

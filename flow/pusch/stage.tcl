@@ -38,6 +38,15 @@ proc repair_setup {} {
   set_dont_use [get_lib_cells $::setup_cells]
 }
 
+# Repair setup on the routed wires with SLVT freed, on the same footprint
+# and without moving a cell, so that the routes stay as they are
+proc repair_routed_setup {margin} {
+  unset_dont_use [get_lib_cells $::setup_cells]
+  set_dont_use [get_lib_cells $::small_cells]
+  repair_timing -setup -setup_margin $margin -match_cell_footprint -skip_cell_moves -skip_placing_again
+  set_dont_use [get_lib_cells $::setup_cells]
+}
+
 # Repair hold at both corners to a margin, with the delay cells freed. The
 # bank inputs need about 50 ps each, five buffers without them.
 proc repair_hold {margin} {
