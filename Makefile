@@ -80,7 +80,8 @@ derivative:
 grade:
 	$(MAKE) GRADE=fast build
 
-build: synth-detector synth-pusch detector-abstract detector-gds pusch-gds views checks layout-images check-images
+build: synth-detector synth-pusch detector-abstract detector-gds pusch-gds views checks layout-images check-images \
+  check-release check-release-bad
 
 # Rewrite a stage's stamp only when the sums of its inputs change, so that make goes by content.
 # $(call stamp,FILES,SETTINGS)
@@ -124,27 +125,24 @@ $(DETECTOR_DIR)/synth.v: $(DETECTOR_DIR)/synth/detector.v
 $(PUSCH_DIR)/synth.v: $(PUSCH_DIR)/synth/pusch.v
 	cmp -s $< $@ || cp $< $@
 
-# Each build's partition equals its release (1.0, 1.1 or 1.2), and each top
-# equals its frozen base: netlists, routed layouts and partition views by
-# their sums, GDS files by their sums without dates
-.PHONY: check-release check-release-bad
-RELEASE_OF_BUILD := $(if $(filter _fast,$(VARIANT)),1.2,$(if $(LANE_VARIANT),1.1,1.0))
-RELEASE_FILES := tests/release/files_$(RELEASE_OF_BUILD)$(VARIANT).sha256
-RELEASE_GDS := tests/release/gds_$(RELEASE_OF_BUILD)$(VARIANT).sha256
-BASE_FILES := tests/release/files_base$(VARIANT).sha256
-BASE_GDS := tests/release/gds_base$(VARIANT).sha256
+# Each build equals release 1.4: netlists, routed layouts and partition
+# views by their sums, GDS files by their sums without dates
+.PHONY: check-release check-release-bad release-sums
+RELEASE_FILES := tests/release/files_1.4$(VARIANT).sha256
+RELEASE_GDS := tests/release/gds_1.4$(VARIANT).sha256
 RELEASE_BAD := build/release_bad$(VARIANT)
 RELEASE_CHECK := build/release_check$(VARIANT)
+RELEASE_SUMMED := $(DETECTOR_DIR)/synth/detector.v $(PUSCH_DIR)/synth/pusch.v $(DETECTOR_DIR)/final/detector.def \
+  $(DETECTOR_DIR)/final/detector.v $(PUSCH_DIR)/final/pusch.def $(PUSCH_DIR)/final/pusch.v $(DETECTOR_DIR)/detector.lef \
+  $(DETECTOR_DIR)/detector_ss.lib $(DETECTOR_DIR)/detector_tt.lib $(DETECTOR_DIR)/detector_ff.lib
+RELEASE_GDS_SUMMED := $(DETECTOR_DIR)/final/detector.gds $(PUSCH_DIR)/final/pusch.gds
 
-check-release: $(shell cat $(RELEASE_FILES) $(RELEASE_GDS) | grep ' build/detector' | cut -d' ' -f3) \
-    $(shell cut -d' ' -f3 $(BASE_FILES) $(BASE_GDS)) scripts/gds_digest.py
+check-release: $(RELEASE_SUMMED) $(RELEASE_GDS_SUMMED) scripts/gds_digest.py
 	@mkdir -p $(RELEASE_CHECK)
-	grep ' build/detector' $(RELEASE_FILES) | cat - $(BASE_FILES) > $(RELEASE_CHECK)/files.sha256
-	grep ' build/detector' $(RELEASE_GDS) | cat - $(BASE_GDS) > $(RELEASE_CHECK)/gds.sha256
-	sha256sum --check --strict $(RELEASE_CHECK)/files.sha256
-	$(PYTHON) scripts/gds_digest.py $$(cut -d' ' -f3 $(RELEASE_CHECK)/gds.sha256) > $(RELEASE_CHECK)/gds_built.sha256
-	diff $(RELEASE_CHECK)/gds.sha256 $(RELEASE_CHECK)/gds_built.sha256
-	@echo "check-release: $(DETECTOR_NAME) equals release $(RELEASE_OF_BUILD), and $(PUSCH_NAME) its frozen base"
+	sha256sum --check --strict $(RELEASE_FILES)
+	$(PYTHON) scripts/gds_digest.py $(RELEASE_GDS_SUMMED) > $(RELEASE_CHECK)/gds_built.sha256
+	diff $(RELEASE_GDS) $(RELEASE_CHECK)/gds_built.sha256
+	@echo "check-release: $(DETECTOR_NAME) and $(PUSCH_NAME) equal release 1.4"
 
 # Change one character of a copy of the top's netlist and one byte of a copy
 # of the partition's GDS: both comparisons must fail
@@ -153,23 +151,22 @@ check-release-bad: $(PUSCH_DIR)/synth/pusch.v $(DETECTOR_DIR)/final/detector.gds
 	@sed '2s/./#/' $(PUSCH_DIR)/synth/pusch.v > $(RELEASE_BAD)/$(PUSCH_DIR)/synth/pusch.v
 	@$(PYTHON) -c 'import sys; d = bytearray(open(sys.argv[1], "rb").read()); d[len(d) // 2] ^= 1; \
 	  open(sys.argv[2], "wb").write(d)' $(DETECTOR_DIR)/final/detector.gds $(RELEASE_BAD)/$(DETECTOR_DIR)/final/detector.gds
-	@grep ' $(PUSCH_DIR)/synth/pusch.v$$' $(BASE_FILES) | sed 's# build/# $(RELEASE_BAD)/build/#' > $(RELEASE_BAD)/files.sha256
+	@grep ' $(PUSCH_DIR)/synth/pusch.v$$' $(RELEASE_FILES) | sed 's# build/# $(RELEASE_BAD)/build/#' > $(RELEASE_BAD)/files.sha256
+	@test -s $(RELEASE_BAD)/files.sha256 || { echo "check-release-bad: $(RELEASE_FILES) has no sum of the top's netlist"; exit 1; }
 	@status=0; sha256sum --check --strict $(RELEASE_BAD)/files.sha256 > $(RELEASE_BAD)/files.log 2>&1 || status=$$?; \
 	cat $(RELEASE_BAD)/files.log; test $$status -eq 1 || \
 	  { echo "check-release-bad: the changed netlist passed the comparison"; exit 1; }
 	@$(PYTHON) scripts/gds_digest.py $(RELEASE_BAD)/$(DETECTOR_DIR)/final/detector.gds | sed 's# $(RELEASE_BAD)/build/# build/#' \
 	  > $(RELEASE_BAD)/gds.sha256
 	@if grep -qF -f $(RELEASE_BAD)/gds.sha256 $(RELEASE_GDS); then \
-	  echo "check-release-bad: the changed GDS gave release $(RELEASE_OF_BUILD)'s sum"; exit 1; fi
+	  echo "check-release-bad: the changed GDS gave release 1.4's sum"; exit 1; fi
 	@echo "check-release-bad: the comparison rejected the changed netlist and GDS, as it must"
 
-# Sums of the build's top as its frozen base, written once when the base is
-# signed off (the files under tests/release say from which build)
-.PHONY: base-sums
-base-sums: $(PUSCH_DIR)/synth/pusch.v $(PUSCH_DIR)/final/pusch.def $(PUSCH_DIR)/final/pusch.v \
-    $(PUSCH_DIR)/final/pusch.gds scripts/gds_digest.py
-	sha256sum $(PUSCH_DIR)/synth/pusch.v $(PUSCH_DIR)/final/pusch.def $(PUSCH_DIR)/final/pusch.v > $(BASE_FILES)
-	$(PYTHON) scripts/gds_digest.py $(PUSCH_DIR)/final/pusch.gds > $(BASE_GDS)
+# Sums of the build as released, written once from the build that is signed
+# off (tests/release/README.rst says from which)
+release-sums: $(RELEASE_SUMMED) $(RELEASE_GDS_SUMMED) scripts/gds_digest.py
+	sha256sum $(RELEASE_SUMMED) > $(RELEASE_FILES)
+	$(PYTHON) scripts/gds_digest.py $(RELEASE_GDS_SUMMED) > $(RELEASE_GDS)
 
 # unit tests
 unit: cases
