@@ -4,54 +4,54 @@ detector,bench_lanes,1
 detector,bench_re_per_kcycle,248.2
 detector,bench_sustained_from_ns,30758
 detector,bench_sustained_to_ns,70357
-detector,cell_area_um2,5360.07
+detector,cell_area_um2,5335.26
 detector,core_area_um2,15830.7
 detector,die_area_um2,16378.9
 detector,excepted_endpoints,0
 detector,exceptions,1
-detector,hold_slack_ns,0.012192
+detector,hold_slack_ns,0.010801
 detector,period_ns,1
-detector,power_mw,25.579
-detector,setup_slack_ns,0.040648
-detector,synth_cells,28610
-detector,timed_endpoints,33741
-detector,wire_length_um,174494
+detector,power_mw,25.6322
+detector,setup_slack_ns,0.038546
+detector,synth_cells,28611
+detector,timed_endpoints,33753
+detector,wire_length_um,177610
 detector_fast,bench_cycles,92301
 detector_fast,bench_lanes,1
 detector_fast,bench_re_per_kcycle,248.2
 detector_fast,bench_sustained_from_ns,27313
 detector_fast,bench_sustained_to_ns,62477
-detector_fast,cell_area_um2,5408.12
+detector_fast,cell_area_um2,5416.7
 detector_fast,core_area_um2,15830.7
 detector_fast,die_area_um2,16378.9
 detector_fast,excepted_endpoints,0
 detector_fast,exceptions,1
-detector_fast,hold_slack_ns,0.008106
+detector_fast,hold_slack_ns,0.008024
 detector_fast,lanes,1
 detector_fast,period_ns,0.888
-detector_fast,power_mw,28.1044
-detector_fast,setup_slack_ns,0.02693
-detector_fast,synth_cells,29754
-detector_fast,timed_endpoints,33721
-detector_fast,wire_length_um,177519
+detector_fast,power_mw,28.0959
+detector_fast,setup_slack_ns,0.032196
+detector_fast,synth_cells,29643
+detector_fast,timed_endpoints,33723
+detector_fast,wire_length_um,175194
 detector_l2,bench_cycles,51733
 detector_l2,bench_lanes,2
 detector_l2,bench_re_per_kcycle,496.3
 detector_l2,bench_sustained_from_ns,20850
 detector_l2,bench_sustained_to_ns,40653
-detector_l2,cell_area_um2,6402.09
+detector_l2,cell_area_um2,6353.57
 detector_l2,core_area_um2,17790.2
 detector_l2,die_area_um2,18371.1
 detector_l2,excepted_endpoints,0
 detector_l2,exceptions,1
-detector_l2,hold_slack_ns,0.004969
+detector_l2,hold_slack_ns,0.005821
 detector_l2,lanes,2
 detector_l2,period_ns,1
-detector_l2,power_mw,30.7932
-detector_l2,setup_slack_ns,0.038978
-detector_l2,synth_cells,35082
-detector_l2,timed_endpoints,38657
-detector_l2,wire_length_um,209022
+detector_l2,power_mw,30.9227
+detector_l2,setup_slack_ns,0.039782
+detector_l2,synth_cells,35038
+detector_l2,timed_endpoints,38669
+detector_l2,wire_length_um,203424
 pusch,bench_cycles,92301
 pusch,bench_lanes,1
 pusch,bench_re_per_kcycle,248.2
