@@ -326,3 +326,60 @@ equivalence and levels. Its findings:
      - ``make check-revision`` on each routed base, with its bad case
        (``check-revision-bad``, one bit tied to a constant); the REVISION
        test at gate level on each changed top
+
+Release 1.3 reached the top RTL of every build as a metal-only change. From
+release 1.4 the change is in the RTL and every level is laid out again
+(specification, Metal-only change), so DR-22 to DR-24 hold for release 1.3's
+changed tops, whose configurations stand in the tree, outside the build and
+CI. DR-25 holds for every top.
+
+Findings on release 1.3
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-26
+     - An estimate component at -2048, legal 12-bit input, squares to
+       2^22, which the pass-1 energy kept in 22 bits and wrapped to 0. The
+       RE's ``den`` was short by 2^22 w / 256, and every RE of the PRB came
+       out wrong in both passes.
+     - serious
+     - The squares and their sum are 23 and 24 bits wide.
+     - ``test=full_scale`` (an I and a Q component at -2048), which failed
+       on the 22-bit squares
+   * - DR-27
+     - The ICI taps of k = -1 and +1 had the sign opposite to the DFT
+       leakage, so pass 2 added those neighbours' interference a second
+       time. At eps = 0.115 on 64-QAM the output was worse than pass 1. The
+       case generator built its samples from the same taps, so its check
+       passed.
+     - serious
+     - Taps ``round(2048 * (-1)^k * sinc(k + eps))``. The case generator
+       forms every case's samples from the DFT of a time-domain symbol that
+       carries the offset.
+     - The generator's check that pass 2 lowers the large-offset case's
+       error, and ``test=offsets``, both of which failed on the old taps
+   * - DR-28
+     - The FIFO and credit assertions of the prefetch, the crossbar ports
+       and the crossbar had been taken out, and CI ran no unit test of
+       DR-1 and DR-4. A partition request past its credits is dropped
+       without a trace and the partition waits for good.
+     - serious
+     - The assertions hold from the first edge after a reset has acted.
+       ``make ci`` runs every unit test with its verdict kept.
+     - ``fifo_assertions_tb`` and ``make check-assertions-bad`` (each
+       assertion seen to fire once), in ``make ci``
+   * - DR-29
+     - CI ran neither the early sign-off of the derivative and the grade
+       nor the grade's equivalence and bench, against what the README
+       said.
+     - moderate
+     - ``make ci`` runs the same checks for each build.
+     - ``make ci``

@@ -88,28 +88,6 @@ partition SPEF, SS TT FF             ``build/detector_fast/final/detector_{ss,tt
 partition SDC, each mode and corner  ``build/detector_fast/views/detector_{func,shift}_{ss,tt,ff}.sdc``
 ===================================  =====================================================================
 
-The changed tops (ERRORS[3] and REVISION 0x01, made in metal on each frozen
-base, see the specification's Metal-only change) have their own views, with
-the partition views of their base. ``make eco`` (with ``LANES=2`` or
-``GRADE=fast`` for the others) builds them from the base's routed database
-and reads them back with every other check of the build. Their outline,
-pins and pin order are the base's, and only the metal and via layers of the
-top differ, so each takes its base's place in the chip's floorplan.
-
-=====================================  ===================================================================
-view                                   file, for ``pusch_eco``; ``pusch_l2_eco`` and ``pusch_fast_eco`` alike
-=====================================  ===================================================================
-top GDS                                ``build/pusch_eco/final/pusch.gds``
-top LEF                                ``build/pusch_eco/views/pusch.lef``
-top Liberty, SS TT FF                  ``build/pusch_eco/views/pusch_{ss,tt,ff}.lib``
-top netlist with scan                  ``build/pusch_eco/final/pusch.v``
-top SPEF, SS and FF                    ``build/pusch_eco/final/pusch_{ss,ff}.spef``
-top SPEF, TT                           ``build/pusch_eco/views/pusch_tt.spef``
-top SDC, each mode and corner          ``build/pusch_eco/views/pusch_{func,shift}_{ss,tt,ff}.sdc``
-changed nets, cells, wires and slack   ``build/pusch_eco/change_nets_{func,shift}.rpt``
-partition views                        the base's: ``build/detector``, ``build/detector_l2``, ``build/detector_fast``
-=====================================  ===================================================================
-
 The derivative's cells, module and port names are those of the release, so
 its views replace the release's one for one. Its die is 449.71 x 281.06 um,
 its partition 135.54 um square, and its frozen outline and pins are in
@@ -612,6 +590,27 @@ other rising edge of ``clk`` at the block's pins. No path between the two
 has a synchronizer, so any offset between them at the pins comes out of the
 slack of the crossing paths. Inside the block the root of the ``axil_clk``
 tree is delayed until it meets ``clk`` at the crossing registers.
+
+The offset that each top tolerates between ``axil_clk`` and ``clk`` at its
+pins is the smaller of the slacks that the offset takes away: for
+``axil_clk`` late, the setup slack at SS from ``axil_clk`` to ``clk`` and
+the hold slack at FF from ``clk`` to ``axil_clk``, and for ``axil_clk``
+early the other two. The figures below come from the register-to-register
+crossings of both levels timed flat in ``func`` (the timer session of
+``make check-flat-timing``) on the builds of commit 50967f6, with the
+uncertainties above already taken.
+
+===========  ===================  ===================  =============================================
+top          ``axil_clk`` late    ``axil_clk`` early   binding crossing
+===========  ===================  ===================  =============================================
+release      41.9 ps              26.6 ps              early: ``u_regs.cfg_sym1[2]`` to ``u_est.slot_sym1[2]``, hold at FF
+derivative   34.5 ps              22.7 ps              early: ``u_regs.cfg_sym1[0]`` to ``u_est.slot_sym1[0]``, hold at FF
+speed grade  38.4 ps              31.5 ps              early: ``u_regs.cfg_scale[1]`` to ``u_est.slot_scale[1]``, hold at FF
+===========  ===================  ===================  =============================================
+
+A late ``axil_clk`` is bound by the hold of ``clk`` to ``axil_clk`` at FF
+on every top, into the read data register (``u_regs.s_axil_rdata``). The
+setup slacks of the crossings are over 200 ps at SS.
 
 Every clock has 30 ps of setup and 8 ps of hold uncertainty. Cells and nets
 are derated by 5% each way, and the SRAM macros by 10%, because their

@@ -88,11 +88,13 @@ bits            field
 ==============  =========================================================
 
 While a slot loads, ``s_est_tready`` is low in the cycle after every
-transfer, so the block takes at most one word every two cycles. It takes the
-first DMRS symbol at that rate. For each word of the second symbol the block
-reads the stored word and writes it back, and these two bank requests halve
-the rate again. With ``s_est_tvalid`` held high, the unit test
-``est_load_tb`` (RTL of commit 68f28ae) measures for three carriers:
+transfer within the expected count, so the block takes at most one word every
+two cycles. It takes the first DMRS symbol at that rate. For each word of the
+second symbol the block reads the stored word and writes it back, and these
+two bank requests halve the rate again. Words past the expected count are
+taken at up to one a cycle and discarded. With ``s_est_tvalid`` held high,
+the unit test ``est_load_tb`` (RTL of commit 68f28ae) measures for three
+carriers:
 
 ======================================  ==========================
 span                                    cycles
@@ -117,6 +119,10 @@ bits       field     meaning
 61:50      re        RE index in the carrier
 63:62      (zero)
 =========  ========  =====================================================
+
+The soft symbols have 256 per constellation unit when each sample carries
+``h X / 2^(s+2)``, ``h`` being its branch's estimate and ``X`` the point in
+decision levels, and ``den`` is well above 4096 (specification, Numerics).
 
 Every RE that the slot's samples carry gives exactly one word. The words of
 one chunk come in RE order and carry one ``m_sym_tid``; ``m_sym_tlast`` marks
@@ -253,9 +259,13 @@ Registers
 ---------
 
 The register block decodes a 4 KB space on ``axil_clk``. Reads and writes of
-unmapped addresses return SLVERR and change nothing. Write strobes act per
-byte. The write address and data channels may arrive in either order; the
-block answers once it has both. One read and one write are handled at a time.
+unmapped addresses return SLVERR and change nothing. A write to a read-only
+register is answered with OKAY and changes nothing. Bits outside the listed
+fields read 0 and ignore writes, except that STEP_A and STEP_B sign-extend to
+32 bits. Write strobes act per byte. The write address and data channels may
+arrive in either order, and the block answers once it has both. One read and
+one write are handled at a time. Every read returns its register as it stood
+just before the ``axil_clk`` edge at which ``s_axil_rvalid`` rises.
 
 ======  ============  ====  ========  ==========================================================================
 offset  name          type  reset     fields
@@ -270,16 +280,17 @@ offset  name          type  reset     fields
 0x028   SLOTS         ro    0x0       slots detected since the last clear
 0x02C   SYMBOLS       ro    0x0       soft symbols sent since the last clear
 0x030   ERRORS        w1c   0x0       [0] estimate count wrong, [1] sample order wrong, [2] samples discarded,
-                                      [3] held slot released as stale (revision 0x01 and later, reads 0 on revision 0x00)
-0x034   CLEAR         wo    \-        [0] write 1 to clear SLOTS and SYMBOLS
+                                      [3] held slot released as stale
+0x034   CLEAR         wo    \-        [0] write 1 to clear SLOTS and SYMBOLS, reads 0
 0x038   STATUS        ro    0x0       [1:0] slot state (0 load, 1 ready, 2 detect, 3 drain), [7:4] slot number
-0x03C   INFO          ro    \-        [1:0] branch lanes per partition (LANES), [15:8] REVISION (0x00 base, 0x01 after the change)
+0x03C   INFO          ro    \-        [1:0] branch lanes per partition (LANES), [15:8] REVISION, 0x02
 ======  ============  ====  ========  ==========================================================================
 
-STEP_A and STEP_B sign-extend to 32 bits. They change when a slot's offsets
-become ready. SLOTS counts slots whose samples were detected and whose last
-soft symbol has left. SYMBOLS counts ``m_sym_`` transfers. The counters wrap at
-2^32.
+STEP_A and STEP_B change when a slot's offsets become ready. SLOTS counts
+the slots whose samples were detected. It counts a slot at the third ``clk``
+edge after the transfer of the slot's last soft symbol, one edge after the
+release, and a core reset that acts before then leaves the slot uncounted.
+SYMBOLS counts ``m_sym_`` transfers. The counters wrap at 2^32.
 
 Each ERRORS bit is set by its event on ``clk`` and stays set until a write
 or an ``axil_rst_n`` reset clears it. A write of 1 to a bit clears it at the
@@ -289,15 +300,15 @@ first rising edge of ``clk`` after the ``axil_clk`` edge at which
 rising edge of ``clk`` after the one at which the slot state (STATUS[1:0])
 turns from ready (1) to load (0).
 
-REVISION tells the metal versions of the block apart. The base layout of
-every build (``pusch``, ``pusch_l2``, ``pusch_fast``) reads 0x00, and the
-metal change that adds ERRORS[3] (``pusch_eco``, ``pusch_l2_eco``,
-``pusch_fast_eco``) reads 0x01. On revision 0x00 a write of 1 to ERRORS[3]
-is answered with OKAY and ignored. The other bits of INFO read 0.
+REVISION reads 0x02 in every build (``pusch``, ``pusch_l2``,
+``pusch_fast``). On a chip that reads 0x00, ERRORS[3] reads 0 and ignores
+writes.
 
 The core snapshots CTRL, CARRIERS, QAM, DMRS and SCALE when it accepts a slot's
 first estimate word, and uses the snapshot until that slot is released. A
-register write never changes a slot in flight.
+write is in the snapshot of a first estimate word taken at a ``clk`` edge
+after the ``axil_clk`` edge at which ``s_axil_bvalid`` rises for the write.
+A register write never changes a slot in flight.
 
 Slot sequence
 -------------
@@ -306,8 +317,10 @@ The core holds one slot at a time and moves it through four states.
 
 1. Load: the estimator accepts estimate words while CTRL.enable is 1. The
    first word of a slot takes the configuration snapshot and the slot number.
-   Sample beats are held (``s_smp_tready`` low) if they start a slot, and
-   accepted and discarded otherwise, setting ERRORS[2].
+   Sample beats that do not start a slot are accepted and discarded, setting
+   ERRORS[2]. A slot-start beat is taken into the block and waits there, with
+   ``s_smp_tready`` low behind it, until a slot is ready. A core reset
+   discards it.
 2. Ready: after ``s_est_tlast`` the estimator computes the two heads' offsets.
    If the slot had the wrong number of words, ERRORS[0] is set and the slot is
    marked dropped. The core then compares the slot number of the next
@@ -317,8 +330,8 @@ The core holds one slot at a time and moves it through four states.
    * Equal, dropped: the slot's samples are accepted and discarded up to and
      including their ``s_smp_tlast`` beat (ERRORS[2]), then drain.
    * The samples' number is 1 to 7 ahead (modulo 16): the held slot is stale.
-     It is released without detection and its samples are not taken. From
-     revision 0x01 the release sets ERRORS[3]. No other step of the sequence
+     It is released without detection and its samples wait for the next
+     slot. The release sets ERRORS[3], and no other step of the sequence
      sets it.
    * The samples' number is 8 to 15 ahead, that is behind: that slot's samples
      are accepted and discarded up to and including their ``s_smp_tlast``
@@ -330,8 +343,7 @@ The core holds one slot at a time and moves it through four states.
    with ``s_smp_tlast``.
 4. Drain: the core waits until every chunk of the slot has left its
    partition, that is until the merge has passed the ``out_last`` of every
-   dispatched chunk. It then releases the banks and returns to load. SLOTS
-   counts up if samples were detected.
+   dispatched chunk. It then releases the banks and returns to load.
 
 A word-count error, a lost ``s_est_tlast`` or a reset therefore never pairs
 samples with another slot's estimates: the slot numbers must match.
@@ -350,12 +362,13 @@ next slot's configuration                             snapshot only at the next 
 sample write and a pass read in one cycle             the write goes first and the read follows; a write to slot ``i`` also waits until pass 2 of the previous chunk has read slot ``i``
 output order across chunks                            free; within a chunk RE order
 output order across slots                             every word of slot N leaves before any of slot N+1
-stale release and a clear of ERRORS[3] at one edge    ERRORS[3] stays set (revision 0x01)
+stale release and a clear of ERRORS[3] at one edge    ERRORS[3] stays set
 clear of ERRORS[3] at an edge without a release       ERRORS[3] is cleared
 clear of ERRORS[3] and of other ERRORS bits           each bit written 1 is cleared at the same edge, unless its own event comes then
-read of ERRORS against a set or a clear               the read returns the flags as they stood just before the ``axil_clk`` edge at which ``s_axil_rvalid`` rises; a set or clear at that edge or later is seen by the next read
+read of ERRORS against a set or a clear               a set or clear at the ``axil_clk`` edge at which ``s_axil_rvalid`` rises, or later, is seen by the next read
 stale release while ``axil_rst_n`` resets the flags   the reset wins, and the release is not recorded
 core reset while a slot is held in ready              the slot is dropped, not released as stale, and ERRORS[3] keeps its value
+core reset at the edge of a stale release             a reset acting at the edge at which the release would turn the state from ready to load drops the slot, and ERRORS[3] is not set. A reset acting at a later edge leaves the release recorded
 ====================================================  ==================================================
 
 Resets
@@ -377,8 +390,9 @@ STEP_B keep their values. The register block is not reset by ``rst_n``, so
 it answers accesses during a core reset and from the first ``axil_clk``
 cycle after it as at any other time: a read returns the kept values, and a
 write of 1 to an ERRORS bit clears it. After a core reset the estimator
-discards estimate words up to and including the next ``s_est_tlast``, and
-the dispatcher discards sample beats until a slot-start beat of a slot whose
+discards estimate words up to and including the next ``s_est_tlast``, at up
+to one a cycle, whatever CTRL.enable, and without setting ERRORS[0]. The
+dispatcher discards sample beats until a slot-start beat of a slot whose
 offsets are ready. The estimate stream has no start marker, so this holds
 for the first reset after power-up too: the first slot of estimates after
 any core reset is discarded, and the first slot that can be detected is the

@@ -118,9 +118,10 @@ Dispatcher
 The dispatcher cuts each carrier symbol into 13 chunks of 252 REs and sends
 them over one broadcast bus. A free-running two-bit counter, which runs on
 across carriers, symbols and slots, picks the partition of each chunk, so each
-partition gets every fourth chunk. Each chunk gets two header words (position,
-the two heads' phasors for its symbol, the eight ICI taps) ahead of its leading
-guards, that is between REs 249 and 250 of the previous chunk of the carrier
+partition gets every fourth chunk. A core reset starts it again at
+partition 0. Each chunk gets two header words (position, the two heads'
+phasors for its symbol, the eight ICI taps) ahead of its leading guards, that
+is between REs 249 and 250 of the previous chunk of the carrier
 symbol. A guard beat is captured by both partitions that need it, at no extra
 bus time. The first chunk of a carrier symbol has no leading guards and the
 last has no trailing ones; missing neighbours count as zero decisions.
@@ -207,7 +208,7 @@ For each branch ``b`` with estimate ``h`` (12-bit I/Q), inverse variance ``w``
 (8-bit unsigned) and derotated sample ``z``:
 
 * ``p_i = rnd(h_i * z_i + h_q * z_q, 8)``, ``p_q = rnd(h_i * z_q - h_q * z_i, 8)``
-* ``e = rnd(h_i^2 + h_q^2, 8)``
+* ``e = rnd(h_i^2 + h_q^2, 8)``, 16-bit unsigned (32768 with both components at -2048)
 * ``num_i = sum(w * p_i)``, ``num_q = sum(w * p_q)``, ``den = sum(w * e)``
   over the eight branches.
 
@@ -286,8 +287,11 @@ The normalized offset is ``eps = step / 65536 / 1.0703125`` (symbol over
 useful length for the normal cyclic prefix). Each tap comes from a table over
 the phase step: ``v = step + 32768``, ``e = v >> 10``, ``f = v & 1023``,
 ``c_k = CT_k[e] + (((CT_k[e+1] - CT_k[e]) * f) >>> 10)``, with
-``CT_k[e] = round(2048 * sinc(k + eps_e))`` at the table points
+``CT_k[e] = round(2048 * (-1)^k * sinc(k + eps_e))`` at the table points
 ``eps_e = ((1024 e - 32768) / 65536) / 1.0703125``, ``sinc(x) = sin(pi x)/(pi x)``.
+This is the share of RE ``i + k`` that the DFT leaks into RE ``i``,
+``sinc(eps) * eps / (k + eps)`` to within ``1/N``, so for ``eps > 0`` the
+taps of ``k < 0`` are negative and those of ``k > 0`` positive.
 
 Estimate banks and crossbar
 ---------------------------
@@ -699,38 +703,34 @@ elsewhere, since the grade's netlist differs from the release's.
 Spare cells and revision field
 ------------------------------
 
-Releases 1.0 to 1.2 have no spare cells, so no change to their tops can be
-made in metal alone. Each top therefore has a new base with spare cells and
-a revision field that metal can set: ``pusch``, ``pusch_l2`` and
-``pusch_fast``, built and signed off under the release names. The bases
-supersede the tops of releases 1.0 to 1.2, which you can still build from
-their release commits. The partitions are unchanged, but their bench reads
-the top's RTL, so their sign-off runs are made again at the base's commit.
-``make check-release`` holds each build's partition to its release (1.0,
-1.1 or 1.2) and each top to the sums of its frozen base (netlist, routed DEF
-and GDS), and ``make check-release-bad`` must see that comparison reject a
-changed netlist and a changed GDS.
+Each top has spare cells and a revision field that metal can set, so that a
+later change can be made in the top's metal and via masks alone. Release
+1.3 made ERRORS[3] so on each top. From release 1.4 that logic is in the
+RTL, and every level is laid out again from it.
+``make check-release`` holds each build's partition and top to the sums of
+release 1.4 (netlists, routed DEF and GDS), and ``make check-release-bad``
+must see that comparison reject a changed netlist and a changed GDS.
 
 Revision field
 ~~~~~~~~~~~~~~
 
 REVISION (INFO[15:8], interface page, Registers) comes from the module
 ``revision_field``, placed in the register block as ``u_regs.u_revision``.
-This is the only RTL change of the base. Each of its eight bits has a
+Each of its eight bits has a
 tie-high cell (``TIEHIx1``, ``g_bit[i].u_high``) and a tie-low cell
-(``TIELOx1``, ``g_bit[i].u_low``), and the base reads every bit from its
-tie-low cell. The spare stage places the two cells of a bit side by side
+(``TIELOx1``, ``g_bit[i].u_low``). Release 1.4 reads 0x02: bit 1 from its
+tie-high cell, every other bit from its tie-low cell. The spare stage places the two cells of a bit side by side
 beside the register block and fixes them, so that a metal change moves the
 bit from one cell to the other by moving one net.
 
 Synthesis must not fold the constant into the read multiplexer. A folded tie
 drives nothing that reaches the read data, and moving it in metal would
-change nothing. Equivalence cannot catch this, since the base reads 0x00
-either way. Synthesis therefore keeps the tie cells and their nets as they
+change nothing. Equivalence cannot catch this, since the RTL reads the
+same value either way. Synthesis therefore keeps the tie cells and their nets as they
 are, and each bit reaches the read data register through the read
 multiplexer. ``make check-revision`` (``scripts/trace_revision.py``, one of
 ``make checks``) follows every bit on the routed top's netlist from the tie
-cell that gives its value (tie-low on the base) to
+cell that gives its value to
 ``u_regs.s_axil_rdata[8+i]`` and fails when a bit ends anywhere else. Its
 bad case, ``make check-revision-bad``, ties the loads of bit 3 to a
 constant, as folding would, and the trace must fail on that bit.
@@ -790,137 +790,45 @@ moved two kinds of path at the partition pins. On the two-lane and
 speed-grade tops, the branch that the clock tree step gives the partitions'
 scan enables hung deep in the placed enable tree and missed the top's share
 of the port path (Partition port budgets). On these two tops the branch
-leaves the ``scan_en`` port ahead of placement repair instead. The top's port registers
-also came more than 30 ps after the registers inside some partitions (Clock
-structure) when timed flat across both levels: by up to 34.8 ps beside
-``u_det1`` and ``u_det2`` on the release's top, and by up to 34.0 ps beside
-``u_det0`` on the two-lane top. The layout tool's reading from the
-partitions' views gave less (up to 25.0 ps). Each such partition's clock pin
-gets one delay buffer (BUFx2, LVT) after the tree: all four on the release's
-top, ``u_det0``, ``u_det1`` and ``u_det3`` on the two-lane top, whose
-``u_det2`` came late once delayed, and none on the speed grade's.
+leaves the ``scan_en`` port ahead of placement repair instead.
+
+The clock arrival at the partition ports (Clock structure) is judged timed
+flat across both levels, since the layout tool's reading from the
+partitions' views differs from it by up to 20 ps. Where a partition's
+registers stood more than 30 ps from the top's port registers beside it,
+its clock pin gets delay buffers (BUFx2, LVT) after the tree:
+
+===========  ======================================  ==========================================================
+top          delay buffers                           flat arrival at SS without them
+===========  ======================================  ==========================================================
+release      one on each partition                   top registers up to 34.8 ps late (pusch-11)
+derivative   none                                    within 23.7 ps (build of commit 50967f6)
+speed grade  two on ``u_det0``, one on each other    partitions up to 40.9 ps early (build of commit d82be1e)
+===========  ======================================  ==========================================================
+
+On the speed grade, paths from the estimator's clock-gated prefetch
+registers into the correlator met setup at global route or missed it by up
+to 25.5 ps on the extracted routes, as the repair behind the tree came out.
+Its routed stage therefore swaps threshold voltages on the same footprint,
+to 5 ps of margin, before hold repair, which keeps every pin and route.
 
 Metal-only change
 -----------------
 
-The first change after the bases are frozen is made in metal only, on each
-of the three tops. ERRORS[3] records a held slot that the core releases as
-stale, and REVISION reads 0x01. The interface page gives the behaviour
-(Registers, Slot sequence, Where requests meet, Resets).
+A change in metal alone reads the top's routed database, takes the free
+spare nearest to where each gate is needed (a spare is free while its inputs
+hang on its cluster's tie), and routes only the changed nets again,
+incrementally. No cell is added, moved, removed or resized, and a spare flop
+that the change uses keeps its clock, scan enable and place on its chain. A
+change that cannot close in metal is reported as such and is not made in
+other layers.
 
-RTL change
-~~~~~~~~~~
-
-The frozen base's RTL and scripts stay as they are, so that ``make``
-rebuilds the base's database. The change is a patch in ``eco/``, which
-``make`` applies to a copy of ``rtl/``, ``tb/`` and ``model/`` in
-``build/eco/src``, and only if every hunk applies exactly.
-
-===================  ==========================================================================
-module               change
-===================  ==========================================================================
-``dispatcher``       registers ``stale_release`` (state ready and next state load), cleared by the core reset
-``status_counters``  the flags widen to four bits, bit 3 set by ``err_stale`` and cleared as bits 0 to 2
-``axil_regs``        ``errors_clear`` widens to four bits, and ERRORS reads ``{28'd0, flags}``
-``revision_field``   bit 0 comes from its tie-high cell
-===================  ==========================================================================
-
-The top carries ``stale_release`` from the dispatcher to the status
-counters as ``err_stale``. The same patch changes the two bench
-expectations that the change alters and adds one run (Design review,
-DR-22).
-
-Layout change
-~~~~~~~~~~~~~
-
-``flow/pusch/change.tcl`` reads the base's routed database and makes the
-change with spare cells alone. It finds the registers that the change reads
-by their RTL names (``u_disp.state``, ``u_status.status_errors``,
-``u_regs.errors_clear``, ``u_regs.s_axil_rdata[3]``) and, for each gate,
-takes the free spare of its kind nearest to where it is needed. A spare is
-free while its inputs hang on its cluster's tie.
-
-==========================  ====================================  ==============================================
-place                       spare cells                           function
-==========================  ====================================  ==============================================
-dispatcher                  gates, a flop on ``clk``              ``stale_release`` from the state register's value and next value, out of reset
-column, south to north      ``BUFx4`` (two on each top)           repeat the event north to the status flags, one buffer about every 60 um
-register block              an inverter, a NOR, a flop on         the clear of bit 3, from the ERRORS write select and write data bit 3
-                            ``axil_clk``
-status counters             gates, a ``BUFx2``, two flops on      the clear's first cycle on ``clk`` (the buffer pads its path from ``axil_clk``), and the sticky flag
-                            ``clk``
-flag's readers              a ``BUFx4`` beside the flag's flop,   drives the flag to the status logic and the read, off the flop's own output, which also carries its scan chain
-                            only when a reader lies over 60 um
-                            from the flop
-read data register          a NOR, an AOI21, an inverter          the flag ORed into bit 3 of the register's input, with the register block's own ERRORS read select
-revision field              none                                  the net of bit 0 moves from ``g_bit[0].u_low`` to ``g_bit[0].u_high``
-==========================  ====================================  ==============================================
-
-The flag's flop is the free spare flop nearest the status logic, and its
-output also drives the next flop of its scan chain. Where that spare stands
-far from the flag's readers, the smallest spare flop cannot drive the wire
-within the slew limit: on the derivative's base it drove 150 um with
-0.346 ns at SS against 0.32 ns (pusch_l2_eco-2). So when a reader lies more
-than 60 um from the flop, a spare ``BUFx4`` beside the flop drives the
-readers; the flop's own output keeps only its scan successor.
-
-A spare flop that the change uses keeps its clock, its scan enable and its
-place on its chain, so the chains and the clock tree stay as they are. No
-base cell is added, moved, removed or resized, and the stage fails if the
-count of spare cells has changed. Only the changed nets are routed again,
-incrementally. In the development builds of the changed tops (commit
-22fe81e) the event runs 159, 130 and 176 um north on ``pusch``,
-``pusch_l2`` and ``pusch_fast``, over two repeaters each, and the change
-uses 22 spare cells and routes 45 nets again on each, with no routing
-violation. In release 1.3's build (commit 432b4e6) the flag's farthest
-reader lies 35.2, 125.3 and 19.5 um from its flop on the three tops, so
-the derivative's change alone takes the buffer: 23 spare cells and 46 nets
-routed again (change log). A change that cannot close in metal is reported
-as such and is not made in other layers.
-
-Timing
-~~~~~~
-
-The stale event starts in the dispatcher, south of the bank rows, and the
-flags stand north of them. The event is registered in a spare flop at the
-dispatcher, so the path north starts at a register and holds only wire and
-the repeaters before the flag's flop. The clear's short path from
-``axil_clk`` held by only 3.3 ps at FF on the speed grade, so a spare
-``BUFx2`` pads it on every top. The clear of bit 3 crosses from
-``axil_clk`` to ``clk`` as the clears of bits 0 to 2 do. The changed tops are
-timed at SS and FF with extracted parasitics in both modes, as every top is,
-and the change's build also reports the cells, wire length and slack of each
-changed net per mode. The run table carries the figures.
-
-Changed tops
-~~~~~~~~~~~~
-
-``make eco`` builds the change on the build's frozen base (``make LANES=2
-eco`` and ``make GRADE=fast eco`` for the other two), in a folder of its
-own.
-
-===========  ==============  ====================  ==================  ===============================  ========================
-build        base (frozen)   base folder           changed top         configuration                    changed folder
-===========  ==============  ====================  ==================  ===============================  ========================
-release      ``pusch``       ``build/pusch``       ``pusch_eco``       ``signoff/pusch_eco.toml``       ``build/pusch_eco``
-derivative   ``pusch_l2``    ``build/pusch_l2``    ``pusch_l2_eco``    ``signoff/pusch_l2_eco.toml``    ``build/pusch_l2_eco``
-speed grade  ``pusch_fast``  ``build/pusch_fast``  ``pusch_fast_eco``  ``signoff/pusch_fast_eco.toml``  ``build/pusch_fast_eco``
-===========  ==============  ====================  ==================  ===============================  ========================
-
-Each configuration includes its top's locked limits, and its clocks, modes,
-budgets, routing layers, IR shares, 7-cycle estimate read, SLVT cap and
-pins are the base's. Its ``[frozen]`` table starts from the base's routed
-DEF and keeps the base layers, the pins, the pin order and the outline, and
-its own targets allow no cell added, removed, resized or moved. Equivalence
-compares the changed layout with the patched RTL, synthesized into the
-changed folder, and the bench runs on the patched RTL. The new tests also
-run at gate level on each changed routed netlist.
-
-Taking the change on a chip
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A chip that holds a base takes the change as new metal and via masks of the
-top alone. The partitions and every base layer of the top stay, and so do
-the outline and every pin. Software tells the two apart by REVISION
-(INFO[15:8]), and on the base ERRORS[3] reads 0 and ignores writes, so
-software written for the change also runs on the base.
+Release 1.3 made ERRORS[3] and REVISION 0x01 so on the three tops
+``pusch``, ``pusch_l2`` and ``pusch_fast``, as ``pusch_eco``,
+``pusch_l2_eco`` and ``pusch_fast_eco``. Its patch (``eco/errors_stale.patch``) and make include
+(``eco/eco.mk``), its change stage (``flow/pusch/change.tcl``,
+``flow/pusch/change_report.tcl``) and its configurations
+(``signoff/pusch*_eco.toml``, ``designs/pusch*_eco.json``) stay in the
+tree, outside the build and CI. They run at commit 89c55ea, the release
+notes give their results, and a later metal-only change can start from
+them.
