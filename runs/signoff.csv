@@ -93,21 +93,21 @@ pusch_fast,bench_lanes,1
 pusch_fast,bench_re_per_kcycle,248.2
 pusch_fast,bench_sustained_from_ns,27313
 pusch_fast,bench_sustained_to_ns,62477
-pusch_fast,cell_area_um2,5428.13
+pusch_fast,cell_area_um2,5631.96
 pusch_fast,core_area_um2,43243.6
 pusch_fast,die_area_um2,113164
 pusch_fast,excepted_endpoints,0
 pusch_fast,exceptions,1
-pusch_fast,hold_slack_ns,0.00632
+pusch_fast,hold_slack_ns,0.005018
 pusch_fast,lanes,1
 pusch_fast,period_ns,0.888
-pusch_fast,power_mw,168.841
+pusch_fast,power_mw,169.162
 pusch_fast,re_per_kcycle,248.2
 pusch_fast,re_per_lane_kcycle,248.2
-pusch_fast,setup_slack_ns,0.018446
-pusch_fast,synth_cells,26734
-pusch_fast,timed_endpoints,42282
-pusch_fast,wire_length_um,518331
+pusch_fast,setup_slack_ns,0.011418
+pusch_fast,synth_cells,26730
+pusch_fast,timed_endpoints,42302
+pusch_fast,wire_length_um,519877
 pusch_fast_eco,bench_cycles,92301
 pusch_fast_eco,bench_lanes,1
 pusch_fast_eco,bench_re_per_kcycle,248.2
