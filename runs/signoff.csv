@@ -57,19 +57,19 @@ pusch,bench_lanes,1
 pusch,bench_re_per_kcycle,248.2
 pusch,bench_sustained_from_ns,30758
 pusch,bench_sustained_to_ns,70357
-pusch,cell_area_um2,5322.36
+pusch,cell_area_um2,5355.6
 pusch,core_area_um2,43243.6
 pusch,die_area_um2,113164
 pusch,excepted_endpoints,0
 pusch,exceptions,1
-pusch,hold_slack_ns,0.00509
+pusch,hold_slack_ns,0.002224
 pusch,period_ns,1
-pusch,power_mw,155.58
+pusch,power_mw,155.573
 pusch,re_per_lane_kcycle,248.2
-pusch,setup_slack_ns,0.07639
-pusch,synth_cells,26177
-pusch,timed_endpoints,42282
-pusch,wire_length_um,526271
+pusch,setup_slack_ns,0.059228
+pusch,synth_cells,26215
+pusch,timed_endpoints,42302
+pusch,wire_length_um,523860
 pusch_eco,bench_cycles,92301
 pusch_eco,bench_lanes,1
 pusch_eco,bench_re_per_kcycle,248.2
