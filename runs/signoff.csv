@@ -133,21 +133,21 @@ pusch_l2,bench_lanes,2
 pusch_l2,bench_re_per_kcycle,496.3
 pusch_l2,bench_sustained_from_ns,20850
 pusch_l2,bench_sustained_to_ns,40653
-pusch_l2,cell_area_um2,5364.42
+pusch_l2,cell_area_um2,5314.93
 pusch_l2,core_area_um2,48253.5
 pusch_l2,die_area_um2,126398
 pusch_l2,excepted_endpoints,0
 pusch_l2,exceptions,1
-pusch_l2,hold_slack_ns,0.006557
+pusch_l2,hold_slack_ns,0.005289
 pusch_l2,lanes,2
 pusch_l2,period_ns,1
-pusch_l2,power_mw,177.689
+pusch_l2,power_mw,177.988
 pusch_l2,re_per_kcycle,496.3
 pusch_l2,re_per_lane_kcycle,248.15
-pusch_l2,setup_slack_ns,0.01068
-pusch_l2,synth_cells,26086
-pusch_l2,timed_endpoints,42282
-pusch_l2,wire_length_um,536141
+pusch_l2,setup_slack_ns,0.041382
+pusch_l2,synth_cells,26251
+pusch_l2,timed_endpoints,42302
+pusch_l2,wire_length_um,533661
 pusch_l2_eco,bench_cycles,51733
 pusch_l2_eco,bench_lanes,2
 pusch_l2_eco,bench_re_per_kcycle,496.3
