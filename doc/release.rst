@@ -1,6 +1,140 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 mends two defects of the function and lays every level out
+again. The pass-1 energy keeps the square of an estimate component in 23
+bits, so that a component at -2048 no longer wraps to 0 (specification,
+Numerics, Pass 1). The ICI taps of k = -1 and +1 take the sign of the DFT
+leakage, in the specification, the model and the RTL tables (Numerics, ICI
+taps), and the case generator forms its samples from the DFT of a
+time-domain symbol that carries the offset. ERRORS[3], which release 1.3
+made in metal, is in the RTL of every top, and REVISION reads 0x02. The
+FIFO and credit assertions of the prefetch, the crossbar ports and the
+crossbar are back, held from the first edge after a reset, and ``make ci``
+runs every unit test and the early sign-off, equivalence and bench of
+every build. All six levels gave SIGNOFF PASS in their recorded and release
+runs on one build of commit 50967f6.
+
+What 1.4 changes
+~~~~~~~~~~~~~~~~
+
+* ``rtl/det_estimates.sv``: the squares and their sum in 23 and 24 bits.
+  Test ``full_scale`` puts components at -2048 in I and in Q, and failed
+  on the 22-bit squares.
+* ``model/tables.py`` and ``rtl/pusch_tables_pkg.sv``: taps
+  ``round(2048 * (-1)^k * sinc(k + eps))``. ``model/gen_cases.py`` builds
+  every case's samples by a 4,096-point DFT. Its check that pass 2 lowers
+  the large-offset case's error, and test ``offsets``, failed on the old
+  taps.
+* ERRORS[3] and REVISION 0x02 in ``rtl/``, the bench runs ``errors_stale``
+  among its twelve, and ``status_flags_tb`` runs on the plain RTL.
+* The FIFO and credit assertions, ``fifo_assertions_tb``, and ``make
+  check-assertions-bad``, which sees each fire on its bad input.
+* ``make ci``: the seven unit tests with their verdict kept, then the same
+  checks for each build (``ci-build``). ``check-targets`` keeps the latency
+  test's verdict.
+* Layout: the partitions' pins from the frozen tables in every build (the
+  pin placer had moved 332 of the release partition's pins with the new
+  netlist); the partitions' clock-pin delays set anew from flat timing
+  (none on the derivative, two on ``u_det0`` and one on each other
+  partition of the speed grade); the speed grade's routed stage swaps
+  threshold voltages on the same footprint before hold repair. The scan
+  check follows chains through clock inverters, which repair had put on a
+  chain of the release partition.
+* ``make check-release`` holds each build to release 1.4's sums
+  (``tests/release/``), written by ``make release-sums``.
+* Release 1.3's metal-only change (``eco/``, ``flow/pusch/change*.tcl``,
+  ``signoff/pusch*_eco.toml``, ``designs/pusch*_eco.json``) stays in the
+  tree, outside the build and CI, and runs at commit 89c55ea.
+
+Sign-off
+~~~~~~~~
+
+The three builds were made side by side in one checkout with its own build
+folder (``make release``, ``make derivative``, ``make grade``). The first
+layouts, at commits d82be1e to d76f697, failed the project's own checks
+(moved partition pins, the clock arrival at the partition ports, a scan
+chain through a clock inverter that the check did not follow) or the
+grade's setup, and the settings above came from them. The builds of commit
+50967f6 passed every check, and a second layout run of the release and the
+derivative gave the same sums. The partitions were recorded in a checkout
+of 6dee7d8 and released in one of f39f7b0, into a folder of their own, and
+their release runs were then moved to ``build/signoff/NAME``, where the
+tops' ``levels`` check reads them. The tops were recorded in a checkout of
+3449bbb and released each at the commit that holds its record.
+
+==============  ==========================  ======================================  ========
+level           run                         verdict                                 commit
+==============  ==========================  ======================================  ========
+detector        detector-7 (row 93)         SIGNOFF PASS, 29 passed (record)        6dee7d8
+detector_l2     detector_l2-2 (row 94)      SIGNOFF PASS, 29 passed (record)        6dee7d8
+detector_fast   detector_fast-3 (row 95)    SIGNOFF PASS, 29 passed (record)        6dee7d8
+detector        release (row 98)            SIGNOFF PASS, 30 passed                 f39f7b0
+detector_l2     release (row 99)            SIGNOFF PASS, 30 passed                 f39f7b0
+detector_fast   release (row 100)           SIGNOFF PASS, 30 passed                 f39f7b0
+pusch_fast      pusch_fast-4 (row 101)      SIGNOFF PASS, 30 passed (record)        3449bbb
+pusch           pusch-13 (row 102)          SIGNOFF PASS, 30 passed (record)        3449bbb
+pusch_l2        pusch_l2-6 (row 103)        SIGNOFF PASS, 30 passed (record)        3449bbb
+pusch_fast      release (row 105)           SIGNOFF PASS, 31 passed                 dd3db4b
+pusch           release (row 106)           SIGNOFF PASS, 31 passed                 39155b5
+pusch_l2        release (row 107)           SIGNOFF PASS, 31 passed                 29a7435
+==============  ==========================  ======================================  ========
+
+Each release run compared the lock and every recorded figure. The
+figures, from the recorded runs and the build's own checks:
+
+=========================  ================  ================  ================
+figure                     pusch             pusch_l2          pusch_fast
+=========================  ================  ================  ================
+setup slack (SS)           +59.2 ps          +41.4 ps          +11.4 ps
+hold slack (FF)            +2.2 ps           +5.3 ps           +5.0 ps
+flat setup / hold          +28.4 / +7.5 ps   +32.3 / +8.4 ps   +1.4 / +8.2 ps
+clock arrival, ports (SS)  +25.2 ps          -23.7 ps          +27.3 ps
+power (workload, TT)       155.6 mW          178.0 mW          169.2 mW
+=========================  ================  ================  ================
+
+Setup and hold are sign-off's. The flat figures and the clock arrival at
+the partition ports (the largest difference over the 1,480 port paths,
+limit 30 ps) are ``check-flat-timing`` and ``check-targets`` of the build.
+The partitions' setup at SS is +38.5, +39.8 and +32.2 ps and their hold at
+FF +10.8, +5.8 and +8.0 ps (detector-7, detector_l2-2, detector_fast-3).
+
+
+Open items
+~~~~~~~~~~
+
+* Thin margins. Hold +2.2 ps at FF on ``pusch``, on the estimate input
+  ``s_est_tdata[120]`` into ``u_est.in_data[120]``: the input budgets
+  follow the mean clock arrival of both levels' registers, so this path
+  moves with every layout of the partitions (+5.1 ps in pusch-12; in the
+  grade's first layout of this release ``s_est_tdata[111]`` missed hold by
+  5.2 ps timed flat). Setup +11.4 ps at SS on ``pusch_fast`` (+1.4 ps timed flat by
+  the layout tool), on paths from the clock-gated prefetch registers into
+  the correlator whose capture clock comes about 70 ps before the launch:
+  the repair behind the tree met them at global route in some layout runs
+  of this release and missed them by up to 25.5 ps in others, and the
+  routed stage's threshold-voltage swaps that close them took 1,262 hold
+  buffers, which was not traced further. The clock arrival at the grade's
+  partition ports is 27.3 ps against 30 ps, and the delay buffers that set
+  it were chosen from the flat timing of three layout runs.
+* CI leaves out coverage and mutants of the derivative and the grade, the
+  top's placement (its early sign-off runs on the synthesized netlist),
+  ``make checks``, ``check-release`` and the pictures. ``.ci/run`` took 23
+  minutes at commit 29a7435 on this machine, with an empty HOME and an
+  empty build folder, over the 20 that the requirements aim at.
+* The unit tests run in the two-state simulator only.
+* Earlier open items stand: the SRAMs are empty cells in the GDS with
+  typical-only views, the kit has one set of extraction rules, the flat
+  views follow the layout tool's reading of the output budgets, the
+  surviving mutants are worked by hand (testbench notes), and the RTL
+  comparison rests on random runs for 168 compare points of the top.
+* The release's sign-off runs ran on one build across the commits that add
+  their records (6dee7d8 to 29a7435), which change records, sums, notes and
+  documents only.
+
 Release 1.3
 -----------
 

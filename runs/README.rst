@@ -270,3 +270,42 @@ Rows 87 to 92 gave SIGNOFF PASS with 31 checks each, the lock and every
 figure of the committed record compared; their setup and hold slacks
 equal their records' to 0.1 ps (pusch_eco-3, pusch_fast_eco-3,
 pusch_l2_eco-3, and for the bases pusch-12, pusch_l2-5 and pusch_fast-3).
+
+Release 1.4 rows (the builds of commit 50967f6, made side by side in one
+checkout with its own build folder; each recorded or released run in a
+checkout of its own at the commit named, reading that folder):
+
+====  ================================  ============  ========  ====  ========  ========  ====  ======  ===========
+Run   Name                              Stage         WNS       TNS   Hold      Overflow  DRC   Area    Commit
+====  ================================  ============  ========  ====  ========  ========  ====  ======  ===========
+93    detector-7 (record)               sign-off      +38.5 ps  0     +10.8 ps  0         0     54.0%   6dee7d8
+94    detector_l2-2 (record)            sign-off      +39.8 ps  0     +5.8 ps   0         0     53.8%   6dee7d8
+95    detector_fast-3 (record)          sign-off      +32.2 ps  0     +8.0 ps   0         0     54.5%   6dee7d8
+96    pusch (record, killed)            sign-off      --        --    --        --        --    --      3449bbb
+97    pusch_l2 (record, killed)         sign-off      --        --    --        --        --    --      3449bbb
+98    detector release (1.4)            sign-off      +38.5 ps  0     +10.8 ps  0         0     54.0%   f39f7b0
+99    detector_l2 release (1.4)         sign-off      +39.8 ps  0     +5.8 ps   0         0     53.8%   f39f7b0
+100   detector_fast release (1.4)       sign-off      +32.2 ps  0     +8.0 ps   0         0     54.5%   f39f7b0
+101   pusch_fast-4 (record)             sign-off      +11.4 ps  0     +5.0 ps   0         0     --      3449bbb
+102   pusch-13 (record)                 sign-off      +59.2 ps  0     +2.2 ps   0         0     --      3449bbb
+103   pusch_l2-6 (record)               sign-off      +41.4 ps  0     +5.3 ps   0         0     --      3449bbb
+104   pusch_fast release (stopped)      sign-off      --        --    --        --        --    --      f39f7b0
+105   pusch_fast release (1.4)          sign-off      +11.4 ps  0     +5.0 ps   0         0     --      dd3db4b
+106   pusch release (1.4)               sign-off      +59.2 ps  0     +2.2 ps   0         0     --      39155b5
+107   pusch_l2 release (1.4)            sign-off      +41.4 ps  0     +5.3 ps   0         0     --      29a7435
+====  ================================  ============  ========  ====  ========  ========  ====  ======  ===========
+
+Rows 93 to 95 gave SIGNOFF PASS with 29 checks (detector-7.rst,
+detector_l2-2.rst, detector_fast-3.rst), and rows 98 to 100 with 30, the
+lock and every recorded figure compared; they were written to
+``build/signoff/release/NAME`` and moved, unchanged, to
+``build/signoff/NAME`` once no top run read that folder. Rows 96 and 97
+were killed within 15 minutes, when the machine ran out of memory with
+three top runs and the three partitions' release runs side by side, and
+were made again as rows 102 and 103 once the partitions' runs had ended,
+with at most three top runs at a time. Row 104 was started before the commit that holds
+pusch_fast-4 had been made, and was stopped at once.
+Rows 101 to 103 gave SIGNOFF PASS with 30 checks (pusch_fast-4.rst,
+pusch-13.rst, pusch_l2-6.rst), and rows 105 to 107 with 31, the lock and
+every figure of the committed record compared, each at the commit that
+holds its record; their setup and hold slacks equal their records'.
