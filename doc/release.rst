@@ -64,7 +64,12 @@ derivative gave the same sums. The partitions were recorded in a checkout
 of 6dee7d8 and released in one of f39f7b0, into a folder of their own, and
 their release runs were then moved to ``build/signoff/NAME``, where the
 tops' ``levels`` check reads them. The tops were recorded in a checkout of
-3449bbb and released each at the commit that holds its record.
+3449bbb and released each at the commit that holds its record. Last, a
+clean checkout of 29a7435 with an empty build folder was built (``make
+release``, ``make derivative``, ``make grade``, side by side), and each
+build ended with ``check-release`` passed: its netlists, layouts, partition
+views and GDS equal the signed-off build's by their sums, and its pictures
+equal the committed ones. It was not signed off again.
 
 ==============  ==========================  ======================================  ========
 level           run                         verdict                                 commit

@@ -42,7 +42,10 @@ equivalence and bench in CI (`doc/release.rst`). All six levels gave
 SIGNOFF PASS in their recorded and release runs on one build of commit
 50967f6 (rows 93 to 107 of `runs/README.rst`), made from an empty build
 folder at d82be1e and brought to 50967f6 by `make`, which redid every stage
-whose inputs had changed.
+whose inputs had changed. A clean checkout of commit 29a7435 with an empty
+build folder then gave the same netlists, layouts, views, GDS and pictures:
+`make release`, `make derivative` and `make grade` each ended with
+`check-release` passed against those sums.
 
 The metal-only change of release 1.3 (`eco/`, `flow/pusch/change.tcl`,
 `flow/pusch/change_report.tcl`, `signoff/pusch*_eco.toml`,
@@ -123,7 +126,9 @@ history of earlier releases):
   points of the top.
 - Release 1.4's sign-off runs were made on one build of commit 50967f6
   across the commits that add its records (6dee7d8 to 29a7435), which
-  change only records, sums, notes and documents, not one commit.
+  change only records, sums, notes and documents, not one commit; the
+  clean build of 29a7435 equals that build by its sums, and was not signed
+  off again.
 ## Test command
 
     make ci
