@@ -597,7 +597,7 @@ pins is the smaller of the slacks that the offset takes away: for
 the hold slack at FF from ``clk`` to ``axil_clk``, and for ``axil_clk``
 early the other two. The figures below come from the register-to-register
 crossings of both levels timed flat in ``func`` (the timer session of
-``make check-flat-timing``) on the builds of commit 50967f6, with the
+``make check-flat-timing``) on the builds of commit a52869e, with the
 uncertainties above already taken.
 
 ===========  ===================  ===================  =============================================

@@ -16,7 +16,7 @@ FIFO and credit assertions of the prefetch, the crossbar ports and the
 crossbar are back, held from the first edge after a reset, and ``make ci``
 runs every unit test and the early sign-off, equivalence and bench of
 every build. All six levels gave SIGNOFF PASS in their recorded and release
-runs on one build of commit 50967f6.
+runs on one build of commit a52869e.
 
 What 1.4 changes
 ~~~~~~~~~~~~~~~~
@@ -59,8 +59,10 @@ layouts, at commits d82be1e to d76f697, failed the project's own checks
 (moved partition pins, the clock arrival at the partition ports, a scan
 chain through a clock inverter that the check did not follow) or the
 grade's setup, and the settings above came from them. The builds of commit
-50967f6 passed every check, and a second layout run of the release and the
-derivative gave the same sums. The partitions were recorded in a checkout
+a52869e passed every check, and a second layout run of the release and the
+derivative gave the same sums. The build checkout stood at 50967f6, a
+commit off the main line whose tree is a52869e's without the sums of
+releases 1.0 to 1.3 under ``tests/release/``, which no build step reads. The partitions were recorded in a checkout
 of 6dee7d8 and released in one of f39f7b0, into a folder of their own, and
 their release runs were then moved to ``build/signoff/NAME``, where the
 tops' ``levels`` check reads them. The tops were recorded in a checkout of

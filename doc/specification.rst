@@ -802,7 +802,7 @@ its clock pin gets delay buffers (BUFx2, LVT) after the tree:
 top          delay buffers                           flat arrival at SS without them
 ===========  ======================================  ==========================================================
 release      one on each partition                   top registers up to 34.8 ps late (pusch-11)
-derivative   none                                    within 23.7 ps (build of commit 50967f6)
+derivative   none                                    within 23.7 ps (build of commit a52869e)
 speed grade  two on ``u_det0``, one on each other    partitions up to 40.9 ps early (build of commit d82be1e)
 ===========  ======================================  ==========================================================
 

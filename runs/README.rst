@@ -271,7 +271,7 @@ figure of the committed record compared; their setup and hold slacks
 equal their records' to 0.1 ps (pusch_eco-3, pusch_fast_eco-3,
 pusch_l2_eco-3, and for the bases pusch-12, pusch_l2-5 and pusch_fast-3).
 
-Release 1.4 rows (the builds of commit 50967f6, made side by side in one
+Release 1.4 rows (the builds of commit a52869e, made side by side in one
 checkout with its own build folder; each recorded or released run in a
 checkout of its own at the commit named, reading that folder):
 

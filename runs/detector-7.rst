@@ -3,7 +3,7 @@ Partition run 7: recorded sign-off of detector, release 1.4
 
 Release 1.4 lays the partition out again from RTL whose pass-1 energy keeps
 the squares of the estimate in 23 bits, with every pin from the frozen
-table (``flow/pins.tsv``). The build of commit 50967f6 (``make release``,
+table (``flow/pins.tsv``). The build of commit a52869e (``make release``,
 which ended with every check of the project's own passed) was signed off
 whole with ``signoff run signoff/detector.toml -j 4 --record`` in a second
 checkout of commit 6dee7d8 that read the same build folder; the commits

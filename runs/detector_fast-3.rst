@@ -4,7 +4,7 @@ Speed grade partition run 3: recorded sign-off of detector_fast, release 1.4
 Release 1.4 lays the grade's partition out again from RTL whose pass-1
 energy keeps the squares of the estimate in 23 bits, at 0.888 ns, with
 every pin from the frozen table (``flow/pins.tsv``). The build of commit
-50967f6 (``make grade``, which ended with every check of the project's own
+a52869e (``make grade``, which ended with every check of the project's own
 passed) was signed off whole with ``signoff run signoff/detector_fast.toml
 -j 4 --record`` in a second checkout of commit 6dee7d8 that read the same
 build folder. It passed, and its figures replaced the ``detector_fast``

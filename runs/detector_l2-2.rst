@@ -3,7 +3,7 @@ Two-lane partition run 2: recorded sign-off of detector_l2, release 1.4
 
 Release 1.4 lays the two-lane partition out again from RTL whose pass-1
 energy keeps the squares of the estimate in 23 bits, with every pin from
-the frozen table (``flow/pins_l2.tsv``). The build of commit 50967f6
+the frozen table (``flow/pins_l2.tsv``). The build of commit a52869e
 (``make derivative``, which ended with every check of the project's own
 passed) was signed off whole with ``signoff run signoff/detector_l2.toml
 -j 4 --record`` in a second checkout of commit 6dee7d8 that read the same

@@ -3,7 +3,7 @@ Top run 13: recorded sign-off of pusch, release 1.4
 
 Release 1.4 lays the release's top out again from RTL that holds ERRORS[3],
 REVISION 0x02 and the ICI taps with the sign of the DFT leakage, on the
-partition of detector-7. The build of commit 50967f6 (``make release``,
+partition of detector-7. The build of commit a52869e (``make release``,
 which ended with every check of the project's own passed) was signed off
 whole with ``signoff run signoff/pusch.toml -j 4 --record`` in a second
 checkout of commit 3449bbb that read the same build folder, with the

@@ -3,7 +3,7 @@ Speed grade top run 4: recorded sign-off of pusch_fast, release 1.4
 
 Release 1.4 lays the grade's top out again from RTL that holds ERRORS[3],
 REVISION 0x02 and the ICI taps with the sign of the DFT leakage, on the
-partition of detector_fast-3. The build of commit 50967f6 (``make grade``,
+partition of detector_fast-3. The build of commit a52869e (``make grade``,
 which ended with every check of the project's own passed) was signed off
 whole with ``signoff run signoff/pusch_fast.toml -j 4 --record`` in a
 second checkout of commit 3449bbb that read the same build folder, with the

@@ -4,7 +4,7 @@ Two-lane top run 6: recorded sign-off of pusch_l2, release 1.4
 Release 1.4 lays the two-lane top out again from RTL that holds ERRORS[3],
 REVISION 0x02 and the ICI taps with the sign of the DFT leakage, on the
 partition of detector_l2-2, with no delay on the partitions' clock pins.
-The build of commit 50967f6 (``make derivative``, which ended with every
+The build of commit a52869e (``make derivative``, which ended with every
 check of the project's own passed) was signed off whole with ``signoff run
 signoff/pusch_l2.toml -j 4 --record`` in a second checkout of commit
 3449bbb that read the same build folder, with the partition's release run

@@ -40,8 +40,8 @@ neighbours, takes ERRORS[3] into the RTL, puts the FIFO and credit
 assertions back, and runs the unit tests and every build's early sign-off,
 equivalence and bench in CI (`doc/release.rst`). All six levels gave
 SIGNOFF PASS in their recorded and release runs on one build of commit
-50967f6 (rows 93 to 107 of `runs/README.rst`), made from an empty build
-folder at d82be1e and brought to 50967f6 by `make`, which redid every stage
+a52869e (rows 93 to 107 of `runs/README.rst`), made from an empty build
+folder at d82be1e and brought to a52869e by `make`, which redid every stage
 whose inputs had changed. A clean checkout of commit 29a7435 with an empty
 build folder then gave the same netlists, layouts, views, GDS and pictures:
 `make release`, `make derivative` and `make grade` each ended with
@@ -55,7 +55,7 @@ runs at commit 89c55ea.
 ## Targets and results
 
 Figures come from the runs named in the last column (`runs/`, rows of
-`runs/README.rst`) on the build of commit 50967f6, and the project's own
+`runs/README.rst`) on the build of commit a52869e, and the project's own
 checks from `make release`, `make derivative` and `make grade` on that
 build.
 
@@ -124,7 +124,7 @@ history of earlier releases):
   `u_writer.last_slot`) and two of the top's were worked by hand as
   before, and the RTL comparison rests on random runs for 168 compare
   points of the top.
-- Release 1.4's sign-off runs were made on one build of commit 50967f6
+- Release 1.4's sign-off runs were made on one build of commit a52869e
   across the commits that add its records (6dee7d8 to 29a7435), which
   change only records, sums, notes and documents, not one commit; the
   clean build of 29a7435 equals that build by its sums, and was not signed
