@@ -195,7 +195,8 @@ $(PUSCH_DIR)/equiv/passed: $(PUSCH_DIR)/equiv/inputs.sha256 $(PUSCH_DIR)/synth/p
 	$(call equivalence,pusch,clk$(comma)axil_clk,rst_n$(comma)axil_rst_n,$(PUSCH_DIR)/synth/pusch.v,$(PUSCH_DIR)/synth,$(@D),$(LANE_DEFINES),--blackbox detector)
 	touch $@
 
-# sign-off, partition first since the top's run reads its report; a
+# sign-off, partition first since the top's run reads its report; each
+# level's run reads its layout and hand-off views, which are made first; a
 # recorded run is make signoff SIGNOFF_FLAGS=--record, and a release run
 # SIGNOFF_FLAGS=--release at a commit that holds that record (sign-off
 # takes the two flags only in separate runs)
@@ -208,10 +209,10 @@ signoff:
 
 signoff-levels: signoff-detector signoff-pusch
 
-signoff-detector: cases synth-detector $(DETECTOR_FINAL)
+signoff-detector: cases synth-detector $(DETECTOR_FINAL) $(DETECTOR_HANDOFF)
 	signoff run signoff/$(DETECTOR_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DETECTOR_NAME)
 
-signoff-pusch: cases synth-pusch $(PUSCH_FINAL) signoff-detector
+signoff-pusch: cases synth-pusch $(PUSCH_FINAL) $(PUSCH_HANDOFF) signoff-detector
 	signoff run signoff/$(PUSCH_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(PUSCH_NAME)
 
 # continuous integration: the unit tests and the assertions' bad case,

@@ -206,8 +206,13 @@ PUSCH_SPEF_ff := $(PUSCH_FINAL_DIR)/pusch_ff.spef
 VIEW_SDC := $(foreach level,detector pusch,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
   $(call level_dir,$(level))/views/$(level)_$(mode)_$(corner).sdc)))
 
-views: detector-gds pusch-gds detector-abstract pusch-abstract views-sdc $(DETECTOR_FINAL_DIR)/detector.v \
-  $(PUSCH_FINAL_DIR)/pusch.v $(foreach corner,$(VIEW_CORNERS),$(DETECTOR_SPEF_$(corner)) $(PUSCH_SPEF_$(corner)))
+# Each level's hand-off views, which its sign-off reads besides the GDS
+DETECTOR_HANDOFF := $(DETECTOR_VIEWS) $(filter $(DETECTOR_DIR)/views/%,$(VIEW_SDC)) $(DETECTOR_FINAL_DIR)/detector.v \
+  $(foreach corner,$(VIEW_CORNERS),$(DETECTOR_SPEF_$(corner)))
+PUSCH_HANDOFF := $(PUSCH_ABSTRACT) $(filter $(PUSCH_VIEWS_DIR)/%,$(VIEW_SDC)) $(PUSCH_FINAL_DIR)/pusch.v \
+  $(foreach corner,$(VIEW_CORNERS),$(PUSCH_SPEF_$(corner)))
+
+views: detector-gds pusch-gds $(DETECTOR_HANDOFF) $(PUSCH_HANDOFF)
 pusch-abstract: $(PUSCH_ABSTRACT)
 views-sdc: $(VIEW_SDC)
 

@@ -152,7 +152,7 @@ against the frozen pin tables.
 | `make LANES=2 TARGET`, `make GRADE=fast TARGET` | a target for the derivative (`build/*_l2`) or the speed grade (`build/*_fast`) |
 | `make checks` | flat timing, scan shift, four-state, targets, view read-back, gate-level read latency, revision trace |
 | `make unit` | the unit tests (`SEED=N` for another random start state) |
-| `make signoff` | the whole sign-off of every level, partitions first (`SIGNOFF_FLAGS=--record` for a recorded run, then `SIGNOFF_FLAGS=--release` at the commit that holds the record) |
+| `make signoff` | the whole sign-off of every level, partitions first, each level's layout and hand-off views made first where they are missing or out of date (`SIGNOFF_FLAGS=--record` for a recorded run, then `SIGNOFF_FLAGS=--release` at the commit that holds the record) |
 | `make release-sums` | writes the build's sums under `tests/release/` (once, from the build that is released) |
 | `make ci` | the test command above |
 
