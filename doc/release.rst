@@ -73,6 +73,15 @@ build ended with ``check-release`` passed: its netlists, layouts, partition
 views and GDS equal the signed-off build's by their sums, and its pictures
 equal the committed ones. It was not signed off again.
 
+``make signoff`` makes each level's layout and hand-off views before its
+sign-off from commit 8b922d9 on; at the commits above, ``make`` must come
+first in a clean checkout, since the partition's view read-back fault
+reads the views. A clean checkout of 8b922d9 with an empty build folder
+then ran ``make signoff`` without flags (its three steps side by side):
+all six levels gave SIGNOFF PASS with release 1.4's slacks, with 30 checks
+at the partitions and 31 at the tops, and ``check-release`` passed on its
+three builds (rows 108 to 113 of the run table).
+
 ==============  ==========================  ======================================  ========
 level           run                         verdict                                 commit
 ==============  ==========================  ======================================  ========
@@ -133,6 +142,10 @@ Open items
   minutes at commit 29a7435 on this machine, with an empty HOME and an
   empty build folder, over the 20 that the requirements aim at.
 * The unit tests run in the two-state simulator only.
+* Two builds' targets started side by side in one checkout both rewrite
+  the test cases' stamp ``build/cases/inputs.sha256``, and one can fail at
+  once on the other's rename (seen once, row 108's step); ``make`` and
+  ``make signoff`` run their steps one after the other.
 * Earlier open items stand: the SRAMs are empty cells in the GDS with
   typical-only views, the kit has one set of extraction rules, the flat
   views follow the layout tool's reading of the output budgets, the

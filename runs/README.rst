@@ -309,3 +309,30 @@ Rows 101 to 103 gave SIGNOFF PASS with 30 checks (pusch_fast-4.rst,
 pusch-13.rst, pusch_l2-6.rst), and rows 105 to 107 with 31, the lock and
 every figure of the committed record compared, each at the commit that
 holds its record; their setup and hold slacks equal their records'.
+
+Sign-off from a clean checkout (commit 8b922d9, an empty build folder that
+is a plain folder in the checkout; ``make signoff`` without flags, its
+three steps ``make LANES=1 signoff-levels``, ``make LANES=2
+signoff-levels`` and ``make GRADE=fast signoff-levels`` run side by side):
+
+====  ================================  ============  ========  ====  ========  ========  ====  ======  ===========
+Run   Name                              Stage         WNS       TNS   Hold      Overflow  DRC   Area    Commit
+====  ================================  ============  ========  ====  ========  ========  ====  ======  ===========
+108   detector (clean checkout)         sign-off      +38.5 ps  0     +10.8 ps  0         0     54.0%   8b922d9
+109   detector_l2 (clean checkout)      sign-off      +39.8 ps  0     +5.8 ps   0         0     53.8%   8b922d9
+110   detector_fast (clean checkout)    sign-off      +32.2 ps  0     +8.0 ps   0         0     54.5%   8b922d9
+111   pusch (clean checkout)            sign-off      +59.2 ps  0     +2.2 ps   0         0     --      8b922d9
+112   pusch_l2 (clean checkout)         sign-off      +41.4 ps  0     +5.3 ps   0         0     --      8b922d9
+113   pusch_fast (clean checkout)       sign-off      +11.4 ps  0     +5.0 ps   0         0     --      8b922d9
+====  ================================  ============  ========  ====  ========  ========  ====  ======  ===========
+
+Each level's layout and hand-off views were made by its sign-off target
+from synthesis on. Rows 108 to 110 gave SIGNOFF PASS with 30 checks and
+rows 111 to 113 with 31, the lock and every figure of the committed record
+compared, among them ``faults`` with both items (the partition's view
+read-back fault and the top's dropped abstract pin). Their setup and hold
+slacks equal those of rows 93 to 107, and ``make check-release`` then
+passed on all three builds. The first start of the release's step stopped
+at once, before any layout, because the two steps side by side rewrote the
+test cases' stamp ``build/cases/inputs.sha256`` at the same moment; it was
+started again at once.

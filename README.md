@@ -46,6 +46,10 @@ whose inputs had changed. A clean checkout of commit 29a7435 with an empty
 build folder then gave the same netlists, layouts, views, GDS and pictures:
 `make release`, `make derivative` and `make grade` each ended with
 `check-release` passed against those sums.
+`make signoff` in a clean checkout of commit 8b922d9 with an empty build
+folder made every level's layout and hand-off views and gave SIGNOFF PASS
+on all six levels, with release 1.4's slacks (rows 108 to 113); `check-release`
+passed on that build too.
 
 The metal-only change of release 1.3 (`eco/`, `flow/pusch/change.tcl`,
 `flow/pusch/change_report.tcl`, `signoff/pusch*_eco.toml`,
@@ -127,8 +131,15 @@ history of earlier releases):
 - Release 1.4's sign-off runs were made on one build of commit a52869e
   across the commits that add its records (6dee7d8 to 29a7435), which
   change only records, sums, notes and documents, not one commit; the
-  clean build of 29a7435 equals that build by its sums, and was not signed
-  off again.
+  clean builds of 29a7435 and 8b922d9 equal that build by its sums, and
+  the one of 8b922d9 gave SIGNOFF PASS on every level in runs without
+  `--record` or `--release` (rows 108 to 113).
+- Two builds' targets started side by side in one checkout both rewrite
+  the test cases' stamp `build/cases/inputs.sha256`, and one of them can
+  fail at once on the other's rename (seen once, in the release's step
+  of rows 108 and 111);
+  `make signoff` and `make` run their steps one after the other and are
+  not affected.
 ## Test command
 
     make ci
