@@ -139,8 +139,9 @@ Open items
 * CI leaves out coverage and mutants of the derivative and the grade, the
   top's placement (its early sign-off runs on the synthesized netlist),
   ``make checks``, ``check-release`` and the pictures. ``.ci/run`` took 23
-  minutes at commit 29a7435 on this machine, with an empty HOME and an
-  empty build folder, over the 20 that the requirements aim at.
+  minutes at commit 29a7435 and 29 at e21506c on this machine, alone on
+  it, with an empty HOME and an empty build folder, over the 20 that the
+  requirements aim at.
 * The unit tests run in the two-state simulator only.
 * Two builds' targets started side by side in one checkout both rewrite
   the test cases' stamp ``build/cases/inputs.sha256``, and one can fail at

@@ -118,8 +118,9 @@ history of earlier releases):
 - CI leaves out coverage and mutants of the derivative and the grade, the
   top's placement (its early sign-off runs on the synthesized netlist),
   `make checks`, `check-release` and the pictures; `.ci/run` took 23
-  minutes at commit 29a7435 on this machine, with an empty HOME and an
-  empty build folder, over the 20 that the requirements aim at.
+  minutes at commit 29a7435 and 29 at e21506c on this machine, alone on
+  it, with an empty HOME and an empty build folder, over the 20 that the
+  requirements aim at.
 - The unit tests run in the two-state simulator only.
 - The SRAMs are empty cells in every GDS file with typical-only views, the
   kit has one set of extraction rules, the flat views follow the layout
